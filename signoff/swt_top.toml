@@ -1,0 +1,9 @@
+# ------------------------------------------------------------------------
+# swt_top.toml  Sign-off configuration of the top level
+# ------------------------------------------------------------------------
+
+include = "signoff/swt_top.limits.toml"
+design  = "design.json"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
