@@ -75,7 +75,8 @@ Port              Dir   Width  Function
 ``scan_out``      out   4      chain outputs
 ================  ====  =====  =======================================================
 
-``seq_`` and ``cfg_`` are read only with ``in_valid`` high. ``out_disp``,
+``seq_`` is read only with ``in_valid`` high, and ``cfg_`` only with
+``in_valid`` and ``seq_sof`` high. ``out_disp``,
 ``out_sof``, ``out_last`` and ``sts_sat`` keep their last values while
 ``out_valid`` is low, and are zero after a reset. A sample taken at edge ``k``
 gives its result after edge ``k + 17 + S``, with ``S = ceil(CORDIC_ITER / 2)``.
@@ -118,14 +119,15 @@ Frame received                 Frame sent
 ``ACK`` = 0, ``HOP`` > 0       ``HOP`` - 1, otherwise unchanged
 ``ACK`` = 0, ``HOP`` = 0       executed: ``ACK`` = 1, ``ERROR`` as below, and
                                ``DATA`` = register value for a read, or the
-                               write data for a write
+                               write data for a write; a refused read
+                               returns ``DATA`` = 0
 =============================  =================================================
 
 A write takes effect at edge ``k + 1``, and a read returns the value at edge
 ``k``. An access sets ``ERROR`` when its address is not in the map, when it
 writes a read-only register, when it writes a shadow register or ``COMMIT``
-while ``PENDING`` is set, and when it writes ``COMMIT`` while the core domain
-is in reset. A refused write changes nothing. During a ring reset the node
+while ``PENDING`` is set, and when it writes ``COMMIT`` while the ring domain
+sees a core reset (Section 8.2 of the specification). A refused write changes nothing. During a ring reset the node
 takes no frame, and ``ring_out_frame`` and ``ring_out_data`` are low. The
 first frame that can be taken starts at edge ``j + 2`` after ``ring_rst_n``
 rises between edges ``j - 1`` and ``j``.
@@ -138,7 +140,7 @@ rises between edges ``j - 1`` and ``j``.
 
 The registers below are 16 bits wide. Unused bits read as 0 and are ignored
 on a write. Shadow registers are read and written in the ``ring_clk`` domain.
-Status registers are read from the status copy (Section 8.2 of the
+Status registers are read from the status copy (Section 8.3 of the
 specification).
 
 =======  ==================  ======  ========  ===========================================
@@ -161,7 +163,7 @@ Addr     Name                Access  Reset     Fields
 =======  ==================  ======  ========  ===========================================
 
 ``RESTART`` and ``CLEAR`` are carried by the next commit and return to 0 when
-it completes or is dropped. The reset values of the status registers are those
+it is applied, rejected or dropped. The reset values of the status registers are those
 read before the first status copy arrives.
 
 4.2 Status bits

@@ -27,8 +27,8 @@ synchronizers and the four lanes. Each lane keeps its pixel state in four
 two-port 256x32 banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``), sixteen macros in
 all. Throughput is four pixels per ``clk`` cycle.
 
-The ports, the register map and the ring protocol are given in the interface
-specification (doc/interface.rst). This document fixes the arithmetic, the
+The ports, the register map and the ring protocol are given in the
+"Lighter-SWT interface specification". This document fixes the arithmetic, the
 timing of every result and the behaviour around errors and resets.
 
 1.1 Notation
@@ -142,8 +142,11 @@ The next frame is a tracking start after any of the following:
 
 * a core reset;
 * a commit that is applied with ``RESTART`` set, or that changes ``D`` or ``L``,
-  or that sets ``ENABLE`` from 0 to 1;
-* a short frame, a marker error or a gap inside a line (Section 6.3).
+  or that sets ``ENABLE`` from 0 to 1, in which case the frame that applies
+  the commit is the tracking start;
+* a short frame, in which case the frame that cuts it short is the tracking
+  start;
+* a marker error or a gap inside a line (Section 6.3).
 
 4. Lane arithmetic
 ==================
@@ -248,8 +251,9 @@ i      0      1      2      3      4      5      6      7      8      9      10 
 alpha  8192   4836   2555   1297   651    326    163    81     41     20     10     5
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-A zero input gives the sum of the table's first ``CORDIC_ITER`` entries, which
-is a defined value and not an error.
+A zero input (``x = y = 0``) has no angle, and the result is then 0. The
+iterations alone would give the sum of the table's entries, about 100 degrees,
+which would add a false increment at every pixel of a silent region.
 
 4.6 Frequency correction
 ------------------------
@@ -351,27 +355,34 @@ its read.
 
 The kernel stages advance every cycle, bubbles included, so the last windows
 of a line complete during a gap. The window of pixel ``d`` is formed by the
-recurrence ``W(d) = W(d - 1) + p(d + 3) - p(d - 4)``. The difference of the
-entering and the leaving product is registered in the stage before the loop,
-so the loop itself is one 20-bit two-input add per component. The entering
-product is zero for the last three pixels of a line (``seq_tail``), and the
-leaving product is zero for the first four. At a line's first pixel the loop
-does not use its own value: it loads a side sum of the line's first three
-products plus the entering product ``p(3)``. The previous line's last windows
+recurrence ``W(d) = W(d - 1) + p(d + 3) - p(d - 5)``, since the window of
+``d - 1`` covers ``d - 5`` to ``d + 2``. The difference of the entering and the
+leaving product is registered in the stage before the loop, so the loop itself
+is one 20-bit two-input add per component. The entering product is zero for
+the last three pixels of a line (``seq_tail``), and the leaving product is zero
+for the first five, so the product delay holds eight products behind the
+entering one. At a line's first pixel the loop does not use its own value: it
+loads a side sum of the line's first three products plus the entering product
+``p(3)``. The previous line's last windows
 are still being completed when the new line's products enter, and this keeps
 the two lines apart with no gap between them.
 
 5.4 Configuration that follows the data
 ---------------------------------------
 
-``RECIP`` and ``GAIN`` reach the lane on ``cfg_recip`` and ``cfg_gain``. Every
-stage that uses a configuration field keeps its own copy and takes the port's
-value when a pixel with ``seq_sof`` reaches it. Every pixel of a frame is
-therefore processed with one configuration, while pixels of the previous frame
-that are still in the pipeline keep the previous one. The top changes the
-``cfg_`` ports only when a frame starts, and only when the previous frame
-start is at least 32 cycles earlier (Section 8.3), so a copy is always taken
-before the port changes again.
+``RECIP`` and ``GAIN`` reach the lane on ``cfg_recip`` and ``cfg_gain``. The
+lane's input registers take them with each frame-start sample (``in_valid``
+and ``seq_sof`` high) and ignore them otherwise. Every later stage that uses a
+field keeps its own copy, which it takes from the input copy when the
+frame-start pixel reaches that stage. Every pixel of a frame is therefore
+processed with one configuration, while pixels of the previous frame that are
+still in the pipeline keep the previous one. This holds when the next frame
+start comes at least ``16 + S`` cycles later, which every legal frame ensures
+(``N >= 28``). In a shorter frame some pixels can be processed with the next
+frame's configuration, and their results are not specified. The top changes
+the ``cfg_`` ports at the edge at which the sequencer register takes the
+frame-start sample that applies a commit, three cycles before the lane takes
+that sample.
 
 6. Input distribution and sequencer
 ===================================
@@ -422,14 +433,18 @@ any lane's valid, sof or sol differs       none                                 
 from lane 0's in the same cycle
 =========================================  ==========================================  =====================================
 
-A gap counts once, however many cycles it lasts. Samples of a frame with a
+A gap counts once, however many cycles it lasts. ``DROPPED`` and ``GAPS`` count
+the events of lane 0's channel only, so a long frame on all four lanes adds
+one per dropped cycle. After a ``LOCKSTEP`` error the results of lanes 1 to 3
+are not specified until the next tracking start. Samples of a frame with a
 marker error or a gap inside a line are processed by their count, and their
 results are sent, but their values are not specified. In a short frame the
 windows of the last three samples reach past the frame's end, so their values
 are not specified either. A frame start is a
 sample with ``iqK_valid`` and ``iqK_sof`` high. With ``ENABLE`` at 0 every
 sample is ignored, no frame is open, and the first frame after ``ENABLE`` is
-set again is a tracking start.
+set again is a tracking start. Frame starts are still detected with ``ENABLE``
+at 0, so a commit can be applied (Section 8.1).
 
 7. Output merge
 ===============
@@ -480,8 +495,10 @@ empty FIFO and ``axis_tready`` high, it is transferred at the next edge,
 ``c + 26 + S`` (``c + 31``). In general beat ``b`` is transferred at the first edge ``e`` with
 ``axis_tready`` high such that ``e >= a(b) + 1`` and ``e > t(b - 1)``, where
 ``a(b)`` is its arrival edge and ``t(b - 1)`` the transfer edge of the beat
-before it. With ``axis_tready`` held high, this is ``a(b) + 1 + m``, where ``m``
-is the FIFO occupancy just after the arrival edge, not counting the beat itself.
+before it. With ``axis_tready`` held high from the arrival on, this is
+``a(b) + 1 + m``, where ``m`` is the FIFO occupancy just before the arrival
+edge. The occupancy counts the beats in the FIFO and not the one in the output
+register.
 
 Under continuous input the FIFO drains only during input gaps, because input
 and output both run at one beat per cycle. Each cycle with ``axis_tready`` low
@@ -502,23 +519,46 @@ whole shadow set into a ``clk``-domain staging register in one handshake:
    registers do not change, and a write to them or to ``COMMIT`` is refused
    with the frame's ``ERROR`` bit.
 2. The core domain synchronizes the request, copies the shadow set into its
-   staging register and checks it. ``CLEAR`` acts at this point. An illegal set
-   is rejected: ``COMMIT_REJECTED`` is set, the core copy is unchanged and
-   ``PENDING`` clears.
-3. A legal set is applied at the next frame start (a lane 0 sample with
-   ``iq0_sof`` at the sequencer) that comes at least 8 cycles after the copy
-   and at least 32 cycles after the previous frame start. That frame uses the
-   new configuration throughout.
-4. The core domain acknowledges, ``PENDING`` clears, and ``RESTART`` and
-   ``CLEAR`` return to 0 in the shadow.
+   staging register within four ``clk`` cycles and checks it. ``CLEAR`` acts
+   at this point. An illegal set is rejected: ``COMMIT_REJECTED`` is set, the
+   core copy is unchanged and ``PENDING`` clears.
+3. A legal set is applied at the first frame start that comes at least 8
+   cycles after the copy. A frame start is an ``iq0`` sample with
+   ``iq0_valid`` and ``iq0_sof`` high, taken by the sequencer register, with
+   ``ENABLE`` at 1 or 0. The frame that starts uses the new configuration
+   throughout. The apply edge is the commit point.
+4. The core domain acknowledges, and ``PENDING`` clears once the
+   acknowledge has crossed back and fallen again.
 
-A commit is dropped, and ``COMMIT_DROPPED`` is set, if either domain enters
-reset before step 4. The core copy then keeps its value, or its defaults after
-a core reset. A write to ``COMMIT`` while the core domain is in reset is
-refused with ``ERROR``. A commit waits in step 3 for as long as no frame
-starts.
+``RESTART`` and ``CLEAR`` return to 0 in the shadow when a commit is applied,
+rejected or dropped. A commit waits in step 3 for as long as no frame starts.
 
-8.2 Status
+8.2 Resets and the commit
+-------------------------
+
+Each domain sees the other domain's reset through a two-stage synchronizer of
+its own clock, whose stages the other domain's reset clears asynchronously. A
+reset of any width is therefore seen, from its assertion until the second
+edge of the receiving clock after the other domain leaves reset.
+
+=====================================================  =====================================================
+Case                                                   Outcome
+=====================================================  =====================================================
+ring reset before the shadow set is copied (less than  the commit is lost, with no status bit
+four ``clk`` cycles after the ``COMMIT`` write)
+ring reset after the copy and before the apply edge    the commit is dropped, ``COMMIT_DROPPED`` is set in the
+                                                       core domain, and the core copy keeps its value
+ring reset after the apply edge                        the commit stands, and the core copy keeps the new values
+core reset while ``PENDING`` is set                    the commit is dropped, ``PENDING`` clears and the ring
+                                                       domain sets ``COMMIT_DROPPED``; the core copy returns to
+                                                       its defaults
+``COMMIT`` write while the ring domain sees a core     refused with ``ERROR``
+reset
+resets of both domains that overlap while ``PENDING``  ``COMMIT_DROPPED`` may read 0 or 1 afterwards
+is set
+=====================================================  =====================================================
+
+8.3 Status
 ----------
 
 Sticky status bits and counters are kept in the ``clk`` domain, apart from
@@ -526,10 +566,16 @@ Sticky status bits and counters are kept in the ``clk`` domain, apart from
 domain reads them through a status copy that is renewed continuously by a
 handshake, and that is at most 16 ``ring_clk`` cycles old. The status copy
 also holds the active configuration (the core copy), the FIFO occupancy and
-its high-water mark. A commit with ``CLEAR`` set clears the sticky bits, the
-counters and the high-water mark.
+its high-water mark. During a core reset the status copy keeps its last value.
+After a ring reset the first copy arrives within 16 ``ring_clk`` cycles of the
+reset's end, and until then the status registers read their reset values.
 
-8.3 Requests that meet
+A commit with ``CLEAR`` set clears the sticky bits, the counters and the
+high-water mark at the copy in step 2. A status event or a count at the same
+edge wins over the clear, and the high-water mark restarts from the current
+occupancy.
+
+8.4 Requests that meet
 ----------------------
 
 =====================================================  =====================================================
@@ -558,7 +604,7 @@ both banks of the addressed depth half, and the bank mux selects the depth
 half one cycle after the read registers. The ``swt_bank`` wrapper ties
 ``A_DLY`` and ``B_DLY`` to 1 and every BIST input to 0, and holds ``MEN`` low
 while ``scan_en`` is 1. The map from the withdrawn two-port 512x32 macro to the
-banks is given in the macro map (doc/macro_map.rst).
+banks is given in the macro map, "Lighter-SWT macro map".
 
 10. Test and clock gating
 =========================

@@ -1,0 +1,181 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and their fixes
+.. ----------------------------------------------------------------------------
+
+==============================
+Lighter-SWT design review
+==============================
+
+1. Review of the architecture plan
+==================================
+
+The architecture plan was reviewed against the customer's statement of work
+before any design work. Each finding was shown with a concrete failing case,
+and the plan was fixed before the specification was written. The fixes are
+now part of the Lighter-SWT specification, the interface specification and
+the floorplan and clocking plan, and each finding is covered by a testbench
+run or a flow run.
+
+Six findings are serious and five are minor. In the tables below, a reference
+such as "Spec. 5.3" is a section of the Lighter-SWT specification, "Intf." a
+section of the interface specification and "Floorplan" a section of the
+floorplan and clocking plan. Lane runs are those of the lane testbench, top
+runs those of the top testbench.
+
+1.1 Findings
+------------
+
+The findings of the plan's review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - serious
+     - ``D`` = 16 with two lines back to back. At pixel 0 of line 1 the
+       window register still holds line 0's last window and adds one product
+       of line 1, so three pixels are wrong at every line and frame edge, and
+       every window is wrong in short lines. A loop stepped only on valid also
+       holds a line's last windows through a gap, beyond the 28-cycle bound.
+     - Products outside the line count as zero, the loop loads a side sum of
+       the new line's first three products at its first pixel, and the kernel
+       stages advance every cycle. ``D`` is at least 8 (Spec. 3, 4.3, 5.3).
+     - lane ``lines8``, ``lines64``, ``region28``; top ``region28``
+     - fix in specification; run pending
+   * - DR-2
+     - serious
+     - Back-to-back 512-pixel frames with ``axis_tready`` low for one cycle
+       per frame. Input and output both run at one beat per cycle, so every
+       stall adds a beat that is never drained. Later beats are late by the
+       number of stalls, and the 33rd stall drops beats.
+     - A beat's latency is the fixed figure plus the FIFO occupancy at its
+       arrival. The FIFO holds 32 beats of backlog and drains in input gaps,
+       and the occupancy and its high-water mark can be read (Spec. 7.2, 7.3,
+       Intf. 4.1).
+     - top ``stalls``
+     - fix in specification; run pending
+   * - DR-3
+     - serious
+     - Back-to-back 512-pixel frames and a commit that changes ``RECIP`` at
+       frame ``n + 1``. Pixels 495 to 511 of frame ``n`` reach the correction
+       after the change and keep the error in their displacement.
+     - Every stage that uses a ``cfg_`` field keeps its own copy and takes the
+       new value with the frame-start flag that travels with the data
+       (Spec. 5.4, 8.1).
+     - lane ``config``; top ``commit``
+     - fix in specification; run pending
+   * - DR-4
+     - serious
+     - A change from ``D`` = 28, ``L`` = 1 to ``D`` = 14, ``L`` = 2 by two
+       ring writes. A core reset that ends between the writes loads
+       ``D`` = 14, ``L`` = 1 (``N`` = 14). A ring reset while a commit waits
+       hands the core the shadow defaults or a mix of old and new fields.
+     - The core copy resets to legal defaults and changes only at a commit,
+       which moves the whole shadow set through a ``clk``-domain staging
+       register in one handshake. A reset of either domain before the
+       handshake completes drops the commit and sets ``COMMIT_DROPPED``
+       (Spec. 2.2, 8.1).
+     - top ``resets``
+     - fix in specification; run pending
+   * - DR-5
+     - serious
+     - Frame 0 after a tracking start stored only I/Q, so frame 1 added its
+       increment to whatever bits 15:0 held (random after power-up, the old
+       value in a second session).
+     - A frame with history 0 writes the whole state word with the sum and
+       displacement fields at zero (Spec. 4.7).
+     - lane ``sessions``; top ``sessions``; the four-state simulation from
+       uninitialised banks
+     - fix in specification; run pending
+   * - DR-6
+     - serious
+     - The merge needs about 184,000 um² (FIFO and output bits as scan flops,
+       their ties and the read mux). With the ring and the ``iq0``, ``iq3``
+       and sequencer logic, a 1,566 x 160 um strip under ``u_lane0`` is about
+       95 % full.
+     - Merge and ring take the south strip to about x = 2,400 um, ``iq1`` and
+       sequencer channel 1 form a region of their own, and the strip height
+       is set from trial synthesis for 60 % or less in the merge region
+       (Floorplan 2.2, 2.4).
+     - top placement run in runs/, merge-region density from the floorplan
+       check
+     - fix in specification; run pending
+   * - DR-7
+     - minor
+     - ``D`` = 28, ``L`` = 1 and a frame of 22 samples. A next frame that
+       starts at pixel 0 reads pixel 0 at the edge at which the short frame
+       writes it back, and the banks resolve no such conflict.
+     - A short frame makes the next frame a tracking start, samples beyond
+       ``N`` are dropped and counted, and a commit with ``D`` below 8 or
+       ``N`` outside 28 to 512 is rejected (Spec. 3, 5.2, 6.3, 8.1).
+     - lane ``region28``; top ``region28``, ``errors``
+     - fix in specification; run pending
+   * - DR-8
+     - minor
+     - A static reflector at I = Q = -2048 in two frames. The slow-time real
+       part 2^23 rounds to 65,536 and wraps to -65,536 in 17 bits, a phase of
+       pi instead of 0. Eight such products also wrap the stored 12-bit sum.
+     - The products saturate to 17 bits and the stored sum to 12 bits
+       (Spec. 4.2, 4.4).
+     - lane ``fullscale``; top ``fullscale``
+     - fix in specification; run pending
+   * - DR-9
+     - minor
+     - Bank ``DIN`` and ``BM`` hold is 1.04 ns at the slow corner plus 50 ps
+       of uncertainty, against about 0.36 ns of register clock-to-output
+       with early derate. A bank clock lead of 0.5 ns leaves -0.26 ns at the
+       slow corner and, shrunk to about 0.45 of itself, -0.07 ns at the fast
+       corner.
+     - The lane's eight bank clock pins lead its registers by 0.8 to 1.0 ns at
+       the slow corner. Hold at the fast corner is checked and repaired with
+       buffers on write data and address (Floorplan 3.1).
+     - lane clock-tree run, bank hold slack at both corners in sign-off
+       timing
+     - fix in specification; open: run not yet made
+   * - DR-10
+     - minor
+     - The platform's TopMetal2 straps (2.2 um wide, 75.6 um pitch) fed only
+       at their ends. A 4,598 um strap of the long arm (about 30 ohm)
+       carries 4.6 mA from the banks and clock pins alone and drops 1.45 %
+       at mid-span, about 1.9 % with all logic, against an even split of
+       1.5 % per level.
+     - The split is 1.0 % in the lane and 2.0 % in the top, and the top's
+       TopMetal2 straps are several times wider than the platform's
+       (Floorplan 4.3).
+     - sign-off IR drop of both levels and the script that adds them
+     - fix in specification; open: run not yet made
+   * - DR-11
+     - minor
+     - The kit has no flip-flop without a reset pin. About 3,600 reset-less
+       datapath flip-flops per lane and 624 tied bank pins take a tie cell
+       each, about 30,700 um², so the lane starts above 52 % utilization.
+     - Those flip-flops take the lane reset or share tie cells at a fanout of
+       8 at most, and every cell counts in the size and in the 52 % outline
+       (Floorplan 1.3).
+     - trial synthesis cell count and the lane outline derived from it (lane
+       placement run in runs/)
+     - fix in specification; run pending
+
+1.2 Items found sound
+---------------------
+
+The review found no fault in the following: the bank read path with balanced
+clocks, the write-back before a pixel's next read in a 28-pixel region, the
+port slack of the I/Q, AXI4-Stream and ring ports with registers at the pins,
+the bank figures against the kit's datasheet and Liberty, the bank
+orientation, the 40 um channels and the 756 um band, the pin counts of the
+west and south edges against the track pitches, the routing demand of the
+channels and the west column, and the 20 scan chains.
+
+2. Review of the written specification
+======================================
+
+Findings of the review of the written specification are numbered S-1 onward
+and are entered here in a table with the same columns as Section 1.1.

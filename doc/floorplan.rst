@@ -1,0 +1,328 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst  Floorplan, clock trees and power grid
+.. ----------------------------------------------------------------------------
+
+========================================
+Lighter-SWT floorplan and clocking plan
+========================================
+
+1. Lane
+=======
+
+The lane is a rectangle with its four banks in two rows, one along the north
+edge and one along the south edge, and a datapath band between them. Banks of
+the same width half stand one above the other and face each other across the
+band, so each state bit's two read registers and its bank mux lie on one
+vertical line. Sizes marked (est.) are the architecture plan's estimates.
+They are replaced by the figures of trial synthesis, and the outline is
+frozen at RTL freeze.
+
+1.1 Banks
+---------
+
+The banks are placed as follows. Each bank stands in a corner of the lane,
+flush with its two edges.
+
+=============  ===========================  ======  ===========  ======  ==============
+Bank           Instance                     Row     Orientation  Column  Pins face
+=============  ===========================  ======  ===========  ======  ==============
+bank(0,0)      ``u_state/u_bank_d0_w0``     north   R0           west    south
+bank(0,1)      ``u_state/u_bank_d0_w1``     north   R0           east    south
+bank(1,0)      ``u_state/u_bank_d1_w0``     south   MX           west    north
+bank(1,1)      ``u_state/u_bank_d1_w1``     south   MX           east    north
+=============  ===========================  ======  ===========  ======  ==============
+
+A bank is 702.83 x 136.97 um. Its signal pins lie on one long edge over its
+full width, and it blocks Metal1 to Metal4. ``B_DOUT[i]`` has the same x in R0
+and in MX, so the two banks of a column present each data bit at one x.
+
+1.2 Datapath band
+-----------------
+
+The band holds the lane's logic. Read registers are placed within 50 um of
+their ``B_DOUT`` pin, and the local write, address and enable registers within
+100 um of their bank's pins.
+
+The bank mux of each bit lies between its two read registers. The 64-bit write
+bus runs from the band's centre to the local write registers of all four
+banks. Every lane pin lies on the west edge of the band, between the two bank
+rows.
+
+1.3 Size
+--------
+
+The width is set by the two bank columns and the height by the two bank rows
+and the band, which is made high enough for the cells to fill the free area
+at 52 %:
+
+.. code-block:: text
+
+   W          = 2 x w_bank + c_col, rounded up to the site grid
+   A_blocked  = 4 x (w_bank + k) x (h_bank + k)
+   H          = (A_cells / 0.52 + A_blocked) / W, rounded up to whole rows
+   h_band     = H - 2 x h_bank
+
+``A_cells`` is the area of every standard cell of the synthesized netlist
+after scan replacement, clock gates and tie cells included. The kit has no
+flip-flop without a reset pin, so a datapath flip-flop either takes the lane
+reset or shares a tie cell, at a fanout of 8 at most, and those cells count
+(DR-11). The figures are as follows.
+
+=============  ==============  ==================================================
+Quantity       Value           Source
+=============  ==============  ==================================================
+``w_bank``     702.83 um       kit LEF
+``h_bank``     136.97 um       kit LEF
+``c_col``      60 um           channel between the bank columns
+``k``          10 um           keep-out around each bank on the core side
+site, row      0.48, 3.78 um   platform
+``W``          1,465.92 um     2 x 702.83 + 60 = 1,465.66, on the site grid
+``A_blocked``  419,059 um²     4 x 712.83 x 146.97
+``H``          1,030 um        2 x 136.97 + 756 (est.)
+``A_cells``    567,000 um²     0.52 x (1,465.92 x 1,030 - 419,059) (est.)
+=============  ==============  ==================================================
+
+The flow's lane-outline step (``make lane-outline``) prints this derivation
+from the cell area of each synthesis run.
+
+The plan's lane estimate is 18,000 cells, divided as follows.
+
+===================================  =============
+Unit                                 Cells (est.)
+===================================  =============
+lag-one products                     6,000
+two CORDICs                          6,000
+axial kernel                         1,300
+frequency correction                 1,500
+state path and delay lines           2,500
+integrator and control               700
+===================================  =============
+
+Trial synthesis sets ``CORDIC_ITER`` within 8 to 12 so that a lane comes
+nearest to 18,000 cells and the block to 83,000 cells. ``H`` and ``h_band``
+are then derived again from its ``A_cells``.
+
+2. Top level
+============
+
+The top outline is an L around the SoC's memory controller, which takes the
+northeast part of the bounding box. Three lanes stand in a row in the long arm
+above the south strip, and ``u_lane3`` stands alone in the short arm above
+``u_lane0``. The top's own logic lies in the south strip and the west column,
+and the 40 um channels between lanes hold only routes and buffers.
+
+2.1 Outline
+-----------
+
+The regions of the top are given below in um, with the origin at the
+southwest corner. Every figure follows from the lane outline (est.).
+
+==================================  ==============  ==============
+Region                              x (um)          y (um)
+==================================  ==============  ==============
+south strip                         0 to 4,598      0 to 200
+west column                         0 to 100        200 to 2,320
+``u_lane0``                         100 to 1,566    200 to 1,230
+``u_lane1``                         1,606 to 3,072  200 to 1,230
+``u_lane2``                         3,112 to 4,578  200 to 1,230
+channel ``u_lane0`` to ``u_lane3``  100 to 1,566    1,230 to 1,270
+``u_lane3``                         100 to 1,566    1,270 to 2,300
+memory-controller keep-out          1,586 to 4,598  1,250 to 2,320
+==================================  ==============  ==============
+
+The keep-out is empty on every layer.
+
+2.2 Placement of the top logic
+------------------------------
+
+The output merge and the register ring take the south strip from the west edge
+to about x = 2,400 um, with the AXI4-Stream registers at the west edge. The
+``iq1`` input registers and sequencer channel 1 form a small region of their
+own at the foot of the channel between ``u_lane0`` and ``u_lane1``. Sequencer
+channels 0 and 2 sit under the west ends of their lanes, and channel 3 at the
+foot of the west column beside the ``iq3`` pins.
+
+``u_lane3``'s samples and results travel about 1.3 mm through the west
+column. One transport stage in each direction stands at the middle of the
+column, and the other lanes have the same number of stages, so the four lanes
+stay in lockstep.
+
+2.3 Pins
+--------
+
+The top's ports lie on two edges, as follows. The I/Q pins are listed from
+west to east.
+
+=====  ==================================  ==================================================
+Edge   Ports                               Position
+=====  ==================================  ==================================================
+south  ``iq3_*``                           foot of the west column
+south  ``iq0_*``                           under the west end of ``u_lane0``
+south  ``clk``, ``rst_n``                  at the channel between ``u_lane0`` and ``u_lane1``
+south  ``iq1_*``                           under the west end of ``u_lane1``
+south  ``iq2_*``                           under the west end of ``u_lane2``
+west   ``axis_*``, ``ring_*``, ``scan_*``  south end, beside the output merge
+=====  ==================================  ==================================================
+
+2.4 Size
+--------
+
+The top's coordinates follow from the lane outline (``W`` = 1,466 um and
+``H`` = 1,030 um, est.), the column width
+``w_col`` = 100 um, the channel width ``c`` = 40 um, a margin ``m`` = 20 um at
+the east and north edges and towards the keep-out, and the strip height
+``h_strip``:
+
+.. code-block:: text
+
+   X          = w_col + 3 x W + 2 x c + m       = 100 + 4,398 + 80 + 20   = 4,598 um
+   Y          = h_strip + 2 x H + c + m         = 200 + 2,060 + 40 + 20   = 2,320 um
+   x(u_laneK) = w_col + K x (W + c), K = 0..2   = 100, 1,606, 3,112 um
+   y(u_lane3) = h_strip + H + c                 = 1,270 um
+   keep-out   from x = w_col + W + m = 1,586 um and y = h_strip + H + m = 1,250 um
+
+The strip height is set from trial synthesis so that the merge region places
+at 60 % or less (DR-6):
+
+.. code-block:: text
+
+   h_strip >= A_region / (0.60 x 2,400 um)
+
+With the merge and ring alone at about 230,000 um² (est.) this gives 160 um.
+The plan's 200 um (est.) places them at 48 % and leaves room for the ``iq0``
+and ``iq3`` input registers and sequencer channels that share the region.
+
+3. Clock trees
+==============
+
+3.1 Lane
+--------
+
+The lane's tree hangs the banks' eight clock pins (``A_CLK`` and ``B_CLK`` of
+four banks) 0.8 to 1.0 ns ahead of the lane's registers at the slow corner
+(DR-9). The lead covers the banks' input hold, which is 1.04 ns on
+``A_DIN`` and ``A_BM``:
+
+.. code-block:: text
+
+   t_lead >= t_hold + u_hold - t_cq
+          =  1.04   + 0.05   - 0.36   (slow corner, ns)
+          =  0.73 ns
+
+``t_cq`` is the launching register's clock-to-output with early derate. At
+the fast corner the lead shrinks to about 0.45 of its slow-corner value, so
+hold there is checked and repaired with buffers on the write data and address
+pins. The lead also shortens the setup window of the bank inputs, and the
+local write registers beside each bank keep those paths short. On the read
+path it adds to the slack (Section 6). The kit's fanout limit of 8 binds the
+clusters and the root.
+
+3.2 Top
+-------
+
+``clk`` enters on the south edge between ``u_lane0`` and ``u_lane1``. The top's
+tree balances its own registers to the lanes' clock insertion delay, taken
+from their timing views. The ``ring_clk`` tree reaches only the ring domain's
+registers in the south strip.
+
+4. Power grid
+=============
+
+4.1 Lane
+--------
+
+The lane's grid uses the layers below.
+
+===========  ===========  ========================================================
+Layer        Direction    Use
+===========  ===========  ========================================================
+Metal1       horizontal   rails along the cell rows
+Metal5       horizontal   straps over the banks, joined to their vertical
+                          Metal4 supply pins and to TopMetal1
+TopMetal1    vertical     straps over the whole lane, which are its supply pins
+===========  ===========  ========================================================
+
+The banks' ``VDD`` and ``VDDARRAY`` pins are joined to the lane's ``VDD``,
+and ``VSS`` to its ``VSS``.
+
+4.2 Top
+-------
+
+The top adds its own grid as follows.
+
+===========  ===========  ========================================================
+Layer        Direction    Use
+===========  ===========  ========================================================
+Metal1       horizontal   rails along the cell rows of the top's regions
+TopMetal1    vertical     straps over the top's own regions
+TopMetal2    horizontal   straps across the whole L, joined to the lanes'
+                          TopMetal1, fed at their ends on the outline
+===========  ===========  ========================================================
+
+The top is fed only where the SoC grid meets the TopMetal2 strap ends on the
+outline. The long arm's straps are several times wider than the platform's
+2.2 um, because they carry three lanes' current over 4,598 um.
+
+4.3 IR drop
+-----------
+
+The static drop of 3 % per rail is divided between the levels, whose drops add.
+
+==========  ========  ==================================================
+Level       Share     Feed
+==========  ========  ==================================================
+lane        1.0 %     over its whole TopMetal1 grid
+top         2.0 %     at the TopMetal2 strap ends
+sum         3.0 %
+==========  ========  ==================================================
+
+A strap fed at both ends and loaded evenly drops most at mid-span:
+
+.. code-block:: text
+
+   dV = I x R / 8,   R = R_sheet x L / w
+
+A long-arm strap of the platform's width (L = 4,598 um, about 30 ohm)
+carrying 4.6 mA from the banks and clock pins gives 17 mV, or 1.45 % of
+1.2 V, and about 1.9 % with all logic (DR-10). A strap ``k`` times wider drops
+``k`` times less. The plan's estimate of the lane's own drop is about 0.1 %.
+The two levels' worst drops are added for the check against 3 %.
+
+5. Routing layers
+=================
+
+Both levels route signals on Metal1 to Metal5, as listed below.
+
+=========  ===================  ==================================
+Level      Signals              Power
+=========  ===================  ==================================
+lane       Metal1 to Metal5     Metal1, Metal5, TopMetal1
+top        Metal1 to Metal5     Metal1, TopMetal1, TopMetal2
+=========  ===================  ==================================
+
+Because the banks block Metal1 to Metal4, lane signals cross a bank only on
+Metal5, between its straps. A lane uses every signal layer over its outline,
+so the top's signals run in the strip, the west column and the channels.
+
+6. Timing budgets
+=================
+
+Every budget below is at the slow corner against the 7.5 ns ``clk`` period
+or the 40 ns ``ring_clk`` period, less 225 ps of setup uncertainty. Port
+budgets count from the mean clock arrival at the port registers.
+
+=====================================  ========================================  ====================================
+Path                                   Budget (ns)                               Plan
+=====================================  ========================================  ====================================
+bank clock pin to read register        7.5 - 0.225 = 7.275                       5.32 clock-to-output + 0.27 derate
+                                                                                 + 0.1 wire + 0.15 setup = 5.84
+I/Q pins to the input registers        7.5 - 3.0 - 0.225 = 4.275                 registers at the south edge
+``axis_*``, ``scan_out``,              7.5 - 3.75 - 0.225 = 3.525                registers at the west edge
+``axis_tready`` to output register
+ring ports                             40 - 18 - 0.225 = 21.775                  registers at the pins
+axial kernel loop                      7.275                                     one 20-bit two-input add
+CORDIC stage                           7.275                                     two iterations, about 5 (est.)
+=====================================  ========================================  ====================================
+
+The read path leaves about 1.4 ns with balanced clocks and about 2.2 ns with
+the bank clock lead of Section 3.1. The bank mux follows in the next cycle.
