@@ -15,6 +15,7 @@
     "rtl/swt_integrator.sv",
     "rtl/swt_lane.sv",
     "rtl/swt_input_stage.sv",
+    "rtl/swt_transport.sv",
     "rtl/swt_sequencer.sv",
     "rtl/swt_merge.sv",
     "rtl/swt_config.sv",
@@ -30,11 +31,13 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "swt_top_tb",
-    "files": ["model/swt_model_pkg.sv", "tb/swt_top_tb.sv"],
+    "files": ["model/swt_model_pkg.sv", "tb/swt_top_tb_pkg.sv", "tb/swt_top_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=2", "+test=region28 +seed=3", "+test=commit +seed=4",
+                 "+test=resets +seed=5", "+test=sessions +seed=6", "+test=errors +seed=7", "+test=fullscale +seed=8",
+                 "+test=core_reset +seed=9", "+test=ring_reset +seed=10"]
   },
   "spec": "doc/specification.rst",
   "model": "model/swt_model_pkg.sv",

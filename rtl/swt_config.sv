@@ -1,0 +1,333 @@
+// ----------------------------------------------------------------------------
+// swt_config.sv  Core configuration copy, commit and status
+// ----------------------------------------------------------------------------
+
+module swt_config (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        scan_mode,
+    input  logic        ring_rst_n,
+
+    input  logic        commit_req,
+    output logic        commit_ack,
+    input  logic        shadow_enable,
+    input  logic        shadow_restart,
+    input  logic        shadow_clear,
+    input  logic [9:0]  shadow_depth,
+    input  logic [9:0]  shadow_lines,
+    input  logic [15:0] shadow_recip,
+    input  logic [3:0]  shadow_gain,
+
+    input  logic        status_req,
+    output logic        status_ack,
+    output logic [8:0]  hold_status,
+    output logic [15:0] hold_dropped,
+    output logic [15:0] hold_gaps,
+    output logic [5:0]  hold_level,
+    output logic [5:0]  hold_peak,
+    output logic [9:0]  hold_depth,
+    output logic [9:0]  hold_lines,
+    output logic [15:0] hold_recip,
+    output logic [3:0]  hold_gain,
+    output logic        hold_enable,
+
+    input  logic        frame_start,
+    output logic        cfg_enable,
+    output logic [8:0]  cfg_depth_last,
+    output logic [8:0]  cfg_tail_first,
+    output logic [8:0]  cfg_pixel_last,
+    output logic        cfg_track_start,
+    output logic [15:0] cfg_recip,
+    output logic [3:0]  cfg_gain,
+
+    input  logic        short_frame,
+    input  logic        long_frame,
+    input  logic        line_gap,
+    input  logic        marker_error,
+    input  logic        lockstep_error,
+    input  logic        fifo_overflow,
+    input  logic        disp_sat,
+    input  logic        sample_dropped,
+    input  logic        gap_counted,
+    input  logic [5:0]  fifo_level,
+    input  logic [5:0]  fifo_peak,
+    output logic        peak_clear
+);
+
+    typedef enum logic [1:0] {
+        IDLE  = 2'd0,
+        CHECK = 2'd1,
+        WAIT  = 2'd2,
+        ACK   = 2'd3
+    } commit_state_t;
+
+    commit_state_t state;
+    commit_state_t state_next;
+
+    logic        commit_seen;
+    logic        status_seen;
+    logic        ring_up;
+    logic        copy;
+    logic        legal;
+    logic        apply;
+    logic        reject;
+    logic        drop;
+    logic        clear;
+    logic        track_change;
+    logic [19:0] pixels;
+    logic [8:0]  depth_last;
+    logic [8:0]  tail_first;
+    logic [8:0]  pixel_last;
+    logic [2:0]  settle;
+    logic [8:0]  sticky;
+    logic [8:0]  events;
+    logic [15:0] dropped_base;
+    logic [15:0] gaps_base;
+    logic [15:0] dropped_total;
+    logic [15:0] gaps_total;
+    logic        hold_load;
+    logic        clk_copy;
+    logic        clk_apply;
+    logic        clk_hold;
+
+    logic        stage_enable;
+    logic        stage_restart;
+    logic        stage_clear;
+    logic [9:0]  stage_depth;
+    logic [9:0]  stage_lines;
+    logic [15:0] stage_recip;
+    logic [3:0]  stage_gain;
+
+    logic        core_enable;
+    logic [9:0]  core_depth;
+    logic [9:0]  core_lines;
+
+    // ------------------------------------------------------------------------
+    // Synchronizers
+    // ------------------------------------------------------------------------
+
+    swt_sync u_commit_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (commit_req),
+        .q     (commit_seen)
+    );
+
+    swt_sync u_status_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (status_req),
+        .q     (status_seen)
+    );
+
+    // Cleared at once by a ring reset, so no commit is applied after it
+    swt_reset_sync u_ring_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (ring_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (ring_up)
+    );
+
+    // ------------------------------------------------------------------------
+    // Staging register
+    // ------------------------------------------------------------------------
+
+    // The request holds the shadow set stable while it is copied
+    assign copy = (state == IDLE) & commit_seen & ring_up;
+
+    // Open during reset, so that a two-state simulation also resets the gated flops
+    swt_clock_gate u_copy_gate (
+        .clk       (clk),
+        .enable    (copy | !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_copy)
+    );
+
+    always_ff @(posedge clk_copy or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_enable  <= 1'b0;
+            stage_restart <= 1'b0;
+            stage_clear   <= 1'b0;
+            stage_depth   <= '0;
+            stage_lines   <= '0;
+            stage_recip   <= '0;
+            stage_gain    <= '0;
+        end else begin
+            stage_enable  <= shadow_enable;
+            stage_restart <= shadow_restart;
+            stage_clear   <= shadow_clear;
+            stage_depth   <= shadow_depth;
+            stage_lines   <= shadow_lines;
+            stage_recip   <= shadow_recip;
+            stage_gain    <= shadow_gain;
+        end
+    end
+
+    // Region check
+    assign pixels     = stage_depth * stage_lines;
+    assign legal      = (stage_depth >= 10'd8) & (pixels >= 20'd28) & (pixels <= 20'd512);
+    assign depth_last = stage_depth[8:0] - 9'd1;
+    assign tail_first = stage_depth[8:0] - 9'd3;
+    assign pixel_last = pixels[8:0] - 9'd1;
+
+    // ------------------------------------------------------------------------
+    // Commit sequence
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            settle <= '0;
+        else if (copy)
+            settle <= '0;
+        else if (settle != 3'd7)
+            settle <= settle + 3'd1;
+    end
+
+    assign apply  = (state == WAIT) & commit_seen & ring_up & frame_start & (settle == 3'd7);
+    assign reject = (state == CHECK) & !legal;
+    assign drop   = (state == WAIT) & !(commit_seen & ring_up);
+    assign clear  = (state == CHECK) & stage_clear;
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            IDLE: begin
+                if (copy)
+                    state_next = CHECK;
+            end
+            CHECK: begin
+                state_next = legal ? WAIT : ACK;
+            end
+            WAIT: begin
+                if (drop)
+                    state_next = IDLE;
+                else if (apply)
+                    state_next = ACK;
+            end
+            ACK: begin
+                if (!commit_seen)
+                    state_next = IDLE;
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state      <= IDLE;
+            commit_ack <= 1'b0;
+        end else begin
+            state      <= state_next;
+            commit_ack <= state_next == ACK;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Core configuration copy
+    // ------------------------------------------------------------------------
+
+    assign track_change = stage_restart | (stage_depth != core_depth) | (stage_lines != core_lines) | (stage_enable & !core_enable);
+
+    // The frame-start sample needs only ENABLE and the history from the new set
+    assign cfg_enable      = apply ? stage_enable : core_enable;
+    assign cfg_track_start = apply & track_change;
+
+    swt_clock_gate u_apply_gate (
+        .clk       (clk),
+        .enable    (apply | !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_apply)
+    );
+
+    always_ff @(posedge clk_apply or negedge rst_n) begin
+        if (!rst_n) begin
+            core_enable    <= 1'b1;
+            core_depth     <= 10'd64;
+            core_lines     <= 10'd8;
+            cfg_recip      <= 16'h1000;
+            cfg_gain       <= 4'd8;
+            cfg_depth_last <= 9'd63;
+            cfg_tail_first <= 9'd61;
+            cfg_pixel_last <= 9'd511;
+        end else begin
+            core_enable    <= stage_enable;
+            core_depth     <= stage_depth;
+            core_lines     <= stage_lines;
+            cfg_recip      <= stage_recip;
+            cfg_gain       <= stage_gain;
+            cfg_depth_last <= depth_last;
+            cfg_tail_first <= tail_first;
+            cfg_pixel_last <= pixel_last;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sticky status and counters
+    // ------------------------------------------------------------------------
+
+    assign events = {disp_sat, fifo_overflow, lockstep_error, marker_error, line_gap, long_frame, short_frame, drop, reject};
+
+    assign dropped_base = clear ? 16'd0 : dropped_total;
+    assign gaps_base    = clear ? 16'd0 : gaps_total;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sticky        <= '0;
+            dropped_total <= '0;
+            gaps_total    <= '0;
+        end else begin
+            sticky        <= (clear ? 9'd0 : sticky) | events;
+            dropped_total <= dropped_base + {15'd0, sample_dropped & (dropped_base != 16'hFFFF)};
+            gaps_total    <= gaps_base + {15'd0, gap_counted & (gaps_base != 16'hFFFF)};
+        end
+    end
+
+    assign peak_clear = clear;
+
+    // ------------------------------------------------------------------------
+    // Status snapshot
+    // ------------------------------------------------------------------------
+
+    assign hold_load = status_seen & !status_ack;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            status_ack <= 1'b0;
+        else
+            status_ack <= status_seen;
+    end
+
+    swt_clock_gate u_hold_gate (
+        .clk       (clk),
+        .enable    (hold_load | !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_hold)
+    );
+
+    always_ff @(posedge clk_hold or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_status  <= '0;
+            hold_dropped <= '0;
+            hold_gaps    <= '0;
+            hold_level   <= '0;
+            hold_peak    <= '0;
+            hold_depth   <= 10'd64;
+            hold_lines   <= 10'd8;
+            hold_recip   <= 16'h1000;
+            hold_gain    <= 4'd8;
+            hold_enable  <= 1'b1;
+        end else begin
+            hold_status  <= sticky;
+            hold_dropped <= dropped_total;
+            hold_gaps    <= gaps_total;
+            hold_level   <= fifo_level;
+            hold_peak    <= fifo_peak;
+            hold_depth   <= core_depth;
+            hold_lines   <= core_lines;
+            hold_recip   <= cfg_recip;
+            hold_gain    <= cfg_gain;
+            hold_enable  <= core_enable;
+        end
+    end
+
+endmodule
