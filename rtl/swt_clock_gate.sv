@@ -1,19 +1,19 @@
 // ----------------------------------------------------------------------------
-// swt_clock_gate.sv  Integrated clock gate with scan enable
+// swt_clock_gate.sv  Scan-enabled clock gate of the kit
 // ----------------------------------------------------------------------------
 
 module swt_clock_gate (
-    input  logic clk,
-    input  logic enable,
-    input  logic scan_en,
-    output logic clk_gated
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic clk_gated
 );
 
-    sg13g2_slgcp_1 u_cell (
-        .GCLK (clk_gated),
-        .GATE (enable),
-        .CLK  (clk),
-        .SCE  (scan_en)
-    );
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (clk_gated),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_en)
+  );
 
 endmodule
