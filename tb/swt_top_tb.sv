@@ -1,0 +1,2258 @@
+// ----------------------------------------------------------------------------
+// swt_top_tb.sv  Self-checking bench of the top level
+// ----------------------------------------------------------------------------
+
+module swt_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import swt_model_pkg::*;
+  import swt_top_tb_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real RING_PERIOD   = 40.0;
+  localparam real RING_PHASE    = 13.3;
+  localparam int  ARRIVAL       = TOP_LATENCY - 1;
+  localparam int  FIFO_DEPTH    = 32;
+  localparam int  APPLY_DELAY   = 8;
+  localparam int  START_SPACING = 32;
+  localparam int  NEVER         = 32'h7FFF_FFFF;
+
+  // Allow 16 clk cycles for the copy of a commit and 20 ring_clk cycles for
+  // PENDING to clear, which the specification does not bound. A frame start or
+  // ring write inside either window is reported as a fault of the scenario.
+  localparam int  COPY_SPREAD    = 16;
+  localparam int  PENDING_SPREAD = 20;
+
+  localparam int  READY_ALWAYS   = 0;
+  localparam int  READY_PERIODIC = 1;
+  localparam int  READY_RANDOM   = 2;
+
+  localparam int  PENDING_NONE     = 0;
+  localparam int  PENDING_SET      = 1;
+  localparam int  PENDING_CLEARING = 2;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic [23:0] iq_data  [4];
+  logic        iq_valid [4];
+  logic        iq_sof   [4];
+  logic        iq_sol   [4];
+  logic [63:0] axis_tdata;
+  logic        axis_tvalid;
+  logic        axis_tuser;
+  logic        axis_tlast;
+  logic        axis_tready;
+  logic        ring_in_data;
+  logic        ring_in_frame;
+  logic        ring_out_data;
+  logic        ring_out_frame;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  swt_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .iq0_data       (iq_data[0]),
+    .iq0_valid      (iq_valid[0]),
+    .iq0_sof        (iq_sof[0]),
+    .iq0_sol        (iq_sol[0]),
+    .iq1_data       (iq_data[1]),
+    .iq1_valid      (iq_valid[1]),
+    .iq1_sof        (iq_sof[1]),
+    .iq1_sol        (iq_sol[1]),
+    .iq2_data       (iq_data[2]),
+    .iq2_valid      (iq_valid[2]),
+    .iq2_sof        (iq_sof[2]),
+    .iq2_sol        (iq_sol[2]),
+    .iq3_data       (iq_data[3]),
+    .iq3_valid      (iq_valid[3]),
+    .iq3_sof        (iq_sof[3]),
+    .iq3_sol        (iq_sol[3]),
+    .axis_tdata     (axis_tdata),
+    .axis_tvalid    (axis_tvalid),
+    .axis_tuser     (axis_tuser),
+    .axis_tlast     (axis_tlast),
+    .axis_tready    (axis_tready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  // run control
+  bit             bench_ready = 1'b0;
+  real            period_ns;
+  string          test_name;
+  int unsigned    seed;
+  int unsigned    random_state;
+  int             errors;
+  int             cycle;
+  int             ring_cycle;
+  event           core_tick;
+  event           ring_tick;
+
+  // stimulus queue
+  word_t          stim_q [$];
+  frame_options_t stream_options;
+  int             stream_left;
+  int             frame_serial;
+  int             sof_count;
+  real            lane_phase [4];
+  real            lane_axial [4];
+  real            lane_line [4];
+  real            lane_slow [4];
+
+  // AXI sink
+  int             ready_mode;
+  int             ready_period;
+  int             ready_percent;
+  int             ready_stalls_left;
+  int             ready_low_from;
+  int             ready_low_to;
+  bit             ready_log [4096];
+
+  // core domain reset
+  bit             req_core_assert;
+  bit             req_core_release;
+  bit             core_down;
+  int             accept_from;
+  realtime        core_assert_time;
+  realtime        core_release_time;
+
+  // sequencer model
+  config_t        core_cfg;
+  config_t        frame_cfg;
+  bit             frame_open;
+  int             frame_pixels;
+  int             pixel_next;
+  int             frame_hist;
+  int             frame_id;
+  bit             next_start;
+  bit             in_gap;
+  bit             have_last_start;
+  int             last_start;
+  bit             lane_poison [4];
+  int             poison_bound [4];
+  logic [63:0]    beat_data [$];
+  logic [3:0]     beat_care [$];
+  bit             beat_sat [$];
+  bit             beat_maybe [$];
+  swt_lane_model  lane_model [4];
+
+  // commit model
+  bit             commit_active;
+  realtime        commit_time;
+  config_t        commit_cfg;
+  bit             commit_restart;
+  realtime        clear_until;
+
+  // merge model
+  beat_t          arrivals [int];
+  beat_t          fifo_q [$];
+  beat_t          out_beat;
+  bit             out_full;
+  bit             axis_checking;
+  int             transfers;
+  int             first_transfer;
+  int             last_transfer;
+  int             drops;
+
+  // status model
+  logic [15:0]    sticky;
+  bit             ring_dropped;
+  int             dropped_count;
+  int             gap_count;
+  int             fifo_high;
+  logic [15:0]    status_care;
+  bit             dropped_care;
+  bit             gaps_care;
+  value_history   reg_history [16];
+
+  // ring domain
+  logic [2:0]     shadow_ctrl;
+  logic [9:0]     shadow_depth;
+  logic [9:0]     shadow_lines;
+  logic [15:0]    shadow_recip;
+  logic [3:0]     shadow_gain;
+  int             pending_state;
+  realtime        pending_clear_time;
+  realtime        pending_clear_spread;
+  bit             pending_seen_clear;
+  bit             req_ring_assert;
+  bit             req_ring_release;
+  bit             ring_down;
+  int             ring_accept_from;
+  bit             ring_checking;
+  bit             tx_frame_q [$];
+  bit             tx_data_q [$];
+  ring_transfer   tx_transfer_q [$];
+  int             tx_index_q [$];
+  bit             tx_last_frame;
+  ring_transfer   expect_q [$];
+
+  // ==========================================================================
+  // Utilities
+  // ==========================================================================
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 25)
+      $display("MISMATCH clk %0d ring %0d (%0t): %s", cycle, ring_cycle, $realtime, message);
+  endfunction
+
+  function automatic void bench_fault(input string message);
+    fail({"scenario: ", message});
+  endfunction
+
+  function automatic realtime clk_time(input real cycles);
+    return cycles * period_ns;
+  endfunction
+
+  function automatic realtime ring_time(input real cycles);
+    return cycles * RING_PERIOD;
+  endfunction
+
+  function automatic realtime copy_window();
+    return ring_time(16) + clk_time(8);
+  endfunction
+
+  function automatic realtime pending_window();
+    return ring_time(PENDING_SPREAD);
+  endfunction
+
+  function automatic bit config_legal(input config_t c);
+    int pixels;
+    pixels = int'(c.depth) * int'(c.lines);
+    return c.depth >= 8 && c.depth <= 512 && c.lines >= 1 && pixels >= 28 && pixels <= 512;
+  endfunction
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+
+  function automatic logic [15:0] status_value();
+    logic [15:0] value;
+    value = sticky;
+    if (ring_dropped)
+      value[ST_DROPPED] = 1'b1;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] fifo_value();
+    return {2'b00, 6'(fifo_high), 2'b00, 6'(fifo_q.size())};
+  endfunction
+
+  function automatic void publish(input logic [4:0] addr, input logic [15:0] value, input realtime early,
+                                  input realtime late);
+    if (ring_down && addr >= REG_STATUS)
+      return;
+    reg_history[addr].push(value, early, late);
+  endfunction
+
+  function automatic void publish_status(input realtime early, input realtime late);
+    publish(REG_STATUS, status_value(), early, late);
+    publish(REG_DROPPED, 16'(dropped_count), early, late);
+    publish(REG_GAPS, 16'(gap_count), early, late);
+    publish(REG_FIFO, fifo_value(), early, late);
+  endfunction
+
+  function automatic void publish_active(input realtime early, input realtime late);
+    publish(REG_ACT_DEPTH, {6'd0, core_cfg.depth}, early, late);
+    publish(REG_ACT_LINES, {6'd0, core_cfg.lines}, early, late);
+    publish(REG_ACT_RECIP, core_cfg.recip, early, late);
+    publish(REG_ACT_GAIN, {11'd0, core_cfg.enable, core_cfg.gain}, early, late);
+  endfunction
+
+  function automatic void publish_shadow(input realtime early, input realtime late);
+    publish(REG_CTRL, {13'd0, shadow_ctrl}, early, late);
+    publish(REG_DEPTH, {6'd0, shadow_depth}, early, late);
+    publish(REG_LINES, {6'd0, shadow_lines}, early, late);
+    publish(REG_RECIP, shadow_recip, early, late);
+    publish(REG_GAIN, {12'd0, shadow_gain}, early, late);
+  endfunction
+
+  function automatic logic [15:0] read_mask(input logic [4:0] addr);
+    logic [15:0] mask;
+    mask = 16'hFFFF;
+    if (addr == REG_STATUS)
+      mask = mask & ~(~status_care & 16'h01FF);
+    if (addr == REG_DROPPED && !dropped_care)
+      mask = 16'h0000;
+    if (addr == REG_GAPS && !gaps_care)
+      mask = 16'h0000;
+    return mask;
+  endfunction
+
+  function automatic void note_event(input realtime t);
+    if (t < clear_until)
+      bench_fault("a status event falls inside the window of a CLEAR");
+  endfunction
+
+  function automatic void raise(input int bit_index, input realtime t);
+    if (sticky[bit_index])
+      return;
+    note_event(t);
+    sticky[bit_index] = 1'b1;
+    publish(REG_STATUS, status_value(), t, t + copy_window());
+  endfunction
+
+  function automatic void count_dropped(input realtime t);
+    note_event(t);
+    if (dropped_count < 65535)
+      dropped_count++;
+    publish(REG_DROPPED, 16'(dropped_count), t, t + copy_window());
+  endfunction
+
+  function automatic void count_gap(input realtime t);
+    note_event(t);
+    if (gap_count < 65535)
+      gap_count++;
+    publish(REG_GAPS, 16'(gap_count), t, t + copy_window());
+  endfunction
+
+  function automatic void poison_lane(input int lane);
+    lane_poison[lane]      = 1'b1;
+    status_care[ST_SHORT]  = 1'b0;
+    status_care[ST_LONG]   = 1'b0;
+    status_care[ST_GAP]    = 1'b0;
+    status_care[ST_MARKER] = 1'b0;
+    dropped_care           = 1'b0;
+    gaps_care              = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Commit model
+  // ==========================================================================
+
+  function automatic void pending_clearing(input realtime t, input realtime spread);
+    pending_state        = PENDING_CLEARING;
+    pending_clear_time   = t;
+    pending_clear_spread = spread + pending_window();
+    pending_seen_clear   = 1'b0;
+    shadow_ctrl[2:1]     = 2'b00;
+    publish(REG_COMMIT, 16'h0000, t, t + pending_clear_spread);
+    publish(REG_CTRL, {13'd0, shadow_ctrl}, t, t + pending_clear_spread);
+  endfunction
+
+  function automatic int pending_at(input realtime t);
+    if (pending_state == PENDING_CLEARING && (pending_seen_clear || t >= pending_clear_time + pending_clear_spread))
+      pending_state = PENDING_NONE;
+    return pending_state;
+  endfunction
+
+  function automatic int core_reset_seen(input realtime t);
+    if (core_down)
+      return t >= core_assert_time + ring_time(4) ? 1 : 2;
+    if (t < core_release_time + ring_time(4) + clk_time(4))
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic void clear_status(input realtime t);
+    realtime late;
+    late          = t + clk_time(COPY_SPREAD) + copy_window();
+    sticky        = '0;
+    ring_dropped  = 1'b0;
+    dropped_count = 0;
+    gap_count     = 0;
+    fifo_high     = fifo_q.size();
+    status_care   = '1;
+    dropped_care  = 1'b1;
+    gaps_care     = 1'b1;
+    clear_until   = t + clk_time(COPY_SPREAD);
+    publish_status(t, late);
+  endfunction
+
+  function automatic void start_commit(input realtime t);
+    config_t staged;
+    pending_state = PENDING_SET;
+    publish(REG_COMMIT, 16'h0001, t, t);
+    staged.enable = shadow_ctrl[0];
+    staged.depth  = shadow_depth;
+    staged.lines  = shadow_lines;
+    staged.recip  = shadow_recip;
+    staged.gain   = shadow_gain;
+    if (shadow_ctrl[2])
+      clear_status(t);
+    if (!config_legal(staged)) begin
+      if (!sticky[ST_REJECTED]) begin
+        sticky[ST_REJECTED] = 1'b1;
+        publish(REG_STATUS, status_value(), t, t + clk_time(COPY_SPREAD) + copy_window());
+      end
+      pending_clearing(t, clk_time(COPY_SPREAD));
+      return;
+    end
+    commit_active  = 1'b1;
+    commit_time    = t;
+    commit_cfg     = staged;
+    commit_restart = shadow_ctrl[1];
+  endfunction
+
+  function automatic bit apply_commit(input realtime t);
+    bit restart;
+    restart = commit_restart || commit_cfg.depth != core_cfg.depth || commit_cfg.lines != core_cfg.lines ||
+              (!core_cfg.enable && commit_cfg.enable);
+    core_cfg      = commit_cfg;
+    commit_active = 1'b0;
+    publish_active(t, t + copy_window());
+    pending_clearing(t, 0.0);
+    return restart;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  function automatic logic [11:0] to_s12(input real value);
+    int rounded;
+    rounded = int'(value);
+    if (rounded > 2047)
+      rounded = 2047;
+    if (rounded < -2048)
+      rounded = -2048;
+    return 12'(rounded);
+  endfunction
+
+  function automatic logic [23:0] sample_value(input int lane, input int mode, input int serial, input int pixel,
+                                               input int depth_index, input int line_index);
+    real phase;
+    real amplitude;
+    real noise_i;
+    real noise_q;
+    noise_i = 0.0;
+    noise_q = 0.0;
+    case (mode)
+      MODE_RANDOM:
+        return 24'(random32());
+      MODE_NEG:
+        return {12'h800, 12'h800};
+      MODE_POS:
+        return {12'h7FF, 12'h7FF};
+      MODE_CORNERS:
+        return {(random32() % 2 == 0) ? 12'h800 : 12'h7FF, (random32() % 2 == 0) ? 12'h800 : 12'h7FF};
+      MODE_SPIN: begin
+        amplitude = 2047.0;
+        phase     = lane_phase[lane] + 0.02 * depth_index + 1.2 * serial;
+      end
+      default: begin
+        amplitude = 1400.0;
+        phase     = lane_phase[lane] + lane_axial[lane] * depth_index + lane_line[lane] * line_index +
+                    lane_slow[lane] * serial * (1.0 + 0.5 * $sin(0.05 * pixel));
+        noise_i   = real'(random_range(-64, 64));
+        noise_q   = real'(random_range(-64, 64));
+      end
+    endcase
+    return {to_s12(amplitude * $cos(phase) + noise_i), to_s12(amplitude * $sin(phase) + noise_q)};
+  endfunction
+
+  function automatic word_t idle_word();
+    word_t w;
+    for (int k = 0; k < 4; k++) begin
+      w.lane[k].valid = 1'b0;
+      w.lane[k].sof   = 1'b0;
+      w.lane[k].sol   = 1'b0;
+      w.lane[k].data  = 24'(random32());
+    end
+    return w;
+  endfunction
+
+  function automatic word_t loose_word();
+    word_t w;
+    w = idle_word();
+    for (int k = 0; k < 4; k++)
+      w.lane[k].valid = 1'b1;
+    return w;
+  endfunction
+
+  function automatic void push_frame(input frame_options_t options);
+    int    pixels;
+    int    position;
+    int    line_index;
+    word_t w;
+
+    pixels = options.depth * options.lines;
+    for (int p = 0; p < options.count; p++) begin
+      position   = p % options.depth;
+      line_index = p / options.depth;
+      for (int k = 0; k < 4; k++) begin
+        w.lane[k].valid = 1'b1;
+        w.lane[k].sof   = (p == 0);
+        w.lane[k].sol   = (position == 0);
+        w.lane[k].data  = sample_value(k, options.mode, frame_serial, p, position, line_index);
+        if (p == options.marker_at)
+          w.lane[k].sol = !w.lane[k].sol;
+      end
+      if (options.skew_lane >= 0)
+        w.lane[options.skew_lane].sof = (p == 1);
+      stim_q.push_back(w);
+
+      // idle cycles
+      if (p == options.gap_at)
+        repeat (options.gap_length) stim_q.push_back(idle_word());
+      else if (position == options.depth - 1 && p < pixels - 1 && p < options.count - 1)
+        repeat (options.line_gap) stim_q.push_back(idle_word());
+    end
+    repeat (options.frame_gap) stim_q.push_back(idle_word());
+    frame_serial++;
+  endfunction
+
+  function automatic bit ready_for(input int e);
+    if (e >= ready_low_from && e < ready_low_to)
+      return 1'b0;
+    case (ready_mode)
+      READY_PERIODIC:
+        if (ready_stalls_left != 0 && e % ready_period == 0) begin
+          if (ready_stalls_left > 0)
+            ready_stalls_left--;
+          return 1'b0;
+        end
+      READY_RANDOM:
+        return random_range(0, 99) < ready_percent;
+      default: ;
+    endcase
+    return 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Sequencer model
+  // ==========================================================================
+
+  function automatic longint max_increment(input config_t c);
+    longint m;
+    longint v;
+    m = 2 * longint'(c.recip);
+    if (m > 65535)
+      m = 65535;
+    v = (32768 * m) >>> (24 - int'(c.gain));
+    if (v > 32767)
+      v = 32767;
+    return v + 1;
+  endfunction
+
+  // Collects the frame's samples from the queued words and runs the lane
+  // models, so every beat of the frame is known before its first one leaves.
+  function automatic void prepare_frame(input word_t first);
+    int          depth;
+    int          count;
+    int          scan_end;
+    int          known;
+    bit          marker;
+    bit          gap;
+    bit          differs [4];
+    bit          unknown;
+    longint      bound;
+    longint      prior;
+    logic [23:0] samples [$];
+    logic [15:0] disp [$];
+    bit          sat [$];
+
+    depth    = int'(frame_cfg.depth);
+    count    = 1;
+    scan_end = -1;
+    marker   = (first.lane[0].sol !== 1'b1);
+    gap      = 1'b0;
+    for (int k = 0; k < 4; k++)
+      differs[k] = first.lane[k].valid !== first.lane[0].valid || first.lane[k].sof !== first.lane[0].sof ||
+                   first.lane[k].sol !== first.lane[0].sol;
+
+    // look ahead
+    for (int i = 0; i < stim_q.size() && count < frame_pixels; i++) begin
+      if (stim_q[i].lane[0].valid && stim_q[i].lane[0].sof)
+        break;
+      for (int k = 1; k < 4; k++)
+        if (stim_q[i].lane[k].valid !== stim_q[i].lane[0].valid || stim_q[i].lane[k].sof !== stim_q[i].lane[0].sof ||
+            stim_q[i].lane[k].sol !== stim_q[i].lane[0].sol)
+          differs[k] = 1'b1;
+      if (stim_q[i].lane[0].valid) begin
+        if (stim_q[i].lane[0].sol !== ((count % depth) == 0))
+          marker = 1'b1;
+        count++;
+      end else if ((count - 1) % depth < depth - 1) begin
+        gap = 1'b1;
+      end
+      scan_end = i;
+    end
+    known = (count < frame_pixels) ? count - 3 : count;
+    bound = max_increment(frame_cfg);
+
+    beat_data.delete();
+    beat_care.delete();
+    beat_sat.delete();
+    beat_maybe.delete();
+    for (int p = 0; p < count; p++) begin
+      beat_data.push_back('0);
+      beat_care.push_back(4'hF);
+      beat_sat.push_back(1'b0);
+      beat_maybe.push_back(1'b0);
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (differs[k])
+        lane_poison[k] = 1'b1;
+      if (lane_poison[k] && frame_hist != 0)
+        poison_bound[k] += int'(bound);
+
+      samples.delete();
+      samples.push_back(first.lane[k].data);
+      for (int i = 0; i <= scan_end; i++)
+        if (stim_q[i].lane[0].valid && samples.size() < count)
+          samples.push_back(stim_q[i].lane[k].data);
+
+      for (int p = 0; p < count; p++) begin
+        unknown = marker || gap || lane_poison[k] || p >= known;
+        if (!unknown || frame_hist == 0)
+          continue;
+        prior = longint'($signed(lane_model[k].state[p][15:0]));
+        if (prior < 0)
+          prior = -prior;
+        if (lane_poison[k] ? poison_bound[k] >= 32767 : prior + bound >= 32767)
+          beat_maybe[p] = 1'b1;
+      end
+
+      lane_model[k].frame(samples, depth, int'(frame_cfg.lines), frame_hist, frame_cfg.recip, frame_cfg.gain,
+                          disp, sat);
+      for (int p = 0; p < count; p++) begin
+        unknown = marker || gap || lane_poison[k] || p >= known;
+        beat_data[p][16*k +: 16] = disp[p];
+        if (unknown)
+          beat_care[p][k] = 1'b0;
+        else if (sat[p])
+          beat_sat[p] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void accept_pixel(input int e, input realtime t, input word_t w);
+    beat_t b;
+    int    p;
+    p = pixel_next;
+    if (w.lane[0].sol !== ((p % int'(frame_cfg.depth)) == 0)) begin
+      raise(ST_MARKER, t);
+      next_start = 1'b1;
+    end
+    b.data      = '0;
+    b.care      = 4'h0;
+    b.sat       = 1'b0;
+    b.sat_maybe = 1'b1;
+    if (p < beat_data.size()) begin
+      b.data      = beat_data[p];
+      b.care      = beat_care[p];
+      b.sat       = beat_sat[p];
+      b.sat_maybe = beat_maybe[p];
+    end else begin
+      bench_fault($sformatf("pixel %0d of frame %0d was not in the look-ahead", p, frame_id));
+    end
+    b.user    = (p == 0);
+    b.last    = (p == frame_pixels - 1);
+    b.arrival = e + ARRIVAL;
+    b.frame   = frame_id;
+    b.pixel   = p;
+    arrivals[e + ARRIVAL] = b;
+    pixel_next++;
+  endfunction
+
+  function automatic void frame_start(input int e, input realtime t, input word_t w);
+    bit restart;
+    bit short_frame;
+
+    // pending commit
+    restart = 1'b0;
+    if (commit_active && (!have_last_start || e - last_start >= START_SPACING)) begin
+      if (t >= commit_time + clk_time(COPY_SPREAD + APPLY_DELAY))
+        restart = apply_commit(t);
+      else if (t >= commit_time + clk_time(APPLY_DELAY))
+        bench_fault("a frame starts while the copy of a commit is still uncertain");
+    end
+    have_last_start = 1'b1;
+    last_start      = e;
+
+    // length of the open frame
+    short_frame = frame_open && pixel_next < frame_pixels;
+    if (short_frame)
+      raise(ST_SHORT, t);
+
+    if (!core_cfg.enable) begin
+      frame_open = 1'b0;
+      next_start = 1'b1;
+      return;
+    end
+
+    // frame history
+    if (restart) begin
+      for (int k = 0; k < 4; k++) begin
+        lane_poison[k]  = 1'b0;
+        poison_bound[k] = 0;
+      end
+    end
+    if (restart || next_start || short_frame)
+      frame_hist = 0;
+    else
+      frame_hist = (frame_hist == 0) ? 1 : 2;
+
+    frame_open   = 1'b1;
+    frame_cfg    = core_cfg;
+    frame_pixels = int'(core_cfg.depth) * int'(core_cfg.lines);
+    pixel_next   = 0;
+    next_start   = 1'b0;
+    in_gap       = 1'b0;
+    frame_id++;
+    prepare_frame(w);
+    accept_pixel(e, t, w);
+  endfunction
+
+  function automatic void seq_step(input int e, input realtime t, input word_t w);
+    pin_t lead;
+    lead = w.lane[0];
+
+    // lockstep check
+    for (int k = 1; k < 4; k++)
+      if (w.lane[k].valid !== lead.valid || w.lane[k].sof !== lead.sof || w.lane[k].sol !== lead.sol) begin
+        raise(ST_LOCKSTEP, t);
+        poison_lane(k);
+      end
+
+    if (lead.valid && lead.sof) begin
+      frame_start(e, t, w);
+      return;
+    end
+    if (!frame_open)
+      return;
+
+    // accepted samples
+    if (lead.valid) begin
+      in_gap = 1'b0;
+      if (pixel_next >= frame_pixels) begin
+        raise(ST_LONG, t);
+        count_dropped(t);
+        return;
+      end
+      accept_pixel(e, t, w);
+      return;
+    end
+
+    // gap inside a line
+    if (!in_gap && pixel_next < frame_pixels &&
+        (pixel_next - 1) % int'(frame_cfg.depth) < int'(frame_cfg.depth) - 1) begin
+      in_gap     = 1'b1;
+      next_start = 1'b1;
+      raise(ST_GAP, t);
+      count_gap(t);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Merge model
+  // ==========================================================================
+
+  function automatic void note_transfer(input int e);
+    int from;
+    if (e < out_beat.arrival + 1 || e <= last_transfer)
+      bench_fault($sformatf("transfer at %0d breaks the order of section 7.3", e));
+    from = out_beat.arrival + 1;
+    if (last_transfer + 1 > from)
+      from = last_transfer + 1;
+    for (int x = from; x < e; x++)
+      if (ready_log[x % 4096])
+        bench_fault($sformatf("beat of pixel %0d could have left at %0d, not %0d", out_beat.pixel, x, e));
+    if (transfers == 0)
+      first_transfer = e;
+    last_transfer = e;
+    transfers++;
+  endfunction
+
+  function automatic void merge_step(input int e, input realtime t, input bit ready);
+    beat_t b;
+    bit    arriving;
+
+    arriving = arrivals.exists(e);
+    if (arriving) begin
+      b = arrivals[e];
+      arrivals.delete(e);
+      if (b.sat)
+        raise(ST_SAT, t);
+      else if (b.sat_maybe && !sticky[ST_SAT])
+        status_care[ST_SAT] = 1'b0;
+    end
+
+    // output register, FIFO, arriving beat
+    if (out_full && ready) begin
+      out_full = 1'b0;
+      note_transfer(e);
+    end
+    if (!out_full) begin
+      if (fifo_q.size() > 0) begin
+        out_beat = fifo_q.pop_front();
+        out_full = 1'b1;
+      end else if (arriving) begin
+        out_beat = b;
+        out_full = 1'b1;
+        arriving = 1'b0;
+      end
+    end
+    if (arriving) begin
+      if (fifo_q.size() < FIFO_DEPTH) begin
+        fifo_q.push_back(b);
+      end else begin
+        drops++;
+        raise(ST_OVERFLOW, t);
+      end
+    end
+
+    if (fifo_q.size() > fifo_high)
+      fifo_high = fifo_q.size();
+    publish(REG_FIFO, fifo_value(), t, t + copy_window());
+  endfunction
+
+  function automatic void check_axis();
+    string where;
+    if (!axis_checking)
+      return;
+    where = $sformatf("frame %0d pixel %0d", out_beat.frame, out_beat.pixel);
+    if (axis_tvalid !== out_full)
+      fail($sformatf("axis_tvalid %b, expected %b (%s)", axis_tvalid, out_full, where));
+    if (axis_tuser !== out_beat.user || axis_tlast !== out_beat.last)
+      fail($sformatf("tuser/tlast %b%b, expected %b%b (%s)", axis_tuser, axis_tlast, out_beat.user, out_beat.last,
+                     where));
+    if ($isunknown(axis_tdata))
+      fail($sformatf("axis_tdata unknown: %h (%s)", axis_tdata, where));
+    for (int k = 0; k < 4; k++)
+      if (out_beat.care[k] && axis_tdata[16*k +: 16] !== out_beat.data[16*k +: 16])
+        fail($sformatf("lane %0d displacement 0x%04h, expected 0x%04h (%s)", k, axis_tdata[16*k +: 16],
+                       out_beat.data[16*k +: 16], where));
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_reset_model(input realtime t);
+    core_down        = 1'b1;
+    core_assert_time = t;
+    accept_from      = NEVER;
+
+    // pipeline and merge
+    arrivals.delete();
+    fifo_q.delete();
+    out_full       = 1'b0;
+    out_beat       = '0;
+    out_beat.care  = 4'hF;
+    last_transfer  = -1;
+
+    // sequencer state
+    frame_open      = 1'b0;
+    next_start      = 1'b1;
+    pixel_next      = 0;
+    in_gap          = 1'b0;
+    have_last_start = 1'b0;
+    frame_hist      = 0;
+    for (int k = 0; k < 4; k++) begin
+      lane_poison[k]  = 1'b0;
+      poison_bound[k] = 0;
+    end
+
+    // configuration and status
+    core_cfg      = CONFIG_DEFAULT;
+    sticky        = '0;
+    dropped_count = 0;
+    gap_count     = 0;
+    fifo_high     = 0;
+    status_care   = '1;
+    dropped_care  = 1'b1;
+    gaps_care     = 1'b1;
+    clear_until   = 0.0;
+    if (commit_active) begin
+      commit_active = 1'b0;
+      ring_dropped  = 1'b1;
+      pending_clearing(t, 0.0);
+    end
+  endfunction
+
+  function automatic void core_release_model(input realtime t, input int e);
+    core_down         = 1'b0;
+    core_release_time = t;
+    accept_from       = e + 2;
+    publish_status(core_assert_time, t + copy_window());
+    publish_active(core_assert_time, t + copy_window());
+  endfunction
+
+  function automatic void ring_reset_model(input realtime t);
+    ring_down        = 1'b1;
+    ring_accept_from = NEVER;
+
+    // shadow set
+    shadow_ctrl  = CTRL_ENABLE[2:0];
+    shadow_depth = CONFIG_DEFAULT.depth;
+    shadow_lines = CONFIG_DEFAULT.lines;
+    shadow_recip = CONFIG_DEFAULT.recip;
+    shadow_gain  = CONFIG_DEFAULT.gain;
+    publish_shadow(t, t);
+    pending_state = PENDING_NONE;
+    publish(REG_COMMIT, 16'h0000, t, t);
+    ring_dropped = 1'b0;
+    if (commit_active) begin
+      commit_active       = 1'b0;
+      sticky[ST_DROPPED]  = 1'b1;
+    end
+
+    // status copy returns to its reset values
+    reg_history[REG_STATUS].push(16'h0000, t, t);
+    reg_history[REG_DROPPED].push(16'h0000, t, t);
+    reg_history[REG_GAPS].push(16'h0000, t, t);
+    reg_history[REG_FIFO].push(16'h0000, t, t);
+    reg_history[REG_ACT_DEPTH].push({6'd0, CONFIG_DEFAULT.depth}, t, t);
+    reg_history[REG_ACT_LINES].push({6'd0, CONFIG_DEFAULT.lines}, t, t);
+    reg_history[REG_ACT_RECIP].push(CONFIG_DEFAULT.recip, t, t);
+    reg_history[REG_ACT_GAIN].push({11'd0, CONFIG_DEFAULT.enable, CONFIG_DEFAULT.gain}, t, t);
+
+    // frames in flight are lost
+    foreach (expect_q[i]) begin
+      expect_q[i].lost = 1'b1;
+      expect_q[i].done = 1'b1;
+    end
+    expect_q.delete();
+    foreach (tx_transfer_q[i])
+      if (tx_transfer_q[i] != null) begin
+        tx_transfer_q[i].lost = 1'b1;
+        tx_transfer_q[i].done = 1'b1;
+      end
+    tx_frame_q.delete();
+    tx_data_q.delete();
+    tx_transfer_q.delete();
+    tx_index_q.delete();
+  endfunction
+
+  function automatic void ring_release_model(input realtime t, input int r);
+    ring_down        = 1'b0;
+    ring_accept_from = r + 2;
+    publish_status(t, t + copy_window());
+    publish_active(t, t + copy_window());
+  endfunction
+
+  // ==========================================================================
+  // Core clock step
+  // ==========================================================================
+
+  // All core pins change at the falling edge of clk, and the outputs are
+  // compared there, half a cycle clear of the rising edge.
+  task automatic core_step();
+    int      e;
+    realtime t;
+    word_t   w;
+    bit      ready;
+
+    e = cycle + 1;
+    t = $realtime + period_ns / 2.0;
+    check_axis();
+
+    // reset requests
+    if (req_core_assert) begin
+      req_core_assert = 1'b0;
+      rst_n           = 1'b0;
+      core_reset_model($realtime);
+    end
+    if (req_core_release) begin
+      req_core_release = 1'b0;
+      rst_n            = 1'b1;
+      core_release_model($realtime, e);
+    end
+
+    // pins for edge e
+    w = idle_word();
+    if (stim_q.size() > 0)
+      w = stim_q.pop_front();
+    for (int k = 0; k < 4; k++) begin
+      iq_data[k]  = w.lane[k].data;
+      iq_valid[k] = w.lane[k].valid;
+      iq_sof[k]   = w.lane[k].sof;
+      iq_sol[k]   = w.lane[k].sol;
+    end
+    if (w.lane[0].valid && w.lane[0].sof)
+      sof_count++;
+    ready                 = ready_for(e);
+    axis_tready           = ready;
+    ready_log[e % 4096]   = ready;
+
+    // model of edge e
+    if (!core_down && e >= accept_from) begin
+      seq_step(e, t, w);
+      merge_step(e, t, ready);
+    end
+
+    // keep the stream ahead of the pins
+    if (stream_left != 0 && stim_q.size() < 64) begin
+      push_frame(stream_options);
+      if (stream_left > 0)
+        stream_left--;
+    end
+    -> core_tick;
+  endtask
+
+  // ==========================================================================
+  // Ring model and clock step
+  // ==========================================================================
+
+  function automatic bit register_mapped(input logic [4:0] addr);
+    return addr <= REG_COMMIT || (addr >= REG_STATUS && addr <= REG_ACT_GAIN);
+  endfunction
+
+  function automatic void ring_exec(input ring_transfer x, input int k, input realtime t);
+    logic [27:0] f;
+    logic [4:0]  addr;
+    logic [15:0] data;
+    bit          write;
+    bit          refused;
+    realtime     effect;
+
+    f            = x.word;
+    addr         = f[20:16];
+    data         = f[15:0];
+    write        = f[23];
+    effect       = t + RING_PERIOD;
+    x.taken      = 1'b1;
+    x.reply_edge = k + 1;
+    x.read_time  = t;
+    x.care       = '1;
+    x.expected   = f;
+
+    // passed on
+    if (f[22])
+      return;
+    if (f[27:24] != 4'd0) begin
+      x.expected[27:24] = f[27:24] - 4'd1;
+      return;
+    end
+
+    // executed here
+    x.expected[22] = 1'b1;
+    x.expected[21] = 1'b0;
+    if (!register_mapped(addr)) begin
+      x.expected[21] = 1'b1;
+      if (!write)
+        x.care[15:0] = '0;
+      return;
+    end
+    if (!write) begin
+      x.care[15:0] = '0;
+      x.history    = reg_history[addr];
+      x.data_mask  = read_mask(addr);
+      return;
+    end
+
+    refused = 1'b0;
+    if (addr >= REG_STATUS) begin
+      refused = 1'b1;
+    end else begin
+      case (pending_at(t))
+        PENDING_SET:      refused = 1'b1;
+        PENDING_CLEARING: bench_fault("ring write while PENDING is about to clear");
+        default: ;
+      endcase
+      if (!refused && addr == REG_COMMIT)
+        case (core_reset_seen(t))
+          1: refused = 1'b1;
+          2: bench_fault("COMMIT written while the core reset is seen uncertainly");
+          default: ;
+        endcase
+    end
+    x.expected[21] = refused;
+    if (refused)
+      return;
+
+    case (addr)
+      REG_CTRL:  shadow_ctrl  = data[2:0];
+      REG_DEPTH: shadow_depth = data[9:0];
+      REG_LINES: shadow_lines = data[9:0];
+      REG_RECIP: shadow_recip = data;
+      REG_GAIN:  shadow_gain  = data[3:0];
+      default:   ;
+    endcase
+    if (addr == REG_COMMIT)
+      start_commit(effect);
+    else
+      publish_shadow(effect, effect);
+  endfunction
+
+  function automatic void check_reply(input ring_transfer x);
+    logic [4:0] addr;
+    addr = x.word[20:16];
+    if ($isunknown(x.reply)) begin
+      fail($sformatf("ring reply 0x%07h has unknown bits (frame 0x%07h)", x.reply, x.word));
+      return;
+    end
+    if (((x.reply ^ x.expected) & x.care) != '0)
+      fail($sformatf("ring reply 0x%07h, expected 0x%07h under mask 0x%07h (frame 0x%07h)", x.reply, x.expected,
+                     x.care, x.word));
+    if (x.history != null && x.reply[22] && !x.reply[21]) begin
+      if (!x.history.accepts(x.reply[15:0], x.data_mask, x.read_time, clk_time(4)))
+        fail($sformatf("register 0x%02h read 0x%04h, expected %s under mask 0x%04h", addr, x.reply[15:0],
+                       x.history.describe(x.read_time, clk_time(4)), x.data_mask));
+      if (addr == REG_COMMIT && x.reply[0] == 1'b0 && pending_state == PENDING_CLEARING && x.read_time >= pending_clear_time)
+        pending_seen_clear = 1'b1;
+    end
+  endfunction
+
+  function automatic void ring_monitor(input int m);
+    ring_transfer x;
+    int      index;
+    if (!ring_checking)
+      return;
+    if (expect_q.size() > 0 && m >= expect_q[0].reply_edge) begin
+      x     = expect_q[0];
+      index = m - x.reply_edge;
+      if (ring_out_frame !== 1'b1) begin
+        fail($sformatf("no reply bit %0d for ring frame 0x%07h", index, x.word));
+        void'(expect_q.pop_front());
+        x.lost = 1'b1;
+        x.done = 1'b1;
+        return;
+      end
+      x.reply[27 - index] = ring_out_data;
+      if (index == 27) begin
+        void'(expect_q.pop_front());
+        check_reply(x);
+        x.done = 1'b1;
+      end
+      return;
+    end
+    if (ring_out_frame !== 1'b0 || ring_out_data !== 1'b0)
+      fail($sformatf("ring_out frame %b data %b outside any reply", ring_out_frame, ring_out_data));
+  endfunction
+
+  task automatic ring_step();
+    int      r;
+    int      index;
+    realtime t;
+    ring_transfer x;
+    bit      frame_bit;
+    bit      data_bit;
+
+    r = ring_cycle + 1;
+    t = $realtime + RING_PERIOD / 2.0;
+    ring_monitor(ring_cycle);
+
+    // reset requests
+    if (req_ring_assert) begin
+      req_ring_assert = 1'b0;
+      ring_rst_n      = 1'b0;
+      ring_reset_model($realtime);
+    end
+    if (req_ring_release) begin
+      req_ring_release = 1'b0;
+      ring_rst_n       = 1'b1;
+      ring_release_model($realtime, r);
+    end
+
+    // pins for edge r
+    frame_bit = 1'b0;
+    data_bit  = 1'b0;
+    if (tx_frame_q.size() > 0) begin
+      frame_bit = tx_frame_q.pop_front();
+      data_bit  = tx_data_q.pop_front();
+      x         = tx_transfer_q.pop_front();
+      index     = tx_index_q.pop_front();
+      if (x != null) begin
+        if (index == 0)
+          x.first_edge = tx_last_frame ? NEVER : r;
+        if (index == 27 && !ring_down && x.first_edge >= ring_accept_from && x.first_edge != NEVER) begin
+          ring_exec(x, r, t);
+          expect_q.push_back(x);
+        end
+        if (index == x.bits - 1 && !x.taken)
+          x.done = 1'b1;
+      end
+    end
+    ring_in_frame = frame_bit;
+    ring_in_data  = data_bit;
+    tx_last_frame = frame_bit;
+    -> ring_tick;
+  endtask
+
+  // ==========================================================================
+  // Clock processes
+  // ==========================================================================
+
+  always @(posedge clk)
+    if (bench_ready)
+      cycle = cycle + 1;
+
+  always @(posedge ring_clk)
+    if (bench_ready)
+      ring_cycle = ring_cycle + 1;
+
+  always @(negedge clk)
+    if (bench_ready)
+      core_step();
+
+  always @(negedge ring_clk)
+    if (bench_ready)
+      ring_step();
+
+  // asynchronous assertion
+  always @(negedge rst_n)
+    if (bench_ready) begin
+      #0.5;
+      if (axis_tvalid !== 1'b0)
+        fail("axis_tvalid did not fall with rst_n");
+    end
+
+  always @(negedge ring_rst_n)
+    if (bench_ready) begin
+      #0.5;
+      if (ring_out_frame !== 1'b0 || ring_out_data !== 1'b0)
+        fail("ring_out did not fall with ring_rst_n");
+    end
+
+  // ==========================================================================
+  // Procedures of the runs
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(core_tick);
+  endtask
+
+  task automatic wait_ring(input int count);
+    repeat (count) @(ring_tick);
+  endtask
+
+  task automatic settle();
+    wait_ring(20);
+  endtask
+
+  task automatic wait_frames(input int count);
+    int target;
+    target = sof_count + count;
+    while (sof_count < target)
+      @(core_tick);
+  endtask
+
+  task automatic start_stream(input int frames, input frame_options_t options);
+    stream_options = options;
+    stream_left = frames;
+  endtask
+
+  task automatic wait_stream();
+    while (stream_left != 0)
+      @(core_tick);
+  endtask
+
+  task automatic wait_quiet();
+    int guard;
+    guard = 0;
+    while (stream_left != 0 || stim_q.size() > 0 || arrivals.num() > 0 || fifo_q.size() > 0 || out_full) begin
+      @(core_tick);
+      guard++;
+      if (guard > 40000) begin
+        fail("output did not drain");
+        break;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic core_reset_assert();
+    req_core_assert = 1'b1;
+    @(core_tick);
+  endtask
+
+  task automatic core_reset_release();
+    req_core_release = 1'b1;
+    @(core_tick);
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    core_reset_assert();
+    wait_cycles(length);
+    core_reset_release();
+    wait_cycles(4);
+  endtask
+
+  task automatic ring_reset_assert();
+    req_ring_assert = 1'b1;
+    @(ring_tick);
+  endtask
+
+  task automatic ring_reset_pulse(input int length);
+    ring_reset_assert();
+    wait_ring(length);
+    req_ring_release = 1'b1;
+    @(ring_tick);
+    wait_ring(2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ring master
+  // --------------------------------------------------------------------------
+
+  function automatic logic [27:0] ring_word(input logic [3:0] hop, input bit write, input bit ack,
+                                            input logic [4:0] addr, input logic [15:0] data);
+    return {hop, write, ack, 1'b0, addr, data};
+  endfunction
+
+  function automatic ring_transfer ring_send(input logic [27:0] word, input int bits = 28);
+    ring_transfer x;
+    x = new(word, bits);
+    for (int i = 0; i < bits; i++) begin
+      tx_frame_q.push_back(1'b1);
+      tx_data_q.push_back(i < 28 ? word[27 - i] : random32() % 2 == 1);
+      tx_transfer_q.push_back(x);
+      tx_index_q.push_back(i);
+    end
+    tx_frame_q.push_back(1'b0);
+    tx_data_q.push_back(1'b0);
+    tx_transfer_q.push_back(null);
+    tx_index_q.push_back(-1);
+    return x;
+  endfunction
+
+  task automatic ring_wait(input ring_transfer x);
+    int guard;
+    guard = 0;
+    while (!x.done) begin
+      @(ring_tick);
+      guard++;
+      if (guard > 400) begin
+        fail($sformatf("ring frame 0x%07h got no reply", x.word));
+        x.done = 1'b1;
+        x.lost = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input logic [4:0] addr, input logic [15:0] data, output ring_transfer x);
+    x = ring_send(ring_word(4'd0, write, 1'b0, addr, data));
+    ring_wait(x);
+    if (x.lost || !x.taken)
+      fail($sformatf("access to register 0x%02h was lost", addr));
+  endtask
+
+  task automatic reg_write(input logic [4:0] addr, input logic [15:0] data, input bit refused = 1'b0);
+    ring_transfer x;
+    reg_access(1'b1, addr, data, x);
+    if (!x.lost && x.reply[21] !== refused)
+      fail($sformatf("write of 0x%04h to register 0x%02h: ERROR %b, expected %b", data, addr, x.reply[21], refused));
+  endtask
+
+  task automatic reg_read(input logic [4:0] addr, output logic [15:0] value);
+    ring_transfer x;
+    reg_access(1'b0, addr, 16'h0000, x);
+    value = x.reply[15:0];
+  endtask
+
+  task automatic reg_expect(input logic [4:0] addr, input logic [15:0] value, input logic [15:0] mask = 16'hFFFF);
+    logic [15:0] seen;
+    reg_read(addr, seen);
+    if (((seen ^ value) & mask) != 16'h0000)
+      fail($sformatf("register 0x%02h is 0x%04h, the run expects 0x%04h under mask 0x%04h", addr, seen, value, mask));
+  endtask
+
+  task automatic status_expect(input logic [15:0] bits);
+    settle();
+    reg_expect(REG_STATUS, bits, read_mask(REG_STATUS));
+  endtask
+
+  task automatic write_config(input config_t c, input logic [2:0] flags = 3'b000);
+    logic [2:0] ctrl;
+    ctrl = {flags[2:1], c.enable};
+    if (shadow_depth != c.depth)
+      reg_write(REG_DEPTH, {6'd0, c.depth});
+    if (shadow_lines != c.lines)
+      reg_write(REG_LINES, {6'd0, c.lines});
+    if (shadow_recip != c.recip)
+      reg_write(REG_RECIP, c.recip);
+    if (shadow_gain != c.gain)
+      reg_write(REG_GAIN, {12'd0, c.gain});
+    if (shadow_ctrl != ctrl)
+      reg_write(REG_CTRL, {13'd0, ctrl});
+  endtask
+
+  task automatic commit(input config_t c, input logic [2:0] flags = 3'b000);
+    write_config(c, flags);
+    reg_write(REG_COMMIT, 16'h0001);
+  endtask
+
+  task automatic wait_copy_window();
+    while ($realtime < commit_time + clk_time(COPY_SPREAD + APPLY_DELAY + 2))
+      @(core_tick);
+  endtask
+
+  task automatic wait_commit_done();
+    logic [15:0] seen;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(REG_COMMIT, seen);
+      polls++;
+    end while (seen[0] && polls < 8);
+    if (seen[0])
+      fail("PENDING did not clear");
+    pending_state = PENDING_NONE;
+  endtask
+
+  function automatic config_t make_config(input int depth, input int lines, input logic [15:0] recip = 16'h1000,
+                                          input logic [3:0] gain = 4'd8);
+    config_t c;
+    c.enable = 1'b1;
+    c.depth  = 10'(depth);
+    c.lines  = 10'(lines);
+    c.recip  = recip;
+    c.gain   = gain;
+    return c;
+  endfunction
+
+  task automatic bring_up();
+    wait_ring(4);
+    req_ring_release = 1'b1;
+    @(ring_tick);
+    ring_checking = 1'b1;
+    wait_ring(2);
+    req_core_release = 1'b1;
+    @(core_tick);
+    axis_checking = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_workload();
+    real figure;
+    bring_up();
+    start_stream(5, plain_frame(64, 8));
+    wait_quiet();
+    figure = 4.0 * transfers / real'(last_transfer - first_transfer + 1);
+    $display("FIGURE pixels_per_cycle %0.3f", figure);
+    if (transfers != 5 * 512)
+      fail($sformatf("%0d beats left, 2560 expected", transfers));
+    status_expect(16'h0000);
+    reg_expect(REG_FIFO, 16'h0000);
+    reg_expect(REG_ACT_GAIN, 16'h0018);
+  endtask
+
+  task automatic run_stalls();
+    logic [15:0] seen;
+    bring_up();
+
+    // backlog below the FIFO size
+    start_stream(3, plain_frame(64, 8));
+    wait_cycles(64);
+    ready_mode        = READY_PERIODIC;
+    ready_period      = 97;
+    ready_stalls_left = -1;
+    wait_cycles(300);
+    reg_read(REG_FIFO, seen);
+    wait_cycles(200);
+    reg_read(REG_FIFO, seen);
+    wait_stream();
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+    if (fifo_high < 8 || drops != 0)
+      bench_fault($sformatf("first phase built a backlog of %0d with %0d drops", fifo_high, drops));
+    settle();
+    reg_expect(REG_FIFO, {2'b00, 6'(fifo_high), 8'h00});
+    status_expect(16'h0000);
+
+    // 33 stalls under continuous input
+    start_stream(2, plain_frame(64, 8));
+    wait_cycles(64);
+    ready_mode        = READY_PERIODIC;
+    ready_period      = 7;
+    ready_stalls_left = 33;
+    while (ready_stalls_left != 0)
+      @(core_tick);
+    wait_cycles(8);
+    reg_expect(REG_FIFO, 16'h2020);
+    wait_stream();
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+    if (drops != 1)
+      fail($sformatf("%0d beats dropped after 33 stalls, 1 expected", drops));
+    status_expect(16'h0001 << ST_OVERFLOW);
+    reg_expect(REG_FIFO, 16'h2000);
+
+    // random sink with gaps between lines
+    ready_mode    = READY_RANDOM;
+    ready_percent = 70;
+    start_stream(2, '{depth: 64, lines: 8, count: 512, line_gap: 3, frame_gap: 5, gap_at: -1, gap_length: 0,
+                      marker_at: -1, skew_lane: -1, mode: MODE_WAVE});
+    wait_stream();
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+    settle();
+    reg_read(REG_FIFO, seen);
+    reg_read(REG_STATUS, seen);
+  endtask
+
+  task automatic run_region28();
+    frame_options_t options;
+    bring_up();
+
+    // 28-pixel frames back to back
+    commit(make_config(28, 1));
+    wait_copy_window();
+    start_stream(10, plain_frame(28, 1));
+    wait_stream();
+    options       = plain_frame(28, 1);
+    options.count = 22;
+    push_frame(options);
+    start_stream(6, plain_frame(28, 1));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_DEPTH, 16'd28);
+    status_expect(16'h0001 << ST_SHORT);
+
+    // a commit waits while frame starts are 28 cycles apart
+    start_stream(60, plain_frame(28, 1));
+    wait_frames(2);
+    commit(make_config(28, 1, 16'h1400));
+    reg_expect(REG_COMMIT, 16'h0001);
+    wait_stream();
+    options           = plain_frame(28, 1);
+    options.frame_gap = 6;
+    push_frame(options);
+    start_stream(4, plain_frame(28, 1));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_RECIP, 16'h1400);
+
+    // lines of eight
+    commit(make_config(8, 4, 16'h1400));
+    wait_copy_window();
+    start_stream(12, plain_frame(8, 4));
+    wait_stream();
+    options           = plain_frame(8, 4);
+    options.line_gap  = 2;
+    options.frame_gap = 3;
+    start_stream(4, options);
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_DEPTH, 16'd8);
+    reg_expect(REG_ACT_LINES, 16'd4);
+
+    // one line of 512
+    commit(make_config(512, 1));
+    wait_copy_window();
+    start_stream(3, plain_frame(512, 1));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_DEPTH, 16'd512);
+  endtask
+
+  task automatic run_commit();
+    int marker;
+    bring_up();
+
+    // new RECIP and GAIN from the next frame of a continuous stream
+    start_stream(6, plain_frame(64, 8));
+    wait_frames(1);
+    write_config(make_config(64, 8, 16'h0C00, 4'd11));
+    marker = sof_count;
+    while (sof_count == marker)
+      @(core_tick);
+    wait_cycles(8);
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_RECIP, 16'h0C00);
+    reg_expect(REG_ACT_GAIN, 16'h001B);
+
+    // refusals while a commit waits for its frame
+    commit(make_config(64, 8, 16'h1800, 4'd5));
+    reg_expect(REG_COMMIT, 16'h0001);
+    reg_write(REG_RECIP, 16'h2222, 1'b1);
+    reg_write(REG_COMMIT, 16'h0001, 1'b1);
+    reg_expect(REG_RECIP, 16'h1800);
+    reg_expect(REG_CTRL, 16'h0001);
+    reg_expect(REG_ACT_RECIP, 16'h0C00);
+    start_stream(3, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_RECIP, 16'h1800);
+    reg_expect(REG_ACT_GAIN, 16'h0015);
+
+    // an unchanged set keeps the session
+    start_stream(3, plain_frame(64, 8));
+    wait_frames(1);
+    wait_cycles(8);
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    status_expect(16'h0000);
+  endtask
+
+  task automatic run_resets();
+    config_t wide;
+    config_t narrow;
+    bring_up();
+
+    // core reset between the writes of D and L
+    commit(make_config(28, 1));
+    wait_copy_window();
+    start_stream(4, plain_frame(28, 1));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_write(REG_DEPTH, 16'd14);
+    core_reset_pulse(16);
+    reg_write(REG_LINES, 16'd2);
+    settle();
+    reg_expect(REG_ACT_DEPTH, 16'd64);
+    reg_expect(REG_ACT_LINES, 16'd8);
+    reg_expect(REG_DEPTH, 16'd14);
+    reg_expect(REG_LINES, 16'd2);
+    start_stream(2, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_copy_window();
+    start_stream(6, plain_frame(14, 2));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_DEPTH, 16'd14);
+    reg_expect(REG_ACT_LINES, 16'd2);
+
+    // COMMIT refused while the core is in reset
+    core_reset_assert();
+    wait_ring(6);
+    reg_write(REG_COMMIT, 16'h0001, 1'b1);
+    reg_expect(REG_COMMIT, 16'h0000);
+    core_reset_release();
+    wait_ring(8);
+
+    // a core reset drops a pending commit
+    wide = make_config(32, 4, 16'h1800, 4'd6);
+    commit(wide, 3'b010);
+    reg_expect(REG_COMMIT, 16'h0001);
+    core_reset_pulse(16);
+    wait_commit_done();
+    reg_expect(REG_CTRL, 16'h0001);
+    status_expect(16'h0001 << ST_DROPPED);
+    reg_expect(REG_ACT_DEPTH, 16'd64);
+    reg_expect(REG_ACT_RECIP, 16'h1000);
+    start_stream(2, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+
+    // a ring reset drops a pending commit
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_copy_window();
+    start_stream(3, plain_frame(32, 4));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_GAIN, 16'h0016);
+    narrow = make_config(16, 8, 16'h0A00, 4'd10);
+    commit(narrow);
+    reg_expect(REG_COMMIT, 16'h0001);
+    ring_reset_pulse(4);
+    settle();
+    reg_expect(REG_COMMIT, 16'h0000);
+    reg_expect(REG_CTRL, 16'h0001);
+    reg_expect(REG_DEPTH, 16'd64);
+    reg_expect(REG_LINES, 16'd8);
+    reg_expect(REG_RECIP, 16'h1000);
+    reg_expect(REG_GAIN, 16'h0008);
+    status_expect(16'h0001 << ST_DROPPED);
+    reg_expect(REG_ACT_DEPTH, 16'd32);
+    reg_expect(REG_ACT_LINES, 16'd4);
+    reg_expect(REG_ACT_RECIP, 16'h1800);
+    reg_expect(REG_ACT_GAIN, 16'h0016);
+    start_stream(3, plain_frame(32, 4));
+    wait_stream();
+    wait_quiet();
+    reg_expect(REG_ACT_DEPTH, 16'd32);
+  endtask
+
+  task automatic run_sessions();
+    int marker;
+    bring_up();
+
+    // first session, then a restart in mid-stream
+    start_stream(8, plain_frame(64, 8));
+    wait_frames(2);
+    write_config(CONFIG_DEFAULT, 3'b010);
+    wait_frames(1);
+    marker = sof_count;
+    while (sof_count == marker)
+      @(core_tick);
+    wait_cycles(8);
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_CTRL, 16'h0001);
+
+    // disabled frames are ignored, and enabling starts a session
+    write_config(CONFIG_DEFAULT, 3'b000);
+    reg_write(REG_CTRL, 16'h0000);
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_copy_window();
+    start_stream(2, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_GAIN, 16'h0008);
+    reg_write(REG_CTRL, 16'h0001);
+    reg_write(REG_COMMIT, 16'h0001);
+    wait_copy_window();
+    start_stream(3, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_GAIN, 16'h0018);
+  endtask
+
+  task automatic run_errors();
+    config_t     region;
+    frame_options_t options;
+    logic [15:0] expected;
+    bring_up();
+
+    region = make_config(16, 4);
+    commit(region);
+    wait_copy_window();
+    start_stream(3, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    status_expect(16'h0000);
+    expected = 16'h0000;
+
+    // short frame
+    options       = plain_frame(16, 4);
+    options.count = 40;
+    push_frame(options);
+    start_stream(2, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    expected[ST_SHORT] = 1'b1;
+    status_expect(expected);
+
+    // long frame
+    options       = plain_frame(16, 4);
+    options.count = 64 + 5;
+    push_frame(options);
+    start_stream(2, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    expected[ST_LONG] = 1'b1;
+    status_expect(expected);
+    reg_expect(REG_DROPPED, 16'd5);
+
+    // gaps inside lines
+    options            = plain_frame(16, 4);
+    options.gap_at     = 20;
+    options.gap_length = 3;
+    push_frame(options);
+    options            = plain_frame(16, 4);
+    options.gap_at     = 40;
+    options.gap_length = 1;
+    options.line_gap   = 2;
+    push_frame(options);
+    start_stream(2, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    expected[ST_GAP] = 1'b1;
+    status_expect(expected);
+    reg_expect(REG_GAPS, 16'd2);
+
+    // marker error
+    options           = plain_frame(16, 4);
+    options.marker_at = 16;
+    push_frame(options);
+    start_stream(2, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    expected[ST_MARKER] = 1'b1;
+    status_expect(expected);
+
+    // rejected commits
+    commit(make_config(27, 1));
+    wait_commit_done();
+    commit(make_config(7, 4));
+    wait_commit_done();
+    commit(make_config(57, 9));
+    wait_commit_done();
+    expected[ST_REJECTED] = 1'b1;
+    status_expect(expected);
+    reg_expect(REG_ACT_DEPTH, 16'd16);
+    reg_expect(REG_ACT_LINES, 16'd4);
+    write_config(region);
+
+    // FIFO overflow
+    start_stream(2, plain_frame(16, 4));
+    wait_cycles(60);
+    ready_low_from = cycle + 2;
+    ready_low_to   = ready_low_from + 40;
+    wait_stream();
+    wait_quiet();
+    expected[ST_OVERFLOW] = 1'b1;
+    status_expect(expected);
+    reg_expect(REG_FIFO, 16'h2000);
+
+    // displacement held at its range end
+    region.gain = 4'd15;
+    commit(region);
+    wait_copy_window();
+    start_stream(4, plain_frame(16, 4, MODE_SPIN));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    if (!sticky[ST_SAT])
+      bench_fault("the spinning frames did not saturate the displacement");
+    expected[ST_SAT] = 1'b1;
+    status_expect(expected);
+
+    // lane 3 out of step
+    options           = plain_frame(16, 4);
+    options.skew_lane = 3;
+    push_frame(options);
+    start_stream(3, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    expected[ST_LOCKSTEP] = 1'b1;
+    status_expect(expected);
+
+    // CLEAR with RESTART
+    region.gain = 4'd8;
+    commit(region, 3'b110);
+    wait_copy_window();
+    start_stream(2, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    status_expect(16'h0000);
+    reg_expect(REG_DROPPED, 16'd0);
+    reg_expect(REG_GAPS, 16'd0);
+    reg_expect(REG_FIFO, 16'h0000);
+    reg_expect(REG_CTRL, 16'h0001);
+
+    // COMMIT_DROPPED, cleared by the next CLEAR
+    reg_write(REG_COMMIT, 16'h0001);
+    reg_expect(REG_COMMIT, 16'h0001);
+    core_reset_pulse(16);
+    wait_commit_done();
+    status_expect(16'h0001 << ST_DROPPED);
+    commit(region, 3'b100);
+    wait_copy_window();
+    start_stream(2, plain_frame(16, 4));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    status_expect(16'h0000);
+  endtask
+
+  task automatic run_fullscale();
+    config_t c;
+    bring_up();
+
+    c = make_config(64, 1);
+    commit(c);
+    wait_copy_window();
+    start_stream(3, plain_frame(64, 1, MODE_NEG));
+    wait_stream();
+    start_stream(3, plain_frame(64, 1, MODE_POS));
+    wait_stream();
+    start_stream(4, plain_frame(64, 1, MODE_CORNERS));
+    wait_stream();
+    start_stream(3, plain_frame(64, 1, MODE_RANDOM));
+    wait_stream();
+    start_stream(2, plain_frame(64, 1, MODE_NEG));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+
+    // largest gain
+    c.gain = 4'd15;
+    commit(c);
+    wait_copy_window();
+    start_stream(4, plain_frame(64, 1, MODE_SPIN));
+    wait_stream();
+    start_stream(3, plain_frame(64, 1, MODE_CORNERS));
+    wait_stream();
+    start_stream(2, plain_frame(64, 1, MODE_NEG));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    if (!sticky[ST_SAT])
+      bench_fault("the spinning frames did not saturate the displacement");
+    status_expect(16'h0001 << ST_SAT);
+  endtask
+
+  task automatic run_core_reset();
+    bring_up();
+
+    // core copy differs from the defaults
+    commit(make_config(64, 8, 16'h1000, 4'd10));
+    wait_copy_window();
+    start_stream(2, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_GAIN, 16'h001A);
+
+    // reset in mid-traffic, frame start at the first edge after it
+    ready_mode    = READY_RANDOM;
+    ready_percent = 85;
+    start_stream(-1, plain_frame(64, 8));
+    wait_frames(2);
+    wait_cycles(505);
+    core_reset_assert();
+    wait_cycles(16);
+    stream_left = 0;
+    stim_q.delete();
+    stim_q.push_back(loose_word());
+    stim_q.push_back(loose_word());
+    push_frame(plain_frame(64, 8));
+    start_stream(2, plain_frame(64, 8));
+    core_reset_release();
+    wait_stream();
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+    settle();
+    reg_expect(REG_ACT_GAIN, 16'h0018);
+
+    // frame start one edge too early is ignored with its frame
+    ready_mode = READY_RANDOM;
+    start_stream(-1, plain_frame(64, 8));
+    wait_frames(1);
+    wait_cycles(100);
+    core_reset_assert();
+    wait_cycles(10);
+    stream_left = 0;
+    stim_q.delete();
+    stim_q.push_back(idle_word());
+    push_frame(plain_frame(64, 8));
+    start_stream(2, plain_frame(64, 8));
+    core_reset_release();
+    wait_stream();
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+  endtask
+
+  task automatic run_ring_reset();
+    ring_transfer x;
+    ring_transfer burst [3];
+    logic [27:0]  word;
+    int           guard;
+    bring_up();
+
+    ready_mode        = READY_PERIODIC;
+    ready_period      = 50;
+    ready_stalls_left = -1;
+    start_stream(14, '{depth: 64, lines: 8, count: 512, line_gap: 2, frame_gap: 0, gap_at: -1, gap_length: 0,
+                       marker_at: -1, skew_lane: -1, mode: MODE_WAVE});
+    wait_frames(1);
+
+    // frames for another node and frames already answered
+    word = ring_word(4'd1, 1'b1, 1'b0, REG_RECIP, 16'h4321);
+    x    = ring_send(word);
+    ring_wait(x);
+    if (x.reply !== ring_word(4'd0, 1'b1, 1'b0, REG_RECIP, 16'h4321))
+      fail($sformatf("HOP 1 frame came back as 0x%07h", x.reply));
+    word = ring_word(4'd3, 1'b0, 1'b0, REG_DEPTH, 16'h0000);
+    x    = ring_send(word);
+    ring_wait(x);
+    if (x.reply !== ring_word(4'd2, 1'b0, 1'b0, REG_DEPTH, 16'h0000))
+      fail($sformatf("HOP 3 frame came back as 0x%07h", x.reply));
+    word = ring_word(4'd0, 1'b0, 1'b1, REG_GAIN, 16'h5555);
+    x    = ring_send(word);
+    ring_wait(x);
+    if (x.reply !== word)
+      fail($sformatf("answered frame came back as 0x%07h", x.reply));
+    word = ring_word(4'd0, 1'b1, 1'b1, REG_RECIP, 16'hAAAA) | 28'h020_0000;
+    x    = ring_send(word);
+    ring_wait(x);
+    if (x.reply !== word)
+      fail($sformatf("refused frame came back as 0x%07h", x.reply));
+    reg_expect(REG_RECIP, 16'h1000);
+
+    // refused accesses
+    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h06, 16'h0000));
+    ring_wait(x);
+    if (x.reply[22:21] !== 2'b11)
+      fail("read of address 0x06 was not refused");
+    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, 5'h13, 16'h00FF));
+    ring_wait(x);
+    if (x.reply[22:21] !== 2'b11)
+      fail("write to address 0x13 was not refused");
+    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h1F, 16'h0000));
+    ring_wait(x);
+    if (x.reply[22:21] !== 2'b11)
+      fail("read of address 0x1F was not refused");
+    reg_write(REG_STATUS, 16'hFFFF, 1'b1);
+    reg_write(REG_ACT_RECIP, 16'h0001, 1'b1);
+    reg_write(REG_CTRL, 16'hFFF9);
+    reg_expect(REG_CTRL, 16'h0001);
+
+    // short and long markers, and frames one cycle apart
+    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_GAIN, 16'h0003), 20);
+    ring_wait(x);
+    wait_ring(30);
+    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_GAIN, 16'h0007), 31);
+    ring_wait(x);
+    reg_expect(REG_GAIN, 16'h0007);
+    burst[0] = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_GAIN, 16'h0000));
+    burst[1] = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_DEPTH, 16'hFC20));
+    burst[2] = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_DEPTH, 16'h0000));
+    for (int i = 0; i < 3; i++)
+      ring_wait(burst[i]);
+    if (burst[2].reply[15:0] !== 16'h0020)
+      fail($sformatf("DEPTH read 0x%04h after a write of 0xFC20", burst[2].reply[15:0]));
+
+    // ring reset while a frame comes in, and a frame at the first edge after it
+    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_RECIP, 16'h0000));
+    wait_ring(12);
+    ring_reset_assert();
+    wait_ring(3);
+    req_ring_release = 1'b1;
+    tx_frame_q.push_back(1'b0);
+    tx_data_q.push_back(1'b0);
+    tx_transfer_q.push_back(null);
+    tx_index_q.push_back(-1);
+    tx_frame_q.push_back(1'b0);
+    tx_data_q.push_back(1'b0);
+    tx_transfer_q.push_back(null);
+    tx_index_q.push_back(-1);
+    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_RECIP, 16'h1234));
+    ring_wait(x);
+    if (!x.taken || x.reply[22:21] !== 2'b10)
+      fail($sformatf("first frame after the ring reset came back as 0x%07h", x.reply));
+    reg_expect(REG_RECIP, 16'h1234);
+    reg_expect(REG_GAIN, 16'h0008);
+
+    // ring reset while a reply goes out
+    x     = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_ACT_RECIP, 16'h0000));
+    guard = 0;
+    while (ring_out_frame !== 1'b1 && guard < 100) begin
+      @(ring_tick);
+      guard++;
+    end
+    wait_ring(10);
+    ring_reset_pulse(2);
+    if (!x.lost)
+      fail("reply survived the ring reset");
+    reg_expect(REG_RECIP, 16'h1000);
+    settle();
+    reg_expect(REG_ACT_RECIP, 16'h1000);
+    status_expect(16'h0000);
+
+    wait_stream();
+    ready_mode = READY_ALWAYS;
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic init_bench();
+    errors       = 0;
+    cycle        = 0;
+    ring_cycle   = 0;
+    random_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    clk           = 1'b0;
+    ring_clk      = 1'b0;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+    axis_tready   = 1'b1;
+    ring_in_data  = 1'b0;
+    ring_in_frame = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      iq_data[k]      = '0;
+      iq_valid[k]     = 1'b0;
+      iq_sof[k]       = 1'b0;
+      iq_sol[k]       = 1'b0;
+      lane_model[k]   = new();
+      lane_phase[k]   = 6.2832 * real'(random_range(0, 999)) / 1000.0;
+      lane_axial[k]   = 0.12 + 0.07 * k + 0.0001 * random_range(0, 300);
+      lane_line[k]    = 0.35 * k;
+      lane_slow[k]    = 0.04 + 0.06 * k + 0.0001 * random_range(0, 200);
+      lane_poison[k]  = 1'b0;
+      poison_bound[k] = 0;
+    end
+
+    stream_left       = 0;
+    frame_serial      = 0;
+    sof_count         = 0;
+    ready_mode        = READY_ALWAYS;
+    ready_period      = 1;
+    ready_percent     = 100;
+    ready_stalls_left = 0;
+    ready_low_from    = NEVER;
+    ready_low_to      = NEVER;
+    foreach (ready_log[i])
+      ready_log[i] = 1'b0;
+
+    req_core_assert   = 1'b0;
+    req_core_release  = 1'b0;
+    core_down         = 1'b1;
+    accept_from       = NEVER;
+    core_assert_time  = 0.0;
+    core_release_time = -1.0e9;
+
+    core_cfg        = CONFIG_DEFAULT;
+    frame_cfg       = CONFIG_DEFAULT;
+    frame_open      = 1'b0;
+    frame_pixels    = 512;
+    pixel_next      = 0;
+    frame_hist      = 0;
+    frame_id        = 0;
+    next_start      = 1'b1;
+    in_gap          = 1'b0;
+    have_last_start = 1'b0;
+    last_start      = 0;
+
+    commit_active  = 1'b0;
+    commit_time    = -1.0e9;
+    commit_cfg     = CONFIG_DEFAULT;
+    commit_restart = 1'b0;
+    clear_until    = 0.0;
+
+    out_full       = 1'b0;
+    out_beat       = '0;
+    out_beat.care  = 4'hF;
+    axis_checking  = 1'b0;
+    transfers      = 0;
+    first_transfer = 0;
+    last_transfer  = -1;
+    drops          = 0;
+
+    sticky        = '0;
+    ring_dropped  = 1'b0;
+    dropped_count = 0;
+    gap_count     = 0;
+    fifo_high     = 0;
+    status_care   = '1;
+    dropped_care  = 1'b1;
+    gaps_care     = 1'b1;
+
+    shadow_ctrl          = CTRL_ENABLE[2:0];
+    shadow_depth         = CONFIG_DEFAULT.depth;
+    shadow_lines         = CONFIG_DEFAULT.lines;
+    shadow_recip         = CONFIG_DEFAULT.recip;
+    shadow_gain          = CONFIG_DEFAULT.gain;
+    pending_state        = PENDING_NONE;
+    pending_clear_time   = 0.0;
+    pending_clear_spread = 0.0;
+    pending_seen_clear   = 1'b0;
+    req_ring_assert      = 1'b0;
+    req_ring_release     = 1'b0;
+    ring_down            = 1'b1;
+    ring_accept_from     = NEVER;
+    ring_checking        = 1'b0;
+    tx_last_frame        = 1'b0;
+
+    // register values before any copy
+    for (int a = 0; a < 16; a++)
+      reg_history[a] = new();
+    for (int a = 0; a < 16; a++)
+      reg_history[a].push(16'h0000, 0.0, 0.0);
+    publish_shadow(0.0, 0.0);
+    publish_active(0.0, 0.0);
+  endtask
+
+  initial begin
+    period_ns = 7.5;
+    seed      = 1;
+    test_name = "workload";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test_name));
+    init_bench();
+    bench_ready = 1'b1;
+
+    // clocks and watchdog
+    fork
+      forever #(period_ns / 2.0) clk = !clk;
+      begin
+        #(RING_PHASE);
+        forever #(RING_PERIOD / 2.0) ring_clk = !ring_clk;
+      end
+      begin
+        #(1_000_000.0);
+        fail("watchdog: the run did not end within 1 ms");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":   run_workload();
+      "stalls":     run_stalls();
+      "region28":   run_region28();
+      "commit":     run_commit();
+      "resets":     run_resets();
+      "sessions":   run_sessions();
+      "errors":     run_errors();
+      "fullscale":  run_fullscale();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      default:      fail({"unknown test ", test_name});
+    endcase
+
+    // closing checks
+    wait_quiet();
+    wait_ring(4);
+    if (expect_q.size() != 0 || tx_frame_q.size() != 0)
+      fail("ring frames still outstanding at the end");
+    if (transfers == 0)
+      fail("no beat was checked");
+    $display("test %s seed %0d: %0d beats checked, %0d dropped, %0d frames, %0d clk cycles", test_name, seed,
+             transfers, drops, frame_id, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d mismatches)", errors);
+    $finish;
+  end
+
+endmodule
