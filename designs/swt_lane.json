@@ -22,7 +22,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lines8", "+test=lines64", "+test=region28", "+test=fullscale",
+                 "+test=sessions", "+test=config", "+test=saturate", "+test=reset", "+test=short +seed=3",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "model/swt_model_pkg.sv",

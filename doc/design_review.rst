@@ -177,5 +177,143 @@ channels and the west column, and the 20 scan chains.
 2. Review of the written specification
 ======================================
 
-Findings of the review of the written specification are numbered S-1 onward
-and are entered here in a table with the same columns as Section 1.1.
+The written specification was reviewed in the same way before the testbenches
+and the RTL were finished. The findings below were fixed in the specification,
+and the RTL and the benches follow the fixed text. Five findings are serious
+and ten are minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - S-1
+     - serious
+     - ``D`` = 16, every product 1. The recurrence with ``p(d - 4)`` leaving
+       gives windows 4, 5, 6, 7, 7, ... instead of 4, 5, 6, 7, 8, ..., one
+       product short from ``d`` = 4 on.
+     - ``p(d - 5)`` leaves, zero for a line's first five pixels, and the
+       product delay holds eight products (Spec. 5.3).
+     - lane ``lines8``, ``lines64``, ``region28`` against a model that sums
+       each window directly
+     - fix in specification; run pending
+   * - S-2
+     - serious
+     - ``D`` = 28, ``L`` = 1 frames back to back. Frame starts are 28 cycles
+       apart, so a rule of 32 cycles between frame starts holds every commit
+       pending.
+     - The lane takes ``cfg_`` with the frame-start sample at its input, and
+       the 32-cycle rule is removed (Spec. 5.4, 8.1).
+     - top ``region28`` (commit during 28-pixel frames); lane ``config``
+     - fix in specification; run pending
+   * - S-3
+     - serious
+     - A commit applied at a frame start, then a ring reset 15 ns later,
+       before the acknowledge crosses. Whether the new values stand was not
+       stated.
+     - The apply edge is the commit point, and a ring reset after it leaves
+       the commit standing (Spec. 8.1, 8.2).
+     - top ``resets``
+     - fix in specification; run pending
+   * - S-4
+     - serious
+     - A 5 ns ``rst_n`` pulse between ring edges while ``PENDING`` is set.
+       The ring domain never sees it and ``PENDING`` sticks.
+     - Each domain sees the other's reset through a synchronizer that the
+       reset clears asynchronously, so a pulse of any width is seen (Spec.
+       8.2).
+     - top ``resets``
+     - fix in specification; run pending
+   * - S-5
+     - serious
+     - Continuous beats, ``axis_tready`` low at one edge. The stated latency
+       ``a + 1 + m`` with ``m`` counted after the arrival edge is one cycle
+       early for every later beat.
+     - ``m`` is the FIFO occupancy before the arrival edge, and the general
+       transfer rule is stated (Spec. 7.3).
+     - top ``stalls``
+     - fix in specification; run pending
+   * - S-6
+     - minor
+     - Samples of amplitude 3 give products that round to zero, and
+       ``cordic(0, 0)`` returned about 100 degrees, which adds a false
+       increment every frame.
+     - A zero CORDIC input gives 0 (Spec. 4.5).
+     - lane and top runs with silent input
+     - fix in specification; run pending
+   * - S-7
+     - minor
+     - A commit that sets ``ENABLE`` while it is 0 waits for a frame start
+       that is never detected.
+     - Frame starts are detected with ``ENABLE`` at 0 (Spec. 6.3, 8.1).
+     - top ``errors``
+     - fix in specification; run pending
+   * - S-8
+     - minor
+     - Which frame is the tracking start after a commit with ``RESTART`` or a
+       change of ``D``.
+     - The frame that applies the commit (Spec. 3).
+     - top ``sessions``, ``region28``
+     - fix in specification; run pending
+   * - S-9
+     - minor
+     - A rejected commit carrying ``CLEAR`` left ``CLEAR`` set, so the next
+       legal commit cleared the status again.
+     - ``RESTART`` and ``CLEAR`` return to 0 when a commit is applied,
+       rejected or dropped (Spec. 8.1).
+     - top ``errors``
+     - fix in specification; run pending
+   * - S-10
+     - minor
+     - ``CLEAR`` and a status event at one edge, the high-water mark after
+       ``CLEAR``, and overlapping resets of both domains had no outcome.
+     - The event wins, the mark restarts from the occupancy, and
+       ``COMMIT_DROPPED`` may read either value after overlapping resets
+       (Spec. 8.2, 8.3).
+     - top ``errors``, ``stalls``
+     - fix in specification; run pending
+   * - S-11
+     - minor
+     - What the status registers read during a core reset and right after a
+       ring reset was not stated.
+     - The copy keeps its last value in a core reset and arrives within 16
+       ring cycles after a ring reset (Spec. 8.3).
+     - top ``core_reset``, ``ring_reset``
+     - fix in specification; run pending
+   * - S-12
+     - minor
+     - The data of a refused read was not stated.
+     - A refused read returns 0 (Intf. 3.2).
+     - top ``errors``
+     - fix in specification; run pending
+   * - S-13
+     - minor
+     - A ring reset within a few ``clk`` cycles of a ``COMMIT`` write clears
+       the request before the core copies it, so no domain can set
+       ``COMMIT_DROPPED``.
+     - Such a commit is lost with no status bit (Spec. 8.2).
+     - top ``resets``
+     - fix in specification; run pending
+   * - S-14
+     - minor
+     - ``cfg_`` was read only with ``in_valid`` high by the interface, but
+       each stage took the port's value later.
+     - The lane's input registers take ``cfg_`` with the frame-start sample
+       (Spec. 5.4, Intf. 2).
+     - lane ``config``
+     - fix in specification; run pending
+   * - S-15
+     - minor
+     - A long frame on all four lanes counted three or twelve drops, and a
+       lane with a skewed frame start had no stated result.
+     - The counters follow lane 0's channel, and lanes 1 to 3 are not
+       specified after ``LOCKSTEP`` until the next tracking start (Spec.
+       6.3).
+     - top ``errors``
+     - fix in specification; run pending
+
