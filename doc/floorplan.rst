@@ -200,7 +200,7 @@ and ``iq3`` input registers and sequencer channels that share the region.
 
 The lane's tree hangs the banks' eight clock pins (``A_CLK`` and ``B_CLK`` of
 four banks) 0.8 to 1.0 ns ahead of the lane's registers at the slow corner
-(DR-9). The lead covers the banks' input hold, which is 1.04 ns on
+(DR-9). The clock lead covers the banks' input hold, which is 1.04 ns on
 ``A_DIN`` and ``A_BM``:
 
 .. code-block:: text
@@ -210,9 +210,9 @@ four banks) 0.8 to 1.0 ns ahead of the lane's registers at the slow corner
           =  0.73 ns
 
 ``t_cq`` is the launching register's clock-to-output with early derate. At
-the fast corner the lead shrinks to about 0.45 of its slow-corner value, so
+the fast corner the clock lead shrinks to about 0.45 of its slow-corner value, so
 hold there is checked and repaired with buffers on the write data and address
-pins. The lead also shortens the setup window of the bank inputs, and the
+pins. The clock lead also shortens the setup window of the bank inputs, and the
 local write registers beside each bank keep those paths short. On the read
 path it adds to the slack (Section 6). The kit's fanout limit of 8 binds the
 clusters and the root.

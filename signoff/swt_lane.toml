@@ -5,5 +5,58 @@
 include = "signoff/swt_lane.limits.toml"
 design  = "designs/swt_lane.json"
 
+[files]
+synth = "build/flow/results/ihp-sg13g2/swt_lane/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/swt_lane/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/swt_lane/base/6_final.gds"
+
+# ------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/swt_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/swt_lane.sdc"]
+
+# ------------------------------------------------------------------------
+# Port budgets, shared with the top's transport registers
+# ------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+against   = "mean"
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+against   = "mean"
+
+# ------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"

@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# Makefile  Implementation flow of Lighter-SWT
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+OPENROAD    ?= openroad
+PYTHON      ?= python3
+ROOT        := $(CURDIR)
+BUILD       := build/flow
+STAMPS      := $(BUILD)/stamps
+STAGE       := scripts/stage.sh
+KIT_KEY     := build/kit/sram/.key
+LIB_FLOW    := -i flow/lib/floorplan.tcl -i flow/lib/scan.tcl -i flow/lib/tracks.tcl -i flow/lib/fastroute.tcl
+
+LANE_CORES  := 8
+TOP_CORES   := 6
+
+.PHONY: all kit ci-flow check check-kit check-floorplan check-floorplan-selftest \
+        lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-abstract lane-early \
+        top-synth top-outline top-floorplan top-gpl top-place top-early
+
+all: lane-place
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+kit:
+	flow/kit/setup_kit.sh build/kit
+
+# ----------------------------------------------------------------------------
+# swt_lane
+# ----------------------------------------------------------------------------
+LANE_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(ROOT)/flow/swt_lane/config.mk WORK_HOME=$(ROOT)/$(BUILD) \
+               NUM_CORES=$(LANE_CORES)
+LANE_RESULTS = $(BUILD)/results/ihp-sg13g2/swt_lane/base
+LANE_REPORTS = $(BUILD)/swt_lane
+LANE_SYNTH   = -i flow/swt_lane/config.mk
+LANE_FLOW    = $(LANE_SYNTH) -i constraints/swt_lane.sdc -i flow/swt_lane/setup.tcl $(LIB_FLOW)
+
+lane-synth: kit
+	rtl=$$(scripts/rtl_files.py swt_lane); \
+	$(STAGE) $(STAMPS)/lane-synth -i $(KIT_KEY) -i scripts/rtl_files.py $(LANE_SYNTH) \
+	    $$(printf -- '-i %s ' $$rtl) \
+	    -o $(LANE_RESULTS)/1_synth.odb -- \
+	    $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(STAGE) $(STAMPS)/lane-count -i $(STAMPS)/lane-synth -i flow/lib/cell_count.tcl \
+	    -o $(LANE_REPORTS)/cell_count.txt -- \
+	    env DESIGN_ODB=$(LANE_RESULTS)/1_synth.odb REPORT=$(LANE_REPORTS)/cell_count.txt \
+	    $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/lib/cell_count.tcl
+	cat $(LANE_REPORTS)/cell_count.txt
+
+lane-outline: lane-synth
+	$(PYTHON) scripts/lane_outline.py $(LANE_REPORTS)/cell_count.txt flow/swt_lane/outline.mk
+
+lane-floorplan: lane-outline
+	$(STAGE) $(STAMPS)/lane-floorplan -i $(STAMPS)/lane-synth $(LANE_FLOW) -i flow/swt_lane/outline.mk \
+	    -i flow/swt_lane/floorplan.tcl -i flow/swt_lane/pdn.tcl \
+	    -o $(LANE_RESULTS)/2_floorplan.odb -- \
+	    bash -c 'cp constraints/swt_lane.sdc $(LANE_RESULTS)/1_synth.sdc && $(LANE_ORFS) do-floorplan'
+
+lane-gpl: lane-floorplan
+	$(STAGE) $(STAMPS)/lane-gpl -i $(STAMPS)/lane-floorplan $(LANE_FLOW) -i flow/swt_lane/scan.tcl \
+	    -o $(LANE_RESULTS)/3_3_place_gp.odb -- \
+	    $(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+lane-place: lane-gpl
+	$(STAGE) $(STAMPS)/lane-place -i $(STAMPS)/lane-gpl $(LANE_FLOW) \
+	    -o $(LANE_RESULTS)/3_place.odb -- \
+	    $(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(STAGE) $(STAMPS)/lane-place-timing -i $(STAMPS)/lane-place -i flow/lib/timing_report.tcl \
+	    -o $(LANE_REPORTS)/place_timing.txt -- \
+	    env DESIGN_ODB=$(LANE_RESULTS)/3_place.odb SWT_SDC=constraints/swt_lane.sdc \
+	    LIBS="$$($(LANE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	    REPORT=$(LANE_REPORTS)/place_timing.txt \
+	    $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/lib/timing_report.tcl
+	head -20 $(LANE_REPORTS)/place_timing.txt
+
+lane-abstract: lane-place
+	$(STAGE) $(STAMPS)/lane-abstract -i $(STAMPS)/lane-place -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
+	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
+	    $(MAKE) --no-print-directory lane-views
+
+# One session for each corner, so that no view takes another corner's delays
+.PHONY: lane-views
+lane-views:
+	mkdir -p $(LANE_REPORTS)/views
+	for corner in slow typ fast; do \
+	    libs=$$($(LANE_ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p"); \
+	    env DESIGN_ODB=$(LANE_RESULTS)/3_place.odb SWT_SDC=constraints/swt_lane.sdc SWT_CORNER=$$corner \
+	        LIBS="$$libs" VIEWS=$(LANE_REPORTS)/views \
+	        $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/swt_lane/abstract.tcl \
+	        2>&1 | tee $(LANE_REPORTS)/views/abstract_$$corner.log; \
+	done
+
+lane-early: lane-place
+	signoff run -j $(LANE_CORES) signoff/swt_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/lane.early
+
+# ----------------------------------------------------------------------------
+# swt_top
+# ----------------------------------------------------------------------------
+TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(ROOT)/flow/swt_top/config.mk WORK_HOME=$(ROOT)/$(BUILD) \
+              NUM_CORES=$(TOP_CORES)
+TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/swt_top/base
+TOP_REPORTS = $(BUILD)/swt_top
+TOP_SYNTH   = -i flow/swt_top/config.mk -i $(LANE_REPORTS)/views
+TOP_FLOW    = $(TOP_SYNTH) -i constraints/swt_top.sdc -i flow/swt_top/setup.tcl $(LIB_FLOW) -i flow/swt_lane/outline.mk
+
+top-synth: kit lane-abstract
+	$(STAGE) $(STAMPS)/top-stub -i scripts/lane_stub.py $$(printf -- '-i %s ' $$(scripts/rtl_files.py swt_lane)) \
+	    -o $(TOP_REPORTS)/swt_lane_stub.sv -- \
+	    scripts/lane_stub.py $(TOP_REPORTS)/swt_lane_stub.sv
+	rtl=$$(scripts/rtl_files.py swt_top rtl/swt_lane.sv=$(TOP_REPORTS)/swt_lane_stub.sv); \
+	$(STAGE) $(STAMPS)/top-synth -i $(KIT_KEY) -i scripts/rtl_files.py $(TOP_SYNTH) \
+	    $$(printf -- '-i %s ' $$rtl) \
+	    -o $(TOP_RESULTS)/1_synth.odb -- \
+	    $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(STAGE) $(STAMPS)/top-count -i $(STAMPS)/top-synth -i flow/lib/cell_count.tcl \
+	    -o $(TOP_REPORTS)/cell_count.txt -- \
+	    env DESIGN_ODB=$(TOP_RESULTS)/1_synth.odb REPORT=$(TOP_REPORTS)/cell_count.txt \
+	    GROUPS="u_merge* u_ring* u_config* u_reset_*" \
+	    $(OPENROAD) -no_init -exit -threads $(TOP_CORES) flow/lib/cell_count.tcl
+	cat $(TOP_REPORTS)/cell_count.txt
+
+top-outline: top-synth
+	$(PYTHON) scripts/top_outline.py flow/swt_lane/outline.mk $(TOP_REPORTS)/cell_count.txt flow/swt_top/outline.mk
+
+top-floorplan: top-outline
+	$(STAGE) $(STAMPS)/top-floorplan -i $(STAMPS)/top-synth $(TOP_FLOW) -i flow/swt_top/outline.mk \
+	    -i flow/swt_top/floorplan.tcl -i flow/swt_top/pdn.tcl \
+	    -o $(TOP_RESULTS)/2_floorplan.odb -- \
+	    bash -c 'cp constraints/swt_top.sdc $(TOP_RESULTS)/1_synth.sdc && $(TOP_ORFS) do-floorplan'
+
+top-gpl: top-floorplan
+	$(STAGE) $(STAMPS)/top-gpl -i $(STAMPS)/top-floorplan $(TOP_FLOW) -i flow/swt_top/scan.tcl \
+	    -o $(TOP_RESULTS)/3_3_place_gp.odb -- \
+	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+top-place: top-gpl
+	$(STAGE) $(STAMPS)/top-place -i $(STAMPS)/top-gpl $(TOP_FLOW) \
+	    -o $(TOP_RESULTS)/3_place.odb -- \
+	    $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(STAGE) $(STAMPS)/top-place-timing -i $(STAMPS)/top-place -i flow/lib/timing_report.tcl \
+	    -o $(TOP_REPORTS)/place_timing.txt -- \
+	    env DESIGN_ODB=$(TOP_RESULTS)/3_place.odb SWT_SDC=constraints/swt_top.sdc \
+	    LIBS="$$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	    REPORT=$(TOP_REPORTS)/place_timing.txt \
+	    $(OPENROAD) -no_init -exit -threads $(TOP_CORES) flow/lib/timing_report.tcl
+	head -20 $(TOP_REPORTS)/place_timing.txt
+
+top-early: top-place
+	signoff run -j $(TOP_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top.early
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+ci-flow: check-kit lane-gpl
+	$(MAKE) --no-print-directory check-floorplan LEVEL=swt_lane STEP=2_floorplan STAGE=floorplan
+	$(MAKE) --no-print-directory check-floorplan LEVEL=swt_lane STEP=3_3_place_gp STAGE=global
+	tests/check_floorplan/selftest.sh
+
+LEVEL ?= swt_lane
+STEP  ?= 3_place
+STAGE ?= placed
+
+check-floorplan:
+	env DESIGN_ODB=$(BUILD)/results/ihp-sg13g2/$(LEVEL)/base/$(STEP).odb LEVEL=$(LEVEL) STAGE=$(STAGE) \
+	    CONFIG=flow/$(LEVEL)/config.mk \
+	    $(OPENROAD) -no_init -exit -threads 1 flow/lib/check_floorplan.tcl
+
+check-floorplan-selftest: lane-gpl
+	tests/check_floorplan/selftest.sh
+
+check-kit: kit
+	tests/check_kit/run.sh
+
+check: check-kit check-floorplan-selftest

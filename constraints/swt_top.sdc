@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# swt_top.sdc  Timing constraints of the top level
+# ----------------------------------------------------------------------------
+# SIGNOFF_MODE selects func or shift. The implementation flow leaves it unset
+# and times func with scan_en and scan_mode free, so that shift paths get
+# hold repair too.
+source /opt/signoff/sdc.tcl
+
+set top_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set top_mode $::env(SIGNOFF_MODE) }
+set shift [expr {$top_mode eq "shift"}]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk      -period [expr {$shift ? 40.0 : 7.5}] [get_ports clk]
+create_clock -name ring_clk -period 40.0                         [get_ports ring_clk]
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold  0.050 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# scan_en and scan_mode are held in each sign-off mode and left free in the flow.
+if {$top_mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} elseif {$shift} {
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Core interface on clk
+# ----------------------------------------------------------------------------
+set core [at_mean_arrival clk]
+
+set core_scan_in  {}
+set core_scan_out {}
+for {set bit 0} {$bit < 19} {incr bit} {
+    lappend core_scan_in  "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set iq_inputs    [get_ports {iq0_* iq1_* iq2_* iq3_*}]
+set core_inputs  [get_ports [concat axis_tready $core_scan_in [expr {$top_mode eq "flow" ? {scan_en scan_mode} : {}}]]]
+set core_outputs [get_ports [concat axis_tdata* axis_tvalid axis_tuser axis_tlast $core_scan_out]]
+
+set_input_delay  {*}$core -max [expr {$shift ? 16.0 : 3.0}]  $iq_inputs
+set_input_delay  {*}$core -min 0.0                           $iq_inputs
+set_input_delay  {*}$core -max [expr {$shift ? 16.0 : 3.75}] $core_inputs
+set_input_delay  {*}$core -min 0.0                           $core_inputs
+set_output_delay {*}$core -max [expr {$shift ? 16.0 : 3.75}] $core_outputs
+set_output_delay {*}$core -min 0.0                           $core_outputs
+
+# ----------------------------------------------------------------------------
+# Ring interface on ring_clk
+# ----------------------------------------------------------------------------
+set ring [at_mean_arrival ring_clk]
+
+set ring_inputs  [get_ports {ring_in_data ring_in_frame scan_in[19]}]
+set ring_outputs [get_ports {ring_out_data ring_out_frame scan_out[19]}]
+
+set_input_delay  {*}$ring -max [expr {$shift ? 16.0 : 18.0}] [get_ports {ring_in_*}]
+set_input_delay  {*}$ring -max [expr {$shift ? 16.0 : 3.75}] [get_ports {scan_in[19]}]
+set_input_delay  {*}$ring -min 0.0                           $ring_inputs
+set_output_delay {*}$ring -max [expr {$shift ? 16.0 : 18.0}] [get_ports {ring_out_*}]
+set_output_delay {*}$ring -max [expr {$shift ? 16.0 : 3.75}] [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0.0                           $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# rst_n and ring_rst_n are asserted at any time and released through the
+# synchronizers, or straight to every flop with scan_mode at 1. Their paths
+# are bounded to one core period, and a hold check has no meaning on them.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Crossings between ring_clk and clk
+# ----------------------------------------------------------------------------
+# The commit and status handshakes pass through two-stage synchronizers and
+# their data is held until the synchronized request arrives, so each path
+# needs only to settle within one core period and has no hold relation.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

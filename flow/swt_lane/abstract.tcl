@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl  Timing view and LEF of the placed lane, one corner a session
+# ----------------------------------------------------------------------------
+set corner $::env(SWT_CORNER)
+set views  $::env(VIEWS)
+
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_db $::env(DESIGN_ODB)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set ::env(SWT_VIEW) 1
+read_sdc $::env(SWT_SDC)
+estimate_parasitics -placement
+
+# The view carries the lane's own latency, not the source's
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name swt_lane_$corner $views/swt_lane_$corner.lib
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/swt_lane.lef
+}

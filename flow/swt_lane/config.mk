@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the swt_lane partition
+# ----------------------------------------------------------------------------
+SWT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SWT_BLOCK := $(SWT_ROOT)/flow/swt_lane
+SWT_KIT   := $(SWT_ROOT)/build/kit/sram
+
+include $(SWT_BLOCK)/outline.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM       = ihp-sg13g2
+export DESIGN_NAME    = swt_lane
+export SDC_FILE       = $(SWT_ROOT)/constraints/swt_lane.sdc
+export SWT_SDC        = $(SDC_FILE)
+export PLATFORM_TCL   = $(SWT_BLOCK)/setup.tcl
+
+ifeq ($(origin VERILOG_FILES),undefined)
+VERILOG_FILES := $(shell python3 $(SWT_ROOT)/scripts/rtl_files.py swt_lane)
+endif
+export VERILOG_FILES
+
+# ----------------------------------------------------------------------------
+# Kit views, read only from the run-time copy
+# ----------------------------------------------------------------------------
+export SRAM_MACROS         ?= RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS      = $(foreach macro,$(SRAM_MACROS),$(SWT_KIT)/lef/$(macro).lef)
+export ADDITIONAL_GDS       = $(foreach macro,$(SRAM_MACROS),$(SWT_KIT)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SWT_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SWT_KIT)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SWT_KIT)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS              = slow fast
+export LIB_FILES            = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export LANE_BANK_HALO     = 10
+export MACRO_PLACE_HALO   = $(LANE_BANK_HALO) $(LANE_BANK_HALO)
+export DIE_AREA           = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA          = $(LANE_CORE)
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS        = $(SWT_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL      = $(SWT_ROOT)/flow/lib/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(SWT_BLOCK)/floorplan.tcl
+export PDN_TCL            = $(SWT_BLOCK)/pdn.tcl
+export IO_PLACER_H        = Metal3
+export IO_PLACER_V        = Metal2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(SWT_BLOCK)/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.03
+export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
