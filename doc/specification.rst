@@ -324,9 +324,8 @@ Edge                           Stage
 10                             frame-pair add, scaling to the CORDIC width
 11                             CORDIC quadrant fold
 12 to 11 + S                   CORDIC iterations, two per stage
-12 + S to 14 + S               frequency correction, three stages
-15 + S                         integrator
-16 + S                         output registers and local write registers beside each bank
+12 + S to 15 + S               frequency correction, four stages
+16 + S                         integrator, output registers and local write registers beside each bank
 17 + S                         write into port A
 =============================  ======================================================
 

@@ -82,6 +82,8 @@ module swt_kernel
     logic signed [17:0] difference;
     logic signed [18:0] side;
     logic signed [19:0] sum_loop;
+    logic signed [19:0] restart;
+    logic signed [19:0] continued;
 
     // The window of pixel d spans d - 4 to d + 3, so the product that leaves
     // it is p(d - 5), eight slots behind p(d + 3), and a line's first five
@@ -100,12 +102,17 @@ module swt_kernel
     end
 
     // A line's first pixel restarts from the side sum, while the last
-    // windows of the line before are still leaving the loop.
+    // windows of the line before are still leaving the loop. The restart
+    // flag chooses after both adders, and as gates, since Yosys would move a
+    // multiplexer back in front of one shared adder.
+    assign restart   = 20'(side) + 20'(difference);
+    assign continued = sum_loop + 20'(difference);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sum_loop <= '0;
       end else begin
-        sum_loop <= (start_stage[8] ? 20'(side) : sum_loop) + 20'(difference);
+        sum_loop <= (restart & {20{start_stage[8]}}) | (continued & {20{~start_stage[8]}});
       end
     end
 

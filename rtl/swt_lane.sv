@@ -68,9 +68,12 @@ module swt_lane
   } line_t;
 
   logic                     clk_input;
+  logic                     clk_config;
   logic                     valid_in;
   pixel_t                   pixel_in;
   line_t                    line_in;
+  logic [15:0]              recip_in;
+  logic [3:0]               gain_in;
   logic [EDGE_OUT:0]        valid;
   logic [EDGE_OUT:0]        stage_enable;
   logic [EDGE_OUT:0]        clk_stage;
@@ -78,7 +81,7 @@ module swt_lane
   line_t                    line [EDGE_PRODUCT+1];
   state_t                   state;
   sum_t                     sum_stored [EDGE_WINDOW-EDGE_STATE];
-  logic [15:0]              disp_stored [EDGE_INTEGRATE-1-EDGE_STATE];
+  logic [15:0]              disp_stored [EDGE_INTEGRATE-EDGE_STATE];
   product_t                 slow;
   product_t                 axial;
   logic signed [15:0]       slow_x;
@@ -112,6 +115,26 @@ module swt_lane
     end else begin
       pixel_in <= {in_data, seq_addr, seq_sof, seq_last, seq_hist};
       line_in  <= {seq_sol, seq_tail};
+    end
+  end
+
+  // RECIP and GAIN travel with the frame: they are taken with its first
+  // sample, and each stage that uses them copies them when that sample
+  // reaches it.
+  swt_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (in_valid & seq_sof),
+    .scan_en   (scan_en),
+    .clk_gated (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
+    if (!rst_n) begin
+      recip_in <= '0;
+      gain_in  <= '0;
+    end else begin
+      recip_in <= cfg_recip;
+      gain_in  <= cfg_gain;
     end
   end
 
@@ -196,9 +219,9 @@ module swt_lane
 
   swt_delay #(
     .WIDTH (16),
-    .DEPTH (EDGE_INTEGRATE - 1 - EDGE_STATE)
+    .DEPTH (EDGE_INTEGRATE - EDGE_STATE)
   ) u_disp_delay (
-    .clk_stage (clk_stage[EDGE_INTEGRATE-1:EDGE_STATE+1]),
+    .clk_stage (clk_stage[EDGE_INTEGRATE:EDGE_STATE+1]),
     .rst_n     (rst_n),
     .d         (state.disp),
     .q         (disp_stored)
@@ -280,10 +303,10 @@ module swt_lane
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .clk_stage  (clk_stage[EDGE_INTEGRATE-1:EDGE_CORRECT]),
+    .clk_stage  (clk_stage[EDGE_INTEGRATE:EDGE_CORRECT]),
     .recip_load ({valid[EDGE_CORRECT-1] & pixel[EDGE_CORRECT-1].sof,
                   valid[EDGE_CORRECT-2] & pixel[EDGE_CORRECT-2].sof}),
-    .cfg_recip  (cfg_recip),
+    .recip      (recip_in),
     .phi_s      (phi_s),
     .phi_a      (phi_a),
     .v_upper    (v_upper)
@@ -293,12 +316,11 @@ module swt_lane
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .clk_stage (clk_stage[EDGE_INTEGRATE]),
-    .gain_load (valid[EDGE_INTEGRATE-2] & pixel[EDGE_INTEGRATE-2].sof),
-    .cfg_gain  (cfg_gain),
+    .gain_load (valid[EDGE_INTEGRATE-1] & pixel[EDGE_INTEGRATE-1].sof),
+    .gain_in   (gain_in),
     .v_upper   (v_upper),
-    .disp      (disp_stored[EDGE_INTEGRATE-EDGE_STATE-2]),
-    .hist      (pixel[EDGE_INTEGRATE-1].hist),
+    .disp      (disp_stored[EDGE_INTEGRATE-EDGE_STATE-1]),
+    .hist      (pixel[EDGE_INTEGRATE].hist),
     .disp_next (disp_next),
     .saturated (saturated)
   );
