@@ -18,14 +18,13 @@ module swt_top_tb;
   localparam real RING_PHASE    = 13.3;
   localparam int  ARRIVAL       = TOP_LATENCY - 1;
   localparam int  FIFO_DEPTH    = 32;
+  localparam int  COPY_BOUND    = 4;
   localparam int  APPLY_DELAY   = 8;
-  localparam int  START_SPACING = 32;
   localparam int  NEVER         = 32'h7FFF_FFFF;
 
-  // Allow 16 clk cycles for the copy of a commit and 20 ring_clk cycles for
-  // PENDING to clear, which the specification does not bound. A frame start or
-  // ring write inside either window is reported as a fault of the scenario.
-  localparam int  COPY_SPREAD    = 16;
+  // Allow 20 ring_clk cycles for PENDING to clear after a commit is applied,
+  // rejected or dropped, which the specification does not bound. A ring write
+  // inside this window is reported as a fault of the scenario.
   localparam int  PENDING_SPREAD = 20;
 
   localparam int  READY_ALWAYS   = 0;
@@ -137,6 +136,7 @@ module swt_top_tb;
   // core domain reset
   bit             req_core_assert;
   bit             req_core_release;
+  real            req_core_pulse;
   bit             core_down;
   int             accept_from;
   realtime        core_assert_time;
@@ -152,12 +152,13 @@ module swt_top_tb;
   int             frame_id;
   bit             next_start;
   bit             in_gap;
-  bit             have_last_start;
-  int             last_start;
+  bit             silent_session;
+  realtime        next_pin_time;
   bit             lane_poison [4];
   int             poison_bound [4];
   logic [63:0]    beat_data [$];
   logic [3:0]     beat_care [$];
+  logic [3:0]     beat_zero [$];
   bit             beat_sat [$];
   bit             beat_maybe [$];
   swt_lane_model  lane_model [4];
@@ -165,8 +166,12 @@ module swt_top_tb;
   // commit model
   bit             commit_active;
   realtime        commit_time;
+  realtime        commit_written;
   config_t        commit_cfg;
   bit             commit_restart;
+  bit             commit_clear;
+  realtime        apply_time;
+  realtime        clear_from;
   realtime        clear_until;
 
   // merge model
@@ -182,13 +187,16 @@ module swt_top_tb;
 
   // status model
   logic [15:0]    sticky;
+  logic [15:0]    held_sticky;
   bit             ring_dropped;
+  bit             core_drop_recent;
+  bit             core_dropped_known;
+  bit             ring_dropped_known;
   int             dropped_count;
   int             gap_count;
   int             fifo_high;
+  int             fifo_before;
   logic [15:0]    status_care;
-  bit             dropped_care;
-  bit             gaps_care;
   value_history   reg_history [16];
 
   // ring domain
@@ -254,6 +262,14 @@ module swt_top_tb;
     return ring_time(PENDING_SPREAD);
   endfunction
 
+  function automatic bit ring_edge_between(input realtime t0, input realtime t1);
+    realtime first;
+    real     n;
+    first = RING_PHASE + RING_PERIOD / 2.0;
+    n     = $ceil((t0 - first) / RING_PERIOD);
+    return first + n * RING_PERIOD <= t1;
+  endfunction
+
   function automatic bit config_legal(input config_t c);
     int pixels;
     pixels = int'(c.depth) * int'(c.lines);
@@ -264,9 +280,11 @@ module swt_top_tb;
   // Register model
   // ==========================================================================
 
+  // The status copy keeps its last value through a core reset, while the ring
+  // domain's COMMIT_DROPPED can still be set.
   function automatic logic [15:0] status_value();
     logic [15:0] value;
-    value = sticky;
+    value = core_down ? held_sticky : sticky;
     if (ring_dropped)
       value[ST_DROPPED] = 1'b1;
     return value;
@@ -279,6 +297,8 @@ module swt_top_tb;
   function automatic void publish(input logic [4:0] addr, input logic [15:0] value, input realtime early,
                                   input realtime late);
     if (ring_down && addr >= REG_STATUS)
+      return;
+    if (core_down && addr > REG_STATUS)
       return;
     reg_history[addr].push(value, early, late);
   endfunction
@@ -308,18 +328,17 @@ module swt_top_tb;
   function automatic logic [15:0] read_mask(input logic [4:0] addr);
     logic [15:0] mask;
     mask = 16'hFFFF;
-    if (addr == REG_STATUS)
+    if (addr == REG_STATUS) begin
       mask = mask & ~(~status_care & 16'h01FF);
-    if (addr == REG_DROPPED && !dropped_care)
-      mask = 16'h0000;
-    if (addr == REG_GAPS && !gaps_care)
-      mask = 16'h0000;
+      if (!core_dropped_known || !ring_dropped_known)
+        mask[ST_DROPPED] = 1'b0;
+    end
     return mask;
   endfunction
 
   function automatic void note_event(input realtime t);
-    if (t < clear_until)
-      bench_fault("a status event falls inside the window of a CLEAR");
+    if (t > clear_from && t < clear_until)
+      bench_fault("a status event falls where the copy of a commit with CLEAR may be");
   endfunction
 
   function automatic void raise(input int bit_index, input realtime t);
@@ -344,14 +363,14 @@ module swt_top_tb;
     publish(REG_GAPS, 16'(gap_count), t, t + copy_window());
   endfunction
 
+  // The other channels' marker and length errors set the shared status bits,
+  // but DROPPED and GAPS follow lane 0's channel alone.
   function automatic void poison_lane(input int lane);
     lane_poison[lane]      = 1'b1;
     status_care[ST_SHORT]  = 1'b0;
     status_care[ST_LONG]   = 1'b0;
     status_care[ST_GAP]    = 1'b0;
     status_care[ST_MARKER] = 1'b0;
-    dropped_care           = 1'b0;
-    gaps_care              = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -374,52 +393,58 @@ module swt_top_tb;
     return pending_state;
   endfunction
 
+  // The ring domain sees a core reset from its assertion until the second
+  // ring_clk edge after the core domain leaves reset.
   function automatic int core_reset_seen(input realtime t);
     if (core_down)
-      return t >= core_assert_time + ring_time(4) ? 1 : 2;
-    if (t < core_release_time + ring_time(4) + clk_time(4))
+      return 1;
+    if (t < core_release_time + clk_time(2) + ring_time(3))
       return 2;
     return 0;
   endfunction
 
   function automatic void clear_status(input realtime t);
-    realtime late;
-    late          = t + clk_time(COPY_SPREAD) + copy_window();
-    sticky        = '0;
-    ring_dropped  = 1'b0;
-    dropped_count = 0;
-    gap_count     = 0;
-    fifo_high     = fifo_q.size();
-    status_care   = '1;
-    dropped_care  = 1'b1;
-    gaps_care     = 1'b1;
-    clear_until   = t + clk_time(COPY_SPREAD);
-    publish_status(t, late);
+    sticky             = '0;
+    ring_dropped       = 1'b0;
+    core_dropped_known = 1'b1;
+    ring_dropped_known = 1'b1;
+    dropped_count      = 0;
+    gap_count          = 0;
+    fifo_high          = fifo_q.size();
+    status_care        = '1;
+    clear_from         = $realtime;
+    clear_until        = t + clk_time(COPY_BOUND + 1);
   endfunction
 
+  // The write takes effect at t, the core copies the shadow set within
+  // COPY_BOUND clk cycles and checks it there.
   function automatic void start_commit(input realtime t);
     config_t staged;
-    pending_state = PENDING_SET;
+    pending_state  = PENDING_SET;
+    commit_written = t;
     publish(REG_COMMIT, 16'h0001, t, t);
     staged.enable = shadow_ctrl[0];
     staged.depth  = shadow_depth;
     staged.lines  = shadow_lines;
     staged.recip  = shadow_recip;
     staged.gain   = shadow_gain;
+
     if (shadow_ctrl[2])
       clear_status(t);
+    if (!config_legal(staged))
+      sticky[ST_REJECTED] = 1'b1;
+    if (shadow_ctrl[2] || !config_legal(staged))
+      publish_status(t, t + clk_time(COPY_BOUND) + copy_window());
     if (!config_legal(staged)) begin
-      if (!sticky[ST_REJECTED]) begin
-        sticky[ST_REJECTED] = 1'b1;
-        publish(REG_STATUS, status_value(), t, t + clk_time(COPY_SPREAD) + copy_window());
-      end
-      pending_clearing(t, clk_time(COPY_SPREAD));
+      pending_clearing(t, clk_time(COPY_BOUND));
       return;
     end
+
     commit_active  = 1'b1;
     commit_time    = t;
     commit_cfg     = staged;
     commit_restart = shadow_ctrl[1];
+    commit_clear   = shadow_ctrl[2];
   endfunction
 
   function automatic bit apply_commit(input realtime t);
@@ -428,6 +453,7 @@ module swt_top_tb;
               (!core_cfg.enable && commit_cfg.enable);
     core_cfg      = commit_cfg;
     commit_active = 1'b0;
+    apply_time    = t;
     publish_active(t, t + copy_window());
     pending_clearing(t, 0.0);
     return restart;
@@ -464,6 +490,10 @@ module swt_top_tb;
         return {12'h7FF, 12'h7FF};
       MODE_CORNERS:
         return {(random32() % 2 == 0) ? 12'h800 : 12'h7FF, (random32() % 2 == 0) ? 12'h800 : 12'h7FF};
+      MODE_ZERO:
+        return 24'h000000;
+      MODE_FAINT:
+        return {12'(random_range(-3, 3)), 12'(random_range(-3, 3))};
       MODE_SPIN: begin
         amplitude = 2047.0;
         phase     = lane_phase[lane] + 0.02 * depth_index + 1.2 * serial;
@@ -547,9 +577,26 @@ module swt_top_tb;
     return 1'b1;
   endfunction
 
+  // keep the stream ahead of the pins
+  function automatic void top_up(input int words);
+    while (stream_left != 0 && stim_q.size() < words) begin
+      push_frame(stream_options);
+      if (stream_left > 0)
+        stream_left--;
+    end
+  endfunction
+
   // ==========================================================================
   // Sequencer model
   // ==========================================================================
+
+  function automatic bit faint(input logic [23:0] data);
+    int i;
+    int q;
+    i = int'($signed(data[23:12]));
+    q = int'($signed(data[11:0]));
+    return i >= -3 && i <= 3 && q >= -3 && q <= 3;
+  endfunction
 
   function automatic longint max_increment(input config_t c);
     longint m;
@@ -572,6 +619,7 @@ module swt_top_tb;
     int          known;
     bit          marker;
     bit          gap;
+    bit          silent;
     bit          differs [4];
     bit          unknown;
     longint      bound;
@@ -611,14 +659,28 @@ module swt_top_tb;
 
     beat_data.delete();
     beat_care.delete();
+    beat_zero.delete();
     beat_sat.delete();
     beat_maybe.delete();
     for (int p = 0; p < count; p++) begin
       beat_data.push_back('0);
       beat_care.push_back(4'hF);
+      beat_zero.push_back(4'h0);
       beat_sat.push_back(1'b0);
       beat_maybe.push_back(1'b0);
     end
+
+    // Samples within +-3 give products that round to zero. A session of such
+    // frames must keep every displacement at 0, whatever the model says.
+    silent = count == frame_pixels;
+    for (int k = 0; k < 4; k++)
+      if (!faint(first.lane[k].data))
+        silent = 1'b0;
+    for (int i = 0; i <= scan_end; i++)
+      for (int k = 0; k < 4; k++)
+        if (stim_q[i].lane[0].valid && !faint(stim_q[i].lane[k].data))
+          silent = 1'b0;
+    silent_session = silent && !marker && !gap && (frame_hist == 0 || silent_session);
 
     for (int k = 0; k < 4; k++) begin
       if (differs[k])
@@ -652,6 +714,8 @@ module swt_top_tb;
           beat_care[p][k] = 1'b0;
         else if (sat[p])
           beat_sat[p] = 1'b1;
+        if (!unknown && silent_session)
+          beat_zero[p][k] = 1'b1;
       end
     end
   endfunction
@@ -666,11 +730,13 @@ module swt_top_tb;
     end
     b.data      = '0;
     b.care      = 4'h0;
+    b.zero      = 4'h0;
     b.sat       = 1'b0;
     b.sat_maybe = 1'b1;
     if (p < beat_data.size()) begin
       b.data      = beat_data[p];
       b.care      = beat_care[p];
+      b.zero      = beat_zero[p];
       b.sat       = beat_sat[p];
       b.sat_maybe = beat_maybe[p];
     end else begin
@@ -679,26 +745,29 @@ module swt_top_tb;
     b.user    = (p == 0);
     b.last    = (p == frame_pixels - 1);
     b.arrival = e + ARRIVAL;
+    b.backlog = 0;
     b.frame   = frame_id;
     b.pixel   = p;
     arrivals[e + ARRIVAL] = b;
     pixel_next++;
   endfunction
 
+  // The sequencer register takes the pins of edge e one cycle later, and that
+  // edge is the one at which a waiting commit is applied.
   function automatic void frame_start(input int e, input realtime t, input word_t w);
-    bit restart;
-    bit short_frame;
+    realtime start;
+    bit      restart;
+    bit      short_frame;
 
     // pending commit
+    start   = t + period_ns;
     restart = 1'b0;
-    if (commit_active && (!have_last_start || e - last_start >= START_SPACING)) begin
-      if (t >= commit_time + clk_time(COPY_SPREAD + APPLY_DELAY))
-        restart = apply_commit(t);
-      else if (t >= commit_time + clk_time(APPLY_DELAY))
-        bench_fault("a frame starts while the copy of a commit is still uncertain");
+    if (commit_active) begin
+      if (start >= commit_time + clk_time(COPY_BOUND + APPLY_DELAY))
+        restart = apply_commit(start);
+      else if (start > commit_time + clk_time(APPLY_DELAY))
+        bench_fault("a frame start falls where the copy of a commit may be less than eight cycles old");
     end
-    have_last_start = 1'b1;
-    last_start      = e;
 
     // length of the open frame
     short_frame = frame_open && pixel_next < frame_pixels;
@@ -706,22 +775,22 @@ module swt_top_tb;
       raise(ST_SHORT, t);
 
     if (!core_cfg.enable) begin
-      frame_open = 1'b0;
-      next_start = 1'b1;
+      frame_open     = 1'b0;
+      next_start     = 1'b1;
+      silent_session = 1'b0;
       return;
     end
 
     // frame history
-    if (restart) begin
-      for (int k = 0; k < 4; k++) begin
-        lane_poison[k]  = 1'b0;
-        poison_bound[k] = 0;
-      end
-    end
     if (restart || next_start || short_frame)
       frame_hist = 0;
     else
       frame_hist = (frame_hist == 0) ? 1 : 2;
+    if (frame_hist == 0)
+      for (int k = 0; k < 4; k++) begin
+        lane_poison[k]  = 1'b0;
+        poison_bound[k] = 0;
+      end
 
     frame_open   = 1'b1;
     frame_cfg    = core_cfg;
@@ -780,6 +849,7 @@ module swt_top_tb;
 
   function automatic void note_transfer(input int e);
     int from;
+    bit ready_held;
     if (e < out_beat.arrival + 1 || e <= last_transfer)
       bench_fault($sformatf("transfer at %0d breaks the order of section 7.3", e));
     from = out_beat.arrival + 1;
@@ -788,6 +858,15 @@ module swt_top_tb;
     for (int x = from; x < e; x++)
       if (ready_log[x % 4096])
         bench_fault($sformatf("beat of pixel %0d could have left at %0d, not %0d", out_beat.pixel, x, e));
+
+    // closed form with axis_tready held high from the arrival on
+    ready_held = 1'b1;
+    for (int x = out_beat.arrival; x <= e; x++)
+      if (!ready_log[x % 4096])
+        ready_held = 1'b0;
+    if (ready_held && e != out_beat.arrival + 1 + out_beat.backlog)
+      bench_fault($sformatf("beat of pixel %0d arrived at %0d behind %0d beats and left at %0d", out_beat.pixel,
+                            out_beat.arrival, out_beat.backlog, e));
     if (transfers == 0)
       first_transfer = e;
     last_transfer = e;
@@ -800,7 +879,8 @@ module swt_top_tb;
 
     arriving = arrivals.exists(e);
     if (arriving) begin
-      b = arrivals[e];
+      b         = arrivals[e];
+      b.backlog = fifo_q.size();
       arrivals.delete(e);
       if (b.sat)
         raise(ST_SAT, t);
@@ -832,6 +912,10 @@ module swt_top_tb;
       end
     end
 
+    // the high-water mark restarts from the occupancy at the copy of a CLEAR
+    if (fifo_q.size() != fifo_before)
+      note_event(t);
+    fifo_before = fifo_q.size();
     if (fifo_q.size() > fifo_high)
       fifo_high = fifo_q.size();
     publish(REG_FIFO, fifo_value(), t, t + copy_window());
@@ -849,10 +933,13 @@ module swt_top_tb;
                      where));
     if ($isunknown(axis_tdata))
       fail($sformatf("axis_tdata unknown: %h (%s)", axis_tdata, where));
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       if (out_beat.care[k] && axis_tdata[16*k +: 16] !== out_beat.data[16*k +: 16])
         fail($sformatf("lane %0d displacement 0x%04h, expected 0x%04h (%s)", k, axis_tdata[16*k +: 16],
                        out_beat.data[16*k +: 16], where));
+      if (out_full && out_beat.zero[k] && axis_tdata[16*k +: 16] !== 16'h0000)
+        fail($sformatf("lane %0d displacement 0x%04h after silent input (%s)", k, axis_tdata[16*k +: 16], where));
+    end
   endfunction
 
   // ==========================================================================
@@ -860,6 +947,9 @@ module swt_top_tb;
   // ==========================================================================
 
   function automatic void core_reset_model(input realtime t);
+    if (commit_written > t - 1.0)
+      bench_fault("core reset asserted while a COMMIT write takes effect");
+    held_sticky      = sticky;
     core_down        = 1'b1;
     core_assert_time = t;
     accept_from      = NEVER;
@@ -871,47 +961,80 @@ module swt_top_tb;
     out_beat       = '0;
     out_beat.care  = 4'hF;
     last_transfer  = -1;
+    fifo_before    = 0;
 
     // sequencer state
-    frame_open      = 1'b0;
-    next_start      = 1'b1;
-    pixel_next      = 0;
-    in_gap          = 1'b0;
-    have_last_start = 1'b0;
-    frame_hist      = 0;
+    frame_open     = 1'b0;
+    next_start     = 1'b1;
+    pixel_next     = 0;
+    in_gap         = 1'b0;
+    frame_hist     = 0;
+    silent_session = 1'b0;
     for (int k = 0; k < 4; k++) begin
       lane_poison[k]  = 1'b0;
       poison_bound[k] = 0;
     end
 
     // configuration and status
-    core_cfg      = CONFIG_DEFAULT;
-    sticky        = '0;
-    dropped_count = 0;
-    gap_count     = 0;
-    fifo_high     = 0;
-    status_care   = '1;
-    dropped_care  = 1'b1;
-    gaps_care     = 1'b1;
-    clear_until   = 0.0;
-    if (commit_active) begin
-      commit_active = 1'b0;
-      ring_dropped  = 1'b1;
-      pending_clearing(t, 0.0);
-    end
+    core_cfg           = CONFIG_DEFAULT;
+    sticky             = '0;
+    core_dropped_known = 1'b1;
+    dropped_count      = 0;
+    gap_count          = 0;
+    fifo_high          = 0;
+    clear_from         = 0.0;
+    clear_until        = 0.0;
+
+    // The ring domain drops a commit while PENDING is set. Once the core has
+    // acknowledged, whether the ring still sees PENDING is not known.
+    core_drop_recent = 1'b0;
+    case (pending_at(t))
+      PENDING_SET: begin
+        commit_active    = 1'b0;
+        core_drop_recent = 1'b1;
+        ring_dropped     = 1'b1;
+        publish(REG_STATUS, status_value(), t, t + ring_time(2));
+        pending_clearing(t, 0.0);
+      end
+      PENDING_CLEARING:
+        ring_dropped_known = 1'b0;
+      default: ;
+    endcase
   endfunction
 
+  // The core domain leaves reset two edges after the release, and the status
+  // copy is renewed after that.
   function automatic void core_release_model(input realtime t, input int e);
+    realtime late;
     core_down         = 1'b0;
     core_release_time = t;
     accept_from       = e + 2;
-    publish_status(core_assert_time, t + copy_window());
-    publish_active(core_assert_time, t + copy_window());
+    status_care       = '1;
+    late              = t + clk_time(2) + copy_window();
+    publish_status(t, late);
+    publish_active(t, late);
   endfunction
 
   function automatic void ring_reset_model(input realtime t);
     ring_down        = 1'b1;
     ring_accept_from = NEVER;
+    if (apply_time > t - clk_time(1))
+      bench_fault("ring reset asserted at the apply edge of a commit");
+
+    // A commit that the core has copied is dropped there. Before the copy it
+    // may be lost with no status bit.
+    if (commit_active) begin
+      commit_active = 1'b0;
+      if (t > commit_time + clk_time(COPY_BOUND) + 1.0) begin
+        sticky[ST_DROPPED] = 1'b1;
+      end else begin
+        core_dropped_known = 1'b0;
+        if (commit_clear)
+          bench_fault("ring reset where the copy of a commit with CLEAR may be");
+      end
+    end
+    if (core_reset_seen(t) != 0 && core_drop_recent)
+      core_dropped_known = 1'b0;
 
     // shadow set
     shadow_ctrl  = CTRL_ENABLE[2:0];
@@ -922,11 +1045,8 @@ module swt_top_tb;
     publish_shadow(t, t);
     pending_state = PENDING_NONE;
     publish(REG_COMMIT, 16'h0000, t, t);
-    ring_dropped = 1'b0;
-    if (commit_active) begin
-      commit_active       = 1'b0;
-      sticky[ST_DROPPED]  = 1'b1;
-    end
+    ring_dropped       = 1'b0;
+    ring_dropped_known = 1'b1;
 
     // status copy returns to its reset values
     reg_history[REG_STATUS].push(16'h0000, t, t);
@@ -955,11 +1075,15 @@ module swt_top_tb;
     tx_index_q.delete();
   endfunction
 
+  // The ring domain leaves reset two edges after the release, and its first
+  // status copy arrives within 16 ring_clk cycles after that.
   function automatic void ring_release_model(input realtime t, input int r);
+    realtime late;
     ring_down        = 1'b0;
     ring_accept_from = r + 2;
-    publish_status(t, t + copy_window());
-    publish_active(t, t + copy_window());
+    late             = t + ring_time(2) + copy_window();
+    publish_status(t, late);
+    publish_active(t, late);
   endfunction
 
   // ==========================================================================
@@ -971,6 +1095,7 @@ module swt_top_tb;
   task automatic core_step();
     int      e;
     realtime t;
+    real     pulse;
     word_t   w;
     bit      ready;
 
@@ -988,6 +1113,22 @@ module swt_top_tb;
       req_core_release = 1'b0;
       rst_n            = 1'b1;
       core_release_model($realtime, e);
+    end
+
+    // A pulse shorter than the low phase of clk ends before edge e, so the
+    // core domain leaves reset after edge e + 1.
+    if (req_core_pulse > 0.0) begin
+      pulse          = req_core_pulse;
+      req_core_pulse = 0.0;
+      rst_n          = 1'b0;
+      core_reset_model($realtime);
+      core_release_model($realtime + pulse, e);
+      fork
+        begin
+          #(pulse);
+          rst_n = 1'b1;
+        end
+      join_none
     end
 
     // pins for edge e
@@ -1012,12 +1153,8 @@ module swt_top_tb;
       merge_step(e, t, ready);
     end
 
-    // keep the stream ahead of the pins
-    if (stream_left != 0 && stim_q.size() < 64) begin
-      push_frame(stream_options);
-      if (stream_left > 0)
-        stream_left--;
-    end
+    next_pin_time = t + period_ns;
+    top_up(64);
     -> core_tick;
   endtask
 
@@ -1062,7 +1199,7 @@ module swt_top_tb;
     if (!register_mapped(addr)) begin
       x.expected[21] = 1'b1;
       if (!write)
-        x.care[15:0] = '0;
+        x.expected[15:0] = 16'h0000;
       return;
     end
     if (!write) begin
@@ -1084,7 +1221,7 @@ module swt_top_tb;
       if (!refused && addr == REG_COMMIT)
         case (core_reset_seen(t))
           1: refused = 1'b1;
-          2: bench_fault("COMMIT written while the core reset is seen uncertainly");
+          2: bench_fault("COMMIT written while the ring domain may still see a core reset");
           default: ;
         endcase
     end
@@ -1293,6 +1430,18 @@ module swt_top_tb;
     @(core_tick);
   endtask
 
+  // A pulse of a few ns inside the low phase of clk, clear of the ring_clk
+  // rising edges.
+  task automatic core_reset_glitch(input real width);
+    realtime start;
+    do begin
+      @(core_tick);
+      start = $realtime + period_ns;
+    end while (ring_edge_between(start - 1.0, start + width + 1.0));
+    req_core_pulse = width;
+    @(core_tick);
+  endtask
+
   task automatic core_reset_pulse(input int length);
     core_reset_assert();
     wait_cycles(length);
@@ -1399,14 +1548,81 @@ module swt_top_tb;
       reg_write(REG_CTRL, {13'd0, ctrl});
   endtask
 
+  // Frame starts of the queued stream, in clk cycles from a given time to the
+  // edge at which the sequencer register takes them.
+  function automatic void start_offsets(input realtime from, output real offsets [$]);
+    top_up(360);
+    offsets.delete();
+    for (int i = 0; i < stim_q.size(); i++)
+      if (stim_q[i].lane[0].valid && stim_q[i].lane[0].sof)
+        offsets.push_back((next_pin_time + clk_time(i + 1) - from) / period_ns);
+  endfunction
+
+  // Writes COMMIT at a ring edge chosen from the queued stream, so that no
+  // frame start falls between 8 and 12 cycles after the write takes effect,
+  // where the outcome depends on the copy. With low at 0 or above, a frame
+  // start must also fall between low and high cycles after it.
+  task automatic send_commit(input real low = -1.0, input real high = -1.0);
+    ring_transfer x;
+    realtime      effect;
+    real          offsets [$];
+    bit           clear;
+    bit           hit;
+    int           guard;
+
+    guard = 0;
+    forever begin
+      @(ring_tick);
+      guard++;
+      if (guard > 200) begin
+        bench_fault("no ring edge gives the frame start wanted for the commit");
+        break;
+      end
+      if (tx_frame_q.size() != 0)
+        continue;
+      effect = $realtime + RING_PERIOD * 29.5;
+      start_offsets(effect, offsets);
+      clear = 1'b1;
+      hit   = low < 0.0;
+      foreach (offsets[i]) begin
+        if (offsets[i] > real'(APPLY_DELAY) && offsets[i] < real'(COPY_BOUND + APPLY_DELAY))
+          clear = 1'b0;
+        if (offsets[i] >= low && offsets[i] < high)
+          hit = 1'b1;
+      end
+      if (clear && hit)
+        break;
+    end
+
+    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
+    ring_wait(x);
+    if (x.lost || !x.taken)
+      fail("COMMIT write was lost");
+    else if (x.reply[21] !== 1'b0)
+      fail("COMMIT write was refused");
+    if (x.taken && commit_written != effect)
+      bench_fault($sformatf("COMMIT took effect at %0t, not at %0t", commit_written, effect));
+  endtask
+
   task automatic commit(input config_t c, input logic [2:0] flags = 3'b000);
     write_config(c, flags);
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
   endtask
 
   task automatic wait_copy_window();
-    while ($realtime < commit_time + clk_time(COPY_SPREAD + APPLY_DELAY + 2))
+    while ($realtime < commit_time + clk_time(COPY_BOUND + APPLY_DELAY + 2))
       @(core_tick);
+  endtask
+
+  task automatic wait_applied();
+    int guard;
+    guard = 0;
+    while (commit_active && guard < 20000) begin
+      @(core_tick);
+      guard++;
+    end
+    if (commit_active)
+      bench_fault("the commit found no frame start");
   endtask
 
   task automatic wait_commit_done();
@@ -1465,6 +1681,7 @@ module swt_top_tb;
 
   task automatic run_stalls();
     logic [15:0] seen;
+    int          backlog;
     bring_up();
 
     // backlog below the FIFO size
@@ -1504,6 +1721,26 @@ module swt_top_tb;
     status_expect(16'h0001 << ST_OVERFLOW);
     reg_expect(REG_FIFO, 16'h2000);
 
+    // CLEAR over a steady FIFO backlog
+    @(core_tick);
+    push_frame(plain_frame(64, 8));
+    ready_low_from = cycle + 2 + 500 + ARRIVAL;
+    while (stim_q.size() > 0 || arrivals.num() > 0)
+      @(core_tick);
+    backlog = fifo_q.size();
+    if (backlog != 12)
+      bench_fault($sformatf("the sink held %0d beats in the FIFO, not 12", backlog));
+    commit(CONFIG_DEFAULT, 3'b100);
+    settle();
+    reg_expect(REG_FIFO, {2'b00, 6'(backlog), 2'b00, 6'(backlog)});
+    status_expect(16'h0000);
+    reg_expect(REG_CTRL, 16'h0005);
+    reg_expect(REG_COMMIT, 16'h0001);
+    ready_low_to = cycle + 1;
+    wait_quiet();
+    settle();
+    reg_expect(REG_FIFO, {2'b00, 6'(backlog), 8'h00});
+
     // random sink with gaps between lines
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
@@ -1512,6 +1749,8 @@ module swt_top_tb;
     wait_stream();
     ready_mode = READY_ALWAYS;
     wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_CTRL, 16'h0001);
     settle();
     reg_read(REG_FIFO, seen);
     reg_read(REG_STATUS, seen);
@@ -1536,20 +1775,24 @@ module swt_top_tb;
     reg_expect(REG_ACT_DEPTH, 16'd28);
     status_expect(16'h0001 << ST_SHORT);
 
-    // a commit waits while frame starts are 28 cycles apart
-    start_stream(60, plain_frame(28, 1));
-    wait_frames(2);
-    commit(make_config(28, 1, 16'h1400));
-    reg_expect(REG_COMMIT, 16'h0001);
-    wait_stream();
-    options           = plain_frame(28, 1);
-    options.frame_gap = 6;
-    push_frame(options);
-    start_stream(4, plain_frame(28, 1));
-    wait_stream();
-    wait_quiet();
+    // commit between 28-pixel frames
+    start_stream(-1, plain_frame(28, 1));
+    wait_frames(3);
+    write_config(make_config(28, 1, 16'h1400, 4'd10));
+    send_commit(COPY_BOUND + APPLY_DELAY, COPY_BOUND + APPLY_DELAY + 1.4);
     wait_commit_done();
     reg_expect(REG_ACT_RECIP, 16'h1400);
+    reg_expect(REG_ACT_GAIN, 16'h001A);
+
+    // frame start too soon after the write
+    write_config(make_config(28, 1, 16'h0C00, 4'd9));
+    send_commit(APPLY_DELAY - 1.4, APPLY_DELAY);
+    wait_commit_done();
+    reg_expect(REG_ACT_RECIP, 16'h0C00);
+    reg_expect(REG_ACT_GAIN, 16'h0019);
+    stream_left = 0;
+    wait_quiet();
+    status_expect(16'h0001 << ST_SHORT);
 
     // lines of eight
     commit(make_config(8, 4, 16'h1400));
@@ -1588,7 +1831,7 @@ module swt_top_tb;
     while (sof_count == marker)
       @(core_tick);
     wait_cycles(8);
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     wait_stream();
     wait_quiet();
     wait_commit_done();
@@ -1614,7 +1857,7 @@ module swt_top_tb;
     start_stream(3, plain_frame(64, 8));
     wait_frames(1);
     wait_cycles(8);
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     wait_stream();
     wait_quiet();
     wait_commit_done();
@@ -1622,8 +1865,9 @@ module swt_top_tb;
   endtask
 
   task automatic run_resets();
-    config_t wide;
-    config_t narrow;
+    config_t      wide;
+    config_t      narrow;
+    ring_transfer x;
     bring_up();
 
     // core reset between the writes of D and L
@@ -1644,7 +1888,7 @@ module swt_top_tb;
     start_stream(2, plain_frame(64, 8));
     wait_stream();
     wait_quiet();
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     wait_copy_window();
     start_stream(6, plain_frame(14, 2));
     wait_stream();
@@ -1652,6 +1896,21 @@ module swt_top_tb;
     wait_commit_done();
     reg_expect(REG_ACT_DEPTH, 16'd14);
     reg_expect(REG_ACT_LINES, 16'd2);
+
+    // rst_n pulse of 3 ns while pending
+    wide = make_config(32, 4, 16'h1800, 4'd6);
+    commit(wide, 3'b110);
+    reg_expect(REG_COMMIT, 16'h0001);
+    core_reset_glitch(3.0);
+    wait_commit_done();
+    reg_expect(REG_CTRL, 16'h0001);
+    status_expect(16'h0001 << ST_DROPPED);
+    reg_expect(REG_ACT_DEPTH, 16'd64);
+    reg_expect(REG_ACT_LINES, 16'd8);
+    reg_expect(REG_ACT_RECIP, 16'h1000);
+    start_stream(2, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
 
     // COMMIT refused while the core is in reset
     core_reset_assert();
@@ -1662,7 +1921,6 @@ module swt_top_tb;
     wait_ring(8);
 
     // a core reset drops a pending commit
-    wide = make_config(32, 4, 16'h1800, 4'd6);
     commit(wide, 3'b010);
     reg_expect(REG_COMMIT, 16'h0001);
     core_reset_pulse(16);
@@ -1675,8 +1933,8 @@ module swt_top_tb;
     wait_stream();
     wait_quiet();
 
-    // a ring reset drops a pending commit
-    reg_write(REG_COMMIT, 16'h0001);
+    // ring reset after the copy
+    send_commit();
     wait_copy_window();
     start_stream(3, plain_frame(32, 4));
     wait_stream();
@@ -1703,6 +1961,42 @@ module swt_top_tb;
     wait_stream();
     wait_quiet();
     reg_expect(REG_ACT_DEPTH, 16'd32);
+
+    // ring reset after the apply edge
+    commit(narrow, 3'b100);
+    start_stream(4, plain_frame(16, 8));
+    wait_applied();
+    wait_cycles(3);
+    ring_reset_pulse(4);
+    settle();
+    reg_expect(REG_COMMIT, 16'h0000);
+    reg_expect(REG_CTRL, 16'h0001);
+    reg_expect(REG_RECIP, 16'h1000);
+    status_expect(16'h0000);
+    reg_expect(REG_ACT_DEPTH, 16'd16);
+    reg_expect(REG_ACT_LINES, 16'd8);
+    reg_expect(REG_ACT_RECIP, 16'h0A00);
+    reg_expect(REG_ACT_GAIN, 16'h001A);
+    wait_stream();
+    wait_quiet();
+
+    // ring reset before the copy
+    write_config(wide);
+    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
+    while (!x.taken)
+      @(ring_tick);
+    wait_ring(1);
+    ring_reset_pulse(4);
+    settle();
+    reg_expect(REG_COMMIT, 16'h0000);
+    reg_expect(REG_DEPTH, 16'd64);
+    reg_expect(REG_ACT_DEPTH, 16'd16);
+    reg_expect(REG_ACT_RECIP, 16'h0A00);
+    start_stream(2, plain_frame(16, 8));
+    wait_stream();
+    wait_quiet();
+    reg_expect(REG_ACT_DEPTH, 16'd16);
+    reg_expect(REG_ACT_RECIP, 16'h0A00);
   endtask
 
   task automatic run_sessions();
@@ -1718,7 +2012,7 @@ module swt_top_tb;
     while (sof_count == marker)
       @(core_tick);
     wait_cycles(8);
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     wait_stream();
     wait_quiet();
     wait_commit_done();
@@ -1727,7 +2021,7 @@ module swt_top_tb;
     // disabled frames are ignored, and enabling starts a session
     write_config(CONFIG_DEFAULT, 3'b000);
     reg_write(REG_CTRL, 16'h0000);
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     wait_copy_window();
     start_stream(2, plain_frame(64, 8));
     wait_stream();
@@ -1735,7 +2029,7 @@ module swt_top_tb;
     wait_commit_done();
     reg_expect(REG_ACT_GAIN, 16'h0008);
     reg_write(REG_CTRL, 16'h0001);
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     wait_copy_window();
     start_stream(3, plain_frame(64, 8));
     wait_stream();
@@ -1745,10 +2039,21 @@ module swt_top_tb;
   endtask
 
   task automatic run_errors();
-    config_t     region;
+    config_t        region;
     frame_options_t options;
-    logic [15:0] expected;
+    logic [15:0]    expected;
+    logic [4:0]     unmapped [4];
+    ring_transfer   x;
     bring_up();
+
+    // reads of unmapped addresses
+    unmapped = '{5'h06, 5'h07, 5'h10, 5'h1F};
+    foreach (unmapped[i]) begin
+      x = ring_send(ring_word(4'd0, 1'b0, 1'b0, unmapped[i], 16'hA5A5));
+      ring_wait(x);
+      if (x.reply[22:21] !== 2'b11 || x.reply[15:0] !== 16'h0000)
+        fail($sformatf("read of address 0x%02h came back as 0x%07h", unmapped[i], x.reply));
+    end
 
     region = make_config(16, 4);
     commit(region);
@@ -1819,7 +2124,35 @@ module swt_top_tb;
     status_expect(expected);
     reg_expect(REG_ACT_DEPTH, 16'd16);
     reg_expect(REG_ACT_LINES, 16'd4);
-    write_config(region);
+
+    // rejected commit with CLEAR and RESTART
+    start_stream(-1, plain_frame(16, 4));
+    wait_frames(2);
+    commit(make_config(7, 4), 3'b110);
+    wait_commit_done();
+    reg_expect(REG_CTRL, 16'h0001);
+    expected = 16'h0001 << ST_REJECTED;
+    status_expect(expected);
+    reg_expect(REG_DROPPED, 16'd0);
+    reg_expect(REG_GAPS, 16'd0);
+
+    // next commit keeps status and session
+    options            = plain_frame(16, 4);
+    options.gap_at     = 30;
+    options.gap_length = 2;
+    stream_left        = 0;
+    push_frame(options);
+    start_stream(-1, plain_frame(16, 4));
+    wait_frames(4);
+    region.recip = 16'h1100;
+    commit(region);
+    wait_commit_done();
+    reg_expect(REG_ACT_RECIP, 16'h1100);
+    stream_left = 0;
+    wait_quiet();
+    expected[ST_GAP] = 1'b1;
+    status_expect(expected);
+    reg_expect(REG_GAPS, 16'd1);
 
     // FIFO overflow
     start_stream(2, plain_frame(16, 4));
@@ -1854,6 +2187,8 @@ module swt_top_tb;
     wait_quiet();
     expected[ST_LOCKSTEP] = 1'b1;
     status_expect(expected);
+    reg_expect(REG_DROPPED, 16'(dropped_count));
+    reg_expect(REG_GAPS, 16'(gap_count));
 
     // CLEAR with RESTART
     region.gain = 4'd8;
@@ -1870,7 +2205,7 @@ module swt_top_tb;
     reg_expect(REG_CTRL, 16'h0001);
 
     // COMMIT_DROPPED, cleared by the next CLEAR
-    reg_write(REG_COMMIT, 16'h0001);
+    send_commit();
     reg_expect(REG_COMMIT, 16'h0001);
     core_reset_pulse(16);
     wait_commit_done();
@@ -1922,12 +2257,35 @@ module swt_top_tb;
   endtask
 
   task automatic run_core_reset();
+    frame_options_t options;
     bring_up();
 
     // core copy differs from the defaults
     commit(make_config(64, 8, 16'h1000, 4'd10));
     wait_copy_window();
     start_stream(2, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_ACT_GAIN, 16'h001A);
+
+    // status copy held through a core reset
+    options       = plain_frame(64, 8);
+    options.count = 100;
+    push_frame(options);
+    start_stream(1, plain_frame(64, 8));
+    wait_stream();
+    wait_quiet();
+    status_expect(16'h0001 << ST_SHORT);
+    core_reset_assert();
+    reg_expect(REG_STATUS, 16'h0001 << ST_SHORT);
+    reg_expect(REG_ACT_GAIN, 16'h001A);
+    core_reset_release();
+    settle();
+    status_expect(16'h0000);
+    reg_expect(REG_ACT_GAIN, 16'h0018);
+    commit(make_config(64, 8, 16'h1000, 4'd10));
+    start_stream(1, plain_frame(64, 8));
     wait_stream();
     wait_quiet();
     wait_commit_done();
@@ -1979,12 +2337,15 @@ module swt_top_tb;
     int           guard;
     bring_up();
 
+    // core copy apart from the reset values
+    commit(make_config(64, 8, 16'h1000, 4'd9));
     ready_mode        = READY_PERIODIC;
     ready_period      = 50;
     ready_stalls_left = -1;
     start_stream(14, '{depth: 64, lines: 8, count: 512, line_gap: 2, frame_gap: 0, gap_at: -1, gap_length: 0,
                        marker_at: -1, skew_lane: -1, mode: MODE_WAVE});
     wait_frames(1);
+    wait_commit_done();
 
     // frames for another node and frames already answered
     word = ring_word(4'd1, 1'b1, 1'b0, REG_RECIP, 16'h4321);
@@ -2010,18 +2371,18 @@ module swt_top_tb;
     reg_expect(REG_RECIP, 16'h1000);
 
     // refused accesses
-    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h06, 16'h0000));
+    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h06, 16'h1234));
     ring_wait(x);
-    if (x.reply[22:21] !== 2'b11)
-      fail("read of address 0x06 was not refused");
+    if (x.reply[22:21] !== 2'b11 || x.reply[15:0] !== 16'h0000)
+      fail($sformatf("read of address 0x06 came back as 0x%07h", x.reply));
     x = ring_send(ring_word(4'd0, 1'b1, 1'b0, 5'h13, 16'h00FF));
     ring_wait(x);
     if (x.reply[22:21] !== 2'b11)
       fail("write to address 0x13 was not refused");
-    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h1F, 16'h0000));
+    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h1F, 16'hFFFF));
     ring_wait(x);
-    if (x.reply[22:21] !== 2'b11)
-      fail("read of address 0x1F was not refused");
+    if (x.reply[22:21] !== 2'b11 || x.reply[15:0] !== 16'h0000)
+      fail($sformatf("read of address 0x1F came back as 0x%07h", x.reply));
     reg_write(REG_STATUS, 16'hFFFF, 1'b1);
     reg_write(REG_ACT_RECIP, 16'h0001, 1'b1);
     reg_write(REG_CTRL, 16'hFFF9);
@@ -2060,6 +2421,7 @@ module swt_top_tb;
     ring_wait(x);
     if (!x.taken || x.reply[22:21] !== 2'b10)
       fail($sformatf("first frame after the ring reset came back as 0x%07h", x.reply));
+    reg_expect(REG_ACT_GAIN, 16'h0019);
     reg_expect(REG_RECIP, 16'h1234);
     reg_expect(REG_GAIN, 16'h0008);
 
@@ -2077,11 +2439,46 @@ module swt_top_tb;
     reg_expect(REG_RECIP, 16'h1000);
     settle();
     reg_expect(REG_ACT_RECIP, 16'h1000);
+    reg_expect(REG_ACT_GAIN, 16'h0019);
     status_expect(16'h0000);
 
     wait_stream();
     ready_mode = READY_ALWAYS;
     wait_quiet();
+  endtask
+
+  task automatic run_silent();
+    config_t     c;
+    logic [15:0] angle;
+    bring_up();
+
+    // model of a zero CORDIC input
+    angle = cordic(16'sd0, 16'sd0);
+    if (angle !== 16'h0000)
+      fail($sformatf("the model gives cordic(0, 0) = 0x%04h, section 4.5 gives 0", angle));
+
+    c = make_config(32, 4, 16'h1000, 4'd12);
+    commit(c);
+    start_stream(3, plain_frame(32, 4));
+    wait_stream();
+
+    // silent frames in a running session
+    start_stream(3, plain_frame(32, 4, MODE_ZERO));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+
+    // silent session, then faint input
+    commit(c, 3'b010);
+    start_stream(4, plain_frame(32, 4, MODE_ZERO));
+    wait_stream();
+    start_stream(3, plain_frame(32, 4, MODE_FAINT));
+    wait_stream();
+    start_stream(3, plain_frame(32, 4));
+    wait_stream();
+    wait_quiet();
+    wait_commit_done();
+    reg_expect(REG_CTRL, 16'h0001);
   endtask
 
   // ==========================================================================
@@ -2134,6 +2531,7 @@ module swt_top_tb;
 
     req_core_assert   = 1'b0;
     req_core_release  = 1'b0;
+    req_core_pulse    = 0.0;
     core_down         = 1'b1;
     accept_from       = NEVER;
     core_assert_time  = 0.0;
@@ -2148,13 +2546,17 @@ module swt_top_tb;
     frame_id        = 0;
     next_start      = 1'b1;
     in_gap          = 1'b0;
-    have_last_start = 1'b0;
-    last_start      = 0;
+    silent_session  = 1'b0;
+    next_pin_time   = 0.0;
 
     commit_active  = 1'b0;
     commit_time    = -1.0e9;
+    commit_written = -1.0e9;
     commit_cfg     = CONFIG_DEFAULT;
     commit_restart = 1'b0;
+    commit_clear   = 1'b0;
+    apply_time     = -1.0e9;
+    clear_from     = 0.0;
     clear_until    = 0.0;
 
     out_full       = 1'b0;
@@ -2166,14 +2568,17 @@ module swt_top_tb;
     last_transfer  = -1;
     drops          = 0;
 
-    sticky        = '0;
-    ring_dropped  = 1'b0;
-    dropped_count = 0;
-    gap_count     = 0;
-    fifo_high     = 0;
-    status_care   = '1;
-    dropped_care  = 1'b1;
-    gaps_care     = 1'b1;
+    sticky             = '0;
+    held_sticky        = '0;
+    ring_dropped       = 1'b0;
+    core_drop_recent   = 1'b0;
+    core_dropped_known = 1'b1;
+    ring_dropped_known = 1'b1;
+    dropped_count      = 0;
+    gap_count          = 0;
+    fifo_high          = 0;
+    fifo_before        = 0;
+    status_care        = '1;
 
     shadow_ctrl          = CTRL_ENABLE[2:0];
     shadow_depth         = CONFIG_DEFAULT.depth;
@@ -2196,8 +2601,11 @@ module swt_top_tb;
       reg_history[a] = new();
     for (int a = 0; a < 16; a++)
       reg_history[a].push(16'h0000, 0.0, 0.0);
+    reg_history[REG_ACT_DEPTH].push({6'd0, CONFIG_DEFAULT.depth}, 0.0, 0.0);
+    reg_history[REG_ACT_LINES].push({6'd0, CONFIG_DEFAULT.lines}, 0.0, 0.0);
+    reg_history[REG_ACT_RECIP].push(CONFIG_DEFAULT.recip, 0.0, 0.0);
+    reg_history[REG_ACT_GAIN].push({11'd0, CONFIG_DEFAULT.enable, CONFIG_DEFAULT.gain}, 0.0, 0.0);
     publish_shadow(0.0, 0.0);
-    publish_active(0.0, 0.0);
   endtask
 
   initial begin
@@ -2236,6 +2644,7 @@ module swt_top_tb;
       "fullscale":  run_fullscale();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "silent":     run_silent();
       default:      fail({"unknown test ", test_name});
     endcase
 

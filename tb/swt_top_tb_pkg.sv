@@ -66,11 +66,13 @@ package swt_top_tb_pkg;
   typedef struct packed {
     logic [63:0] data;
     logic [3:0]  care;
+    logic [3:0]  zero;
     logic        user;
     logic        last;
     logic        sat;
     logic        sat_maybe;
     int          arrival;
+    int          backlog;
     int          frame;
     int          pixel;
   } beat_t;
@@ -85,6 +87,8 @@ package swt_top_tb_pkg;
   localparam int MODE_POS     = 3;
   localparam int MODE_CORNERS = 4;
   localparam int MODE_SPIN    = 5;
+  localparam int MODE_ZERO    = 6;
+  localparam int MODE_FAINT   = 7;
 
   typedef struct packed {
     int depth;
