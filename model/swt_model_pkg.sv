@@ -48,6 +48,11 @@ package swt_model_pkg;
     logic signed [19:0] y_next;
     logic        [15:0] z_acc;
 
+    // A zero input has no angle, and the iterations alone would give the
+    // sum of the angle table, so the result is forced to 0.
+    if (x == 0 && y == 0)
+      return 16'sh0000;
+
     x_acc = 20'(x) <<< 2;
     y_acc = 20'(y) <<< 2;
     z_acc = 16'h0000;

@@ -62,6 +62,8 @@ module swt_lane_tb;
   localparam logic [3:0]  DEFAULT_GAIN    = 4'd8;
   localparam int          WATCHDOG_CYCLES = 40000;
   localparam int          REPORT_LIMIT    = 10;
+  localparam int          CONFIG_SPACING  = 16 + CORDIC_STAGES;
+  localparam real         FAINT_SCALE     = 0.05;
 
   real   period_ns = 7.5;
   string test      = "workload";
@@ -69,8 +71,6 @@ module swt_lane_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
@@ -79,13 +79,12 @@ module swt_lane_tb;
 
   int edge_count = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     edge_count <= edge_count + 1;
-
-  initial begin
-    #(period_ns * WATCHDOG_CYCLES);
-    $display("BENCH FAIL: watchdog after %0d cycles, test=%s", WATCHDOG_CYCLES, test);
-    $finish;
+    if (edge_count == WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL: watchdog after %0d cycles, test=%s", WATCHDOG_CYCLES, test);
+      $finish;
+    end
   end
 
   // ==========================================================================
@@ -120,10 +119,12 @@ module swt_lane_tb;
   // Scene
   // ==========================================================================
 
-  typedef enum int {ECHO, NOISE, EXTREME} style_t;
+  typedef enum int {ECHO, NOISE, EXTREME, QUIET, FAINT} style_t;
 
-  style_t scene_style = ECHO;
-  real    scene_slope = 0.0;
+  style_t scene_style     = ECHO;
+  real    scene_slope     = 0.0;
+  real    scene_loudness  = 0.0;
+  int     scene_depth     = 8;
   real    scene_amplitude [512];
   real    scene_phase     [512];
   real    scene_drift     [512];
@@ -144,6 +145,7 @@ module swt_lane_tb;
   // per-pixel phase drift from frame to frame.
   function automatic void scene_new(input style_t style, input int depth, input real drift_limit);
     scene_style = style;
+    scene_depth = depth;
     scene_slope = (random_real() - 0.5) * 1.6;
     for (int p = 0; p < 512; p++) begin
       real strength;
@@ -156,11 +158,35 @@ module swt_lane_tb;
     end
   endfunction
 
-  function automatic logic [23:0] scene_sample(input int pixel, input int position);
+  // Each line is drawn anew for every frame as zero, tiny (|I|, |Q| <= 3),
+  // faint or loud. Products of tiny samples round to zero, so a session of
+  // zero and tiny lines alone gives both CORDICs a zero input throughout.
+  function automatic void scene_quiet_lines();
+    for (int start = 0; start < 512; start += scene_depth) begin
+      int kind;
+      kind = random_real() < scene_loudness ? random_range(2, 3) : random_range(0, 1);
+      for (int p = start; p < start + scene_depth && p < 512; p++)
+        scene_kind[p] = kind;
+    end
+  endfunction
+
+  function automatic void scene_quiet(input int depth, input real loudness);
+    scene_new(QUIET, depth, 0.4);
+    scene_loudness = loudness;
+    scene_quiet_lines();
+  endfunction
+
+  function automatic logic [23:0] scene_echo(input int pixel, input int position, input real scale);
     real angle;
     real level_i;
     real level_q;
+    angle   = scene_phase[pixel] + scene_slope * position;
+    level_i = scale * (scene_amplitude[pixel] * $cos(angle) + scene_noise[pixel] * (random_real() - 0.5) * 2.0);
+    level_q = scale * (scene_amplitude[pixel] * $sin(angle) + scene_noise[pixel] * (random_real() - 0.5) * 2.0);
+    return {quantize(level_i), quantize(level_q)};
+  endfunction
 
+  function automatic logic [23:0] scene_sample(input int pixel, input int position);
     case (scene_style)
       NOISE:
         return 24'(random_next());
@@ -175,18 +201,29 @@ module swt_lane_tb;
         endcase
       end
 
-      default: begin
-        angle   = scene_phase[pixel] + scene_slope * position;
-        level_i = scene_amplitude[pixel] * $cos(angle) + scene_noise[pixel] * (random_real() - 0.5) * 2.0;
-        level_q = scene_amplitude[pixel] * $sin(angle) + scene_noise[pixel] * (random_real() - 0.5) * 2.0;
-        return {quantize(level_i), quantize(level_q)};
+      QUIET: begin
+        case (scene_kind[pixel])
+          0:       return '0;
+          1:       return {12'(random_range(-3, 3)), 12'(random_range(-3, 3))};
+          2:       return scene_echo(pixel, position, FAINT_SCALE);
+          default: return scene_echo(pixel, position, 1.0);
+        endcase
       end
+
+      // small window sums, where the phases follow the last bits of the products
+      FAINT:
+        return scene_echo(pixel, position, FAINT_SCALE);
+
+      default:
+        return scene_echo(pixel, position, 1.0);
     endcase
   endfunction
 
   function automatic void scene_advance();
     for (int p = 0; p < 512; p++)
       scene_phase[p] += scene_drift[p];
+    if (scene_style == QUIET)
+      scene_quiet_lines();
   endfunction
 
   // ==========================================================================
@@ -303,27 +340,44 @@ module swt_lane_tb;
     int          line_gap;
     int          hole;
     int          reset_at;
+    int          reset_before;
+    bit          restart;
+    bit          silent;
   } frame_t;
+
+  typedef struct {
+    int          edge_number;
+    int          frame;
+    logic [15:0] recip;
+    logic [3:0]  gain;
+  } start_t;
+
+  typedef logic [23:0] sample_list_t [$];
 
   swt_lane_model model         = new;
   int            history       = 0;
   int            frame_number  = 0;
-  int            last_sof_edge = -1000;
+  start_t        recent_starts [$];
 
   function automatic frame_t region(input int depth, input int lines);
     frame_t frame;
-    frame.depth     = depth;
-    frame.lines     = lines;
-    frame.count     = depth * lines;
-    frame.recip     = DEFAULT_RECIP;
-    frame.gain      = DEFAULT_GAIN;
-    frame.frame_gap = 0;
-    frame.line_gap  = 0;
-    frame.hole      = -1;
-    frame.reset_at  = -1;
+    frame.depth        = depth;
+    frame.lines        = lines;
+    frame.count        = depth * lines;
+    frame.recip        = DEFAULT_RECIP;
+    frame.gain         = DEFAULT_GAIN;
+    frame.frame_gap    = 0;
+    frame.line_gap     = 0;
+    frame.hole         = -1;
+    frame.reset_at     = -1;
+    frame.reset_before = 0;
+    frame.restart      = 1'b1;
+    frame.silent       = 1'b0;
     return frame;
   endfunction
 
+  // The lane reads cfg_ only with a frame-start sample, so every other
+  // cycle carries random values there.
   task automatic cycle();
     @(negedge clk);
     check_outputs();
@@ -331,6 +385,7 @@ module swt_lane_tb;
       rst_n       = 1'b1;
       release_due = 1'b0;
     end
+    {cfg_recip, cfg_gain} = 20'(random_next());
   endtask
 
   // The lane reads seq_ only with a valid sample, so idle cycles carry
@@ -351,41 +406,38 @@ module swt_lane_tb;
     rst_n         = 1'b0;
     in_valid      = 1'b0;
     reset_edge    = edge_count;
-    cfg_recip     = DEFAULT_RECIP;
-    cfg_gain      = DEFAULT_GAIN;
     history       = 0;
-    last_sof_edge = -1000;
     expected.delete();
+    recent_starts.delete();
 
     idle(cycles);
     release_due   = 1'b1;
   endtask
 
-  // A large RECIP with a moderate GAIN makes the result follow the last
-  // bits of the axial phase, which the default configuration hides.
-  function automatic void random_configuration(inout frame_t frame);
-    case (random_range(0, 3))
-      0: begin
-        frame.recip = DEFAULT_RECIP;
-        frame.gain  = DEFAULT_GAIN;
-      end
-      1: begin
-        frame.recip = 16'(random_range(16'h8000, 16'hffff));
-        frame.gain  = 4'(random_range(2, 8));
-      end
-      2: begin
-        frame.recip = 16'(random_range(16'h0100, 16'h3fff));
-        frame.gain  = 4'(random_range(6, 15));
-      end
-      default: begin
-        frame.recip = 16'(random_next());
-        frame.gain  = 4'(random_next());
-      end
-    endcase
+  // A frame start less than CONFIG_SPACING cycles after an earlier one can
+  // reach the later stages of that frame, whose results are then not
+  // specified unless the two configurations agree.
+  function automatic void frame_start(input frame_t frame);
+    start_t start;
+
+    start.edge_number = edge_count + 1;
+    start.frame       = frame_number;
+    start.recip       = frame.recip;
+    start.gain        = frame.gain;
+
+    while (recent_starts.size() != 0 && start.edge_number - recent_starts[0].edge_number >= CONFIG_SPACING)
+      void'(recent_starts.pop_front());
+
+    foreach (recent_starts[index])
+      if (recent_starts[index].recip != frame.recip || recent_starts[index].gain != frame.gain)
+        foreach (expected[entry])
+          if (expected[entry].frame == recent_starts[index].frame)
+            expected[entry].compare = 1'b0;
+
+    recent_starts.push_back(start);
   endfunction
 
-  task automatic run_frame(input frame_t frame);
-    logic [23:0] samples [$];
+  task automatic run_frame(input frame_t frame, input sample_list_t samples);
     logic [15:0] disp [$];
     bit          saturated [$];
     int          total;
@@ -395,11 +447,12 @@ module swt_lane_tb;
     total  = frame.depth * frame.lines;
     short  = frame.count < total;
     broken = frame.hole >= 0;
-    for (int p = 0; p < frame.count; p++)
-      samples.push_back(scene_sample(p, p % frame.depth));
-    scene_advance();
 
     idle(frame.frame_gap);
+    if (frame.reset_before > 0)
+      reset_lane(frame.reset_before);
+    if (frame.restart)
+      history = 0;
 
     for (int p = 0; p < frame.count; p++) begin
       result_t result;
@@ -417,14 +470,16 @@ module swt_lane_tb;
       end
       cycle();
 
-      // configuration moves with a frame start that is 32 cycles clear of the previous one
+      // configuration with the frame start only
       if (p == 0) begin
-        if (edge_count + 1 - last_sof_edge >= 32) begin
-          cfg_recip = frame.recip;
-          cfg_gain  = frame.gain;
-        end
-        last_sof_edge = edge_count + 1;
-        model.frame(samples, frame.depth, frame.lines, history, cfg_recip, cfg_gain, disp, saturated);
+        frame_start(frame);
+        cfg_recip = frame.recip;
+        cfg_gain  = frame.gain;
+        model.frame(samples, frame.depth, frame.lines, history, frame.recip, frame.gain, disp, saturated);
+        if (frame.silent)
+          foreach (disp[index])
+            if (disp[index] !== 16'h0000)
+              mismatch("model on silent input", frame_number, index, "disp=0000", $sformatf("disp=%h", disp[index]));
       end
 
       in_valid = 1'b1;
@@ -471,79 +526,159 @@ module swt_lane_tb;
   endtask
 
   // ==========================================================================
+  // Frame plan
+  // ==========================================================================
+
+  // The runs draw their frames and samples ahead, and one loop plays them,
+  // so that the simulator builds the frame task once and not at every call.
+  frame_t       plan           [$];
+  sample_list_t plan_samples   [$];
+  int           planned_cycles = 0;
+
+  function automatic void plan_frame(inout frame_t frame);
+    sample_list_t samples;
+    for (int p = 0; p < frame.count; p++)
+      samples.push_back(scene_sample(p, p % frame.depth));
+    scene_advance();
+    frame.silent = scene_style == QUIET && scene_loudness == 0.0;
+
+    plan.push_back(frame);
+    plan_samples.push_back(samples);
+    planned_cycles += frame.frame_gap + frame.count;
+    frame.restart = 1'b0;
+  endfunction
+
+  // A large RECIP with a moderate GAIN makes the result follow the last
+  // bits of the axial phase, which the default configuration hides.
+  function automatic void random_configuration(inout frame_t frame);
+    case (random_range(0, 3))
+      0: begin
+        frame.recip = DEFAULT_RECIP;
+        frame.gain  = DEFAULT_GAIN;
+      end
+      1: begin
+        frame.recip = 16'(random_range(16'h8000, 16'hffff));
+        frame.gain  = 4'(random_range(2, 8));
+      end
+      2: begin
+        frame.recip = 16'(random_range(16'h0100, 16'h3fff));
+        frame.gain  = 4'(random_range(6, 15));
+      end
+      default: begin
+        frame.recip = 16'(random_next());
+        frame.gain  = 4'(random_next());
+      end
+    endcase
+  endfunction
+
+  function automatic void fresh_configuration(inout frame_t frame);
+    logic [15:0] recip;
+    logic [3:0]  gain;
+    recip = frame.recip;
+    gain  = frame.gain;
+    do
+      random_configuration(frame);
+    while (frame.recip == recip && frame.gain == gain);
+  endfunction
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
-  task automatic run_workload();
+  function automatic void plan_workload();
     frame_t frame;
     scene_new(ECHO, 64, 0.3);
     frame = region(64, 8);
     repeat (6)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
+  endfunction
 
-  task automatic run_lines8();
+  function automatic void plan_lines8();
     frame_t frame;
     scene_new(ECHO, 8, 0.4);
     frame = region(8, 8);
     repeat (5)
-      run_frame(frame);
+      plan_frame(frame);
 
     // new region, new session
-    history    = 0;
     frame      = region(8, 4);
     frame.gain = 4'd12;
     repeat (5)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
+  endfunction
 
-  task automatic run_lines64();
+  function automatic void plan_lines64();
     frame_t frame;
     scene_new(ECHO, 64, 0.3);
     frame          = region(64, 4);
     frame.line_gap = 6;
     repeat (5) begin
       frame.frame_gap = random_gap(30);
-      run_frame(frame);
+      plan_frame(frame);
     end
-  endtask
+  endfunction
 
-  task automatic run_region28();
+  function automatic void plan_region28();
     frame_t frame;
     scene_new(ECHO, 28, 0.3);
     frame = region(28, 1);
     repeat (8)
-      run_frame(frame);
+      plan_frame(frame);
 
-    history = 0;
     scene_new(NOISE, 14, 0.0);
     frame = region(14, 2);
     repeat (6)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
+  endfunction
 
-  task automatic run_fullscale();
-    frame_t frame;
+  function automatic void plan_fullscale();
+    frame_t      frame;
+    logic [15:0] recips [4] = '{16'h0300, 16'h0100, 16'h1000, 16'h0080};
+    logic [3:0]  gains  [4] = '{4'd12, 4'd15, 4'd8, 4'd15};
     scene_new(EXTREME, 16, 0.0);
     frame      = region(16, 4);
     frame.gain = 4'd15;
     repeat (6)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
 
-  task automatic run_sessions();
+    // silent input, whose displacement must stay at zero
+    scene_quiet(16, 0.0);
+    frame = region(16, 4);
+    for (int index = 0; index < 6; index++) begin
+      frame.recip = recips[index % 4];
+      frame.gain  = gains[index % 4];
+      plan_frame(frame);
+    end
+
+    // lines turning silent, faint or loud from frame to frame
+    scene_quiet(16, 0.5);
+    frame = region(16, 4);
+    repeat (8) begin
+      fresh_configuration(frame);
+      plan_frame(frame);
+    end
+
+    scene_new(FAINT, 32, 0.4);
+    frame       = region(32, 16);
+    frame.recip = 16'h0100;
+    frame.gain  = 4'd15;
+    repeat (6)
+      plan_frame(frame);
+  endfunction
+
+  function automatic void plan_sessions();
     frame_t frame;
     scene_new(ECHO, 32, 0.5);
     frame = region(32, 2);
     repeat (4)
-      run_frame(frame);
+      plan_frame(frame);
 
-    history = 0;
+    frame.restart = 1'b1;
     repeat (3)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
+  endfunction
 
-  task automatic run_config();
+  function automatic void plan_config();
     frame_t      frame;
     logic [15:0] recips [8] = '{16'h1000, 16'hffff, 16'h0000, 16'h2345, 16'h0001, 16'h8000, 16'h0c00, 16'h7fff};
     logic [3:0]  gains  [8] = '{4'd8, 4'd15, 4'd0, 4'd4, 4'd15, 4'd11, 4'd1, 4'd13};
@@ -554,19 +689,36 @@ module swt_lane_tb;
       frame.recip     = recips[index];
       frame.gain      = gains[index];
       frame.frame_gap = index == 5 ? 7 : 0;
-      run_frame(frame);
+      plan_frame(frame);
     end
 
-    // frame starts exactly 32 cycles apart, each with a new configuration
-    history = 0;
-    frame   = region(8, 4);
-    repeat (6) begin
-      random_configuration(frame);
-      run_frame(frame);
+    // back-to-back frames of 28 pixels, each with a new configuration
+    scene_new(ECHO, 14, 0.5);
+    frame = region(14, 2);
+    repeat (8) begin
+      fresh_configuration(frame);
+      plan_frame(frame);
     end
-  endtask
 
-  task automatic run_saturate();
+    scene_new(ECHO, 28, 0.5);
+    frame = region(28, 1);
+    repeat (8) begin
+      fresh_configuration(frame);
+      plan_frame(frame);
+    end
+
+    // idle cycles with random seq_sof and cfg_ soon after each frame start
+    scene_new(ECHO, 8, 0.5);
+    frame          = region(8, 4);
+    frame.line_gap = 3;
+    repeat (8) begin
+      fresh_configuration(frame);
+      frame.frame_gap = random_gap(3);
+      plan_frame(frame);
+    end
+  endfunction
+
+  function automatic void plan_saturate();
     frame_t frame;
     scene_new(ECHO, 16, 0.0);
     scene_slope = 0.0;
@@ -578,85 +730,99 @@ module swt_lane_tb;
     frame      = region(16, 4);
     frame.gain = 4'd15;
     repeat (7)
-      run_frame(frame);
+      plan_frame(frame);
 
     // every other pixel turns back from its range end
     for (int p = 0; p < 512; p += 2)
       scene_drift[p] = -scene_drift[p];
     repeat (3)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
+  endfunction
 
-  task automatic run_reset();
+  function automatic void plan_reset();
     frame_t frame;
     scene_new(ECHO, 32, 0.3);
     frame       = region(32, 4);
     frame.recip = 16'h1800;
     frame.gain  = 4'd10;
     repeat (3)
-      run_frame(frame);
+      plan_frame(frame);
     frame.reset_at = random_range(30, 100);
-    run_frame(frame);
+    plan_frame(frame);
 
-    // tracking start in the first cycle after the reset, with the defaults
+    // tracking start in the first cycle after the reset
     frame = region(32, 4);
-    run_frame(frame);
+    plan_frame(frame);
     frame.recip = 16'h0e00;
     frame.gain  = 4'd9;
-    run_frame(frame);
-    run_frame(frame);
+    plan_frame(frame);
+    plan_frame(frame);
 
     // reset with results still in the pipeline
-    idle(random_range(1, 15));
-    reset_lane(random_range(1, 5));
-    frame = region(32, 4);
-    repeat (3)
-      run_frame(frame);
-  endtask
+    frame              = region(32, 4);
+    frame.frame_gap    = random_range(1, 15);
+    frame.reset_before = random_range(1, 5);
+    plan_frame(frame);
+    frame.frame_gap    = 0;
+    frame.reset_before = 0;
+    repeat (2)
+      plan_frame(frame);
+  endfunction
 
-  task automatic run_short();
+  function automatic void plan_short();
     frame_t frame;
     scene_new(ECHO, 32, 0.3);
     frame = region(32, 4);
     repeat (3) begin
       frame.frame_gap = random_gap(20);
-      run_frame(frame);
+      plan_frame(frame);
     end
 
     // short frame, then a tracking start
     frame.count = random_range(30, 100);
-    run_frame(frame);
+    plan_frame(frame);
     frame.count = 128;
     repeat (2)
-      run_frame(frame);
+      plan_frame(frame);
 
     // frames of two samples and of one, the latter with a gap after it
     frame.count = 2;
-    run_frame(frame);
+    plan_frame(frame);
     frame.count = 128;
     repeat (2)
-      run_frame(frame);
+      plan_frame(frame);
     frame.count = 1;
-    run_frame(frame);
+    plan_frame(frame);
     frame.count     = 128;
     frame.frame_gap = 5;
     repeat (3)
-      run_frame(frame);
+      plan_frame(frame);
 
     // gaps inside a line, the first right after the frame's first pixel
     frame.frame_gap = 0;
     frame.hole      = 0;
-    run_frame(frame);
+    plan_frame(frame);
     frame.hole = random_range(0, 3) * 32 + random_range(0, 29);
-    run_frame(frame);
+    plan_frame(frame);
     frame.hole = -1;
     repeat (3)
-      run_frame(frame);
-  endtask
+      plan_frame(frame);
+
+    // next frame start with a new configuration at the closest spacing that keeps the old one
+    frame.count = CONFIG_SPACING;
+    frame.recip = 16'h0c00;
+    frame.gain  = 4'd12;
+    plan_frame(frame);
+    frame.count = 128;
+    frame.recip = 16'hffff;
+    frame.gain  = 4'd3;
+    repeat (3)
+      plan_frame(frame);
+  endfunction
 
   // Random regions, sessions, gaps, configurations, short frames and resets.
-  task automatic run_random();
-    while (edge_count < 15000) begin
+  function automatic void plan_random();
+    while (planned_cycles < 15000) begin
       frame_t frame;
       int     depth;
       int     lines;
@@ -669,15 +835,16 @@ module swt_lane_tb;
         default: depth = 1 << random_range(3, 9);
       endcase
       lines = random_range((28 + depth - 1) / depth, 512 / depth);
-      case (random_range(0, 5))
+      case (random_range(0, 7))
         0:       scene_new(NOISE, depth, 0.0);
         1:       scene_new(EXTREME, depth, 0.0);
+        2:       scene_quiet(depth, random_real());
+        3:       scene_new(FAINT, depth, random_real());
         default: scene_new(ECHO, depth, random_real());
       endcase
       frame          = region(depth, lines);
       frame.line_gap = random_range(0, 2) == 0 ? 0 : random_range(1, 8);
       frames         = random_range(1, 5);
-      history        = 0;
 
       for (int index = 0; index < frames; index++) begin
         frame.frame_gap = random_gap(40);
@@ -694,38 +861,43 @@ module swt_lane_tb;
         endcase
         if (frame.hole == depth * lines - 1)
           frame.hole = -1;
-        run_frame(frame);
+        plan_frame(frame);
       end
     end
-  endtask
+  endfunction
 
   initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     if (random_state == 0)
       random_state = 1;
+
+    case (test)
+      "workload":  plan_workload();
+      "lines8":    plan_lines8();
+      "lines64":   plan_lines64();
+      "region28":  plan_region28();
+      "fullscale": plan_fullscale();
+      "sessions":  plan_sessions();
+      "config":    plan_config();
+      "saturate":  plan_saturate();
+      "reset":     plan_reset();
+      "short":     plan_short();
+      "random":    plan_random();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test);
+        $finish;
+      end
+    endcase
 
     // initial reset
     reset_edge = 0;
     idle(4);
     release_due = 1'b1;
 
-    case (test)
-      "workload":  run_workload();
-      "lines8":    run_lines8();
-      "lines64":   run_lines64();
-      "region28":  run_region28();
-      "fullscale": run_fullscale();
-      "sessions":  run_sessions();
-      "config":    run_config();
-      "saturate":  run_saturate();
-      "reset":     run_reset();
-      "short":     run_short();
-      "random":    run_random();
-      default: begin
-        $display("BENCH FAIL: unknown test %s", test);
-        $finish;
-      end
-    endcase
+    while (plan.size() != 0)
+      run_frame(plan.pop_front(), plan_samples.pop_front());
 
     finish_run();
   end
