@@ -15,12 +15,14 @@ STAGE       := scripts/stage.sh
 KIT_KEY     := build/kit/sram/.key
 LIB_FLOW    := -i flow/lib/floorplan.tcl -i flow/lib/scan.tcl -i flow/lib/tracks.tcl -i flow/lib/fastroute.tcl
 
-LANE_CORES  := 8
-TOP_CORES   := 6
+LANE_CORES    := 8
+TOP_CORES     := 6
+SIGNOFF_CORES := 8
 
-.PHONY: all kit ci-flow check check-kit check-floorplan check-floorplan-selftest \
-        lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-abstract lane-early \
-        top-synth top-outline top-floorplan top-gpl top-place top-early
+.PHONY: all kit ci ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
+        check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-abstract lane-early \
+        lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
+        top-early-synth top-function
 
 all: lane-place
 
@@ -158,10 +160,14 @@ top-early: top-place
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-ci-flow: check-kit lane-gpl
+ci-flow: check-kit ci-floorplan ci-placed check-floorplan-selftest
+
+ci-floorplan: lane-gpl
 	$(MAKE) --no-print-directory check-floorplan LEVEL=swt_lane STEP=2_floorplan STAGE=floorplan
 	$(MAKE) --no-print-directory check-floorplan LEVEL=swt_lane STEP=3_3_place_gp STAGE=global
-	tests/check_floorplan/selftest.sh
+
+ci-placed: lane-gpl
+	$(MAKE) --no-print-directory check-placed LEVEL=swt_lane STEP=3_3_place_gp STAGE=global
 
 LEVEL ?= swt_lane
 STEP  ?= 3_place
@@ -172,6 +178,11 @@ check-floorplan:
 	    CONFIG=flow/$(LEVEL)/config.mk \
 	    $(OPENROAD) -no_init -exit -threads 1 flow/lib/check_floorplan.tcl
 
+check-placed:
+	env DESIGN_ODB=$(BUILD)/results/ihp-sg13g2/$(LEVEL)/base/$(STEP).odb LEVEL=$(LEVEL) STAGE=$(STAGE) \
+	    REPORTS=$(BUILD)/check_placed/$(LEVEL)_$(STEP) \
+	    $(OPENROAD) -no_init -exit -threads 1 flow/lib/check_placed.tcl
+
 check-floorplan-selftest: lane-gpl
 	tests/check_floorplan/selftest.sh
 
@@ -179,3 +190,55 @@ check-kit: kit
 	tests/check_kit/run.sh
 
 check: check-kit check-floorplan-selftest
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+lane-function:
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --only lock,design,bench,mutants --out build/signoff/lane.function
+
+top-function:
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --only lock,design,bench,mutants --out build/signoff/top.function
+
+lane-early-gpl: lane-gpl
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb \
+	    --out build/signoff/lane.gpl.early
+
+top-early-synth: top-synth
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	    --out build/signoff/top.synth.early
+
+# Steps in order, each TARGET or TARGET:NEEDED. A step whose NEEDED step failed
+# is counted as failed without being run.
+CI_LOGS  := build/ci
+CI_STEPS := lane-function top-function check-kit lane-gpl ci-floorplan:lane-gpl ci-placed:lane-gpl \
+            check-floorplan-selftest:lane-gpl lane-early-gpl:lane-gpl top-synth:lane-gpl top-early-synth:top-synth
+
+ci:
+	mkdir -p $(CI_LOGS)
+	@passed=0; failed=0; broken=; table=; \
+	for entry in $(CI_STEPS); do \
+	    step=$${entry%:*}; \
+	    needed=$${entry#*:}; \
+	    [ "$$needed" != "$$entry" ] || needed=; \
+	    start=$$(date +%s); \
+	    if [ -n "$$needed" ] && [[ " $$broken " == *" $$needed "* ]]; then \
+	        outcome="not run, $$needed failed"; \
+	    elif $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
+	        outcome=; \
+	    else \
+	        outcome="log $(CI_LOGS)/$$step.log"; \
+	    fi; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ -z "$$outcome" ]; then \
+	        passed=$$((passed + 1)); \
+	        table+=$$(printf '%-5s %-25s %5d s' PASS $$step $$seconds)$$'\n'; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        broken+=" $$step"; \
+	        table+=$$(printf '%-5s %-25s %5d s  %s' FAIL $$step $$seconds "$$outcome")$$'\n'; \
+	    fi; \
+	done; \
+	printf '\n%s' "$$table"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]

@@ -58,6 +58,61 @@ switch $fault {
             if {![[$inst getMaster] isBlock] && [incr count] % 4 == 0} { odb::dbInst_destroy $inst }
         }
     }
+    macro_outside {
+        set bank [first_inst *u_bank_d1_w0*]
+        lassign [$bank getLocation] x y
+        $bank setPlacementStatus PLACED
+        $bank setLocation [expr {$x - 20000}] $y
+        $bank setPlacementStatus FIRM
+    }
+    macro_overlap {
+        set bank [first_inst *u_bank_d0_w1*]
+        lassign [$bank getLocation] x y
+        $bank setPlacementStatus PLACED
+        $bank setLocation [expr {$x - 100000}] $y
+        $bank setPlacementStatus FIRM
+    }
+    macro_grid {
+        set bank [first_inst *u_bank_d0_w0*]
+        lassign [$bank getLocation] x y
+        $bank setPlacementStatus PLACED
+        $bank setLocation [expr {$x + 1}] $y
+        $bank setPlacementStatus FIRM
+    }
+    macro_status {
+        [first_inst *u_bank_d1_w1*] setPlacementStatus PLACED
+    }
+    macro_orient {
+        set bank [first_inst *u_bank_d0_w0*]
+        $bank setPlacementStatus PLACED
+        $bank setOrient R90
+        $bank setPlacementStatus FIRM
+    }
+    supply_open {
+        [[first_inst *u_bank_d0_w0*] findITerm VDDARRAY!] disconnect
+    }
+    supply_net {
+        set vdd [$block findNet VDD]
+        foreach inst [$block getInsts] {
+            set ground [$inst findITerm VSS]
+            if {![[$inst getMaster] isBlock] && $ground ne "NULL" && [$ground getNet] ne "NULL"} {
+                $ground disconnect
+                $ground connect $vdd
+                break
+            }
+        }
+    }
+    grid_gap {
+        set box [[first_inst *u_bank_d0_w0*] getBBox]
+        foreach wire [[$block findNet VDD] getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] &&
+                    [$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} {
+                    odb::dbSBox_destroy $shape
+                }
+            }
+        }
+    }
     default { error "unknown fault $fault" }
 }
 write_db $::env(BAD_ODB)
