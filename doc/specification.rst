@@ -329,9 +329,10 @@ Edge                           Stage
 17 + S                         write into port A
 =============================  ======================================================
 
-With the planned ``CORDIC_ITER`` of 10 (``S`` = 5), a sample taken at edge
-``k`` gives its result on ``out_`` after edge ``k + 22`` and is written back at
-edge ``k + 23``, which is edge 22 of the bank count. The lane latency is
+``CORDIC_ITER`` is 8 (``S`` = 4), the smallest legal value, chosen after
+trial synthesis (Section 5.5). A sample taken at edge ``k`` then gives its
+result on ``out_`` after edge ``k + 21`` and is written back at edge
+``k + 22``, which is edge 21 of the bank count. The lane latency is
 ``17 + S`` cycles from ``in_`` to ``out_``. The write-back comes ``17 + S``
 cycles after the read, at most 23 with ``CORDIC_ITER`` = 12, against the bound
 of 28.
@@ -339,9 +340,9 @@ of 28.
 5.2 State read and write of one pixel
 -------------------------------------
 
-A pixel's read and its write-back are 22 cycles apart (``CORDIC_ITER`` = 10).
+A pixel's read and its write-back are 21 cycles apart (``CORDIC_ITER`` = 8).
 A legal region has at least 28 pixels, so the next read of a pixel comes at
-least 28 cycles after its previous read and at least five cycles after its
+least 28 cycles after its previous read and at least seven cycles after its
 write-back. The banks therefore always hold the new state when it is read,
 and no forwarding is needed. A read and a write of one bank address in the
 same cycle cannot occur in a legal frame sequence. A frame shorter than ``N``
@@ -382,6 +383,28 @@ frame's configuration, and their results are not specified. The top changes
 the ``cfg_`` ports at the edge at which the sequencer register takes the
 frame-start sample that applies a commit, three cycles before the lane takes
 that sample.
+
+5.5 Size and ``CORDIC_ITER``
+----------------------------
+
+``CORDIC_ITER`` moves the lane's size most, and does not change throughput.
+The trial synthesis of the lane at each end of its range and at the planned
+value gave the following cell counts (run record "Trial synthesis and
+``CORDIC_ITER``").
+
+===============  ===========  ============  =========  ============
+``CORDIC_ITER``  Logic cells  ABC buffers   Flops      Clock gates
+===============  ===========  ============  =========  ============
+8                35,157       9,276         3,784      34
+10               37,932       10,024        3,971      35
+12               40,743       40,151        4,158      36
+===============  ===========  ============  =========  ============
+
+All three are about twice the estimate of 18,000 cells per lane, mainly
+because the twelve 12 x 12 multipliers of the products and the three
+multiplies of the correction are larger than planned. ``CORDIC_ITER`` = 8
+comes nearest the estimate, so it is used. The residual angle error of eight
+iterations is below atan(2^-7), about 0.45 degrees.
 
 6. Input distribution and sequencer
 ===================================
@@ -489,9 +512,9 @@ while ``axis_tvalid`` is low, and are zero after a core reset.
 ------------------
 
 A beat arrives at the FIFO at edge ``c + 25 + S`` for samples taken at the
-pins at edge ``c``, which is ``c + 30`` with ``CORDIC_ITER`` = 10. With an
+pins at edge ``c``, which is ``c + 29`` with ``CORDIC_ITER`` = 8. With an
 empty FIFO and ``axis_tready`` high, it is transferred at the next edge,
-``c + 26 + S`` (``c + 31``). In general beat ``b`` is transferred at the first edge ``e`` with
+``c + 26 + S`` (``c + 30``). In general beat ``b`` is transferred at the first edge ``e`` with
 ``axis_tready`` high such that ``e >= a(b) + 1`` and ``e > t(b - 1)``, where
 ``a(b)`` is its arrival edge and ``t(b - 1)`` the transfer edge of the beat
 before it. With ``axis_tready`` held high from the arrival on, this is

@@ -8,7 +8,7 @@ package swt_model_pkg;
   // Parameters
   // ==========================================================================
 
-  localparam int CORDIC_ITER   = 10;
+  localparam int CORDIC_ITER   = 8;
   localparam int CORDIC_STAGES = (CORDIC_ITER + 1) / 2;
   localparam int LANE_LATENCY  = 17 + CORDIC_STAGES;
   localparam int TOP_LATENCY   = 26 + CORDIC_STAGES;

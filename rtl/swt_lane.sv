@@ -5,7 +5,7 @@
 module swt_lane
   import swt_pkg::*;
 #(
-  parameter int CORDIC_ITER = 10
+  parameter int CORDIC_ITER = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -2,5 +2,5 @@
 # outline.mk  Derived outline of swt_lane (make lane-outline)
 # ----------------------------------------------------------------------------
 LANE_WIDTH  = 1466.88
-LANE_HEIGHT = 1039.50
-LANE_CORE   = 0.48 3.78 1466.40 1035.72
+LANE_HEIGHT = 997.92
+LANE_CORE   = 0.48 3.78 1466.40 994.14
