@@ -33,11 +33,13 @@ module swt_config (
     output logic        hold_enable,
 
     input  logic        frame_start,
+    output logic        apply_ready,
+    output logic        apply_enable,
+    output logic        apply_track,
     output logic        cfg_enable,
     output logic [8:0]  cfg_depth_last,
     output logic [8:0]  cfg_tail_first,
     output logic [8:0]  cfg_pixel_last,
-    output logic        cfg_track_start,
     output logic [15:0] cfg_recip,
     output logic [3:0]  cfg_gain,
 
@@ -55,11 +57,13 @@ module swt_config (
     output logic        peak_clear
 );
 
-    typedef enum logic [1:0] {
-        IDLE  = 2'd0,
-        CHECK = 2'd1,
-        WAIT  = 2'd2,
-        ACK   = 2'd3
+    typedef enum logic [2:0] {
+        IDLE    = 3'd0,
+        PRODUCT = 3'd1,
+        SUM     = 3'd2,
+        CHECK   = 3'd3,
+        WAIT    = 3'd4,
+        ACK     = 3'd5
     } commit_state_t;
 
     commit_state_t state;
@@ -75,12 +79,18 @@ module swt_config (
     logic        drop;
     logic        clear;
     logic        track_change;
+    logic [14:0] product_low;
+    logic [14:0] product_high;
+    logic        depth_fit;
     logic [19:0] pixels;
     logic [8:0]  depth_last;
     logic [8:0]  tail_first;
     logic [8:0]  pixel_last;
     logic [2:0]  settle;
     logic [8:0]  sticky;
+    logic [6:0]  reported;
+    logic        dropped_seen;
+    logic        gap_seen;
     logic [8:0]  events;
     logic [15:0] dropped_base;
     logic [15:0] gaps_base;
@@ -164,9 +174,27 @@ module swt_config (
         end
     end
 
+    // ------------------------------------------------------------------------
     // Region check
-    assign pixels     = stage_depth * stage_lines;
-    assign legal      = (stage_depth >= 10'd8) & (pixels >= 20'd28) & (pixels <= 20'd512);
+    // ------------------------------------------------------------------------
+
+    // Loaded every cycle from the staging register, which holds still after
+    // the copy, so the result is valid in state CHECK, three edges after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_low  <= '0;
+            product_high <= '0;
+            depth_fit    <= 1'b0;
+            pixels       <= '0;
+        end else begin
+            product_low  <= stage_depth * stage_lines[4:0];
+            product_high <= stage_depth * stage_lines[9:5];
+            depth_fit    <= stage_depth >= 10'd8;
+            pixels       <= {5'd0, product_low} + {product_high, 5'd0};
+        end
+    end
+
+    assign legal      = depth_fit & (pixels >= 20'd28) & (pixels <= 20'd512);
     assign depth_last = stage_depth[8:0] - 9'd1;
     assign tail_first = stage_depth[8:0] - 9'd3;
     assign pixel_last = pixels[8:0] - 9'd1;
@@ -184,17 +212,26 @@ module swt_config (
             settle <= settle + 3'd1;
     end
 
-    assign apply  = (state == WAIT) & commit_seen & ring_up & frame_start & (settle == 3'd7);
+    // Ready is formed from registers alone, so the frame start is the last input
+    assign apply_ready = (state == WAIT) & commit_seen & ring_up & (settle == 3'd7);
+    assign apply       = apply_ready & frame_start;
+
     assign reject = (state == CHECK) & !legal;
     assign drop   = (state == WAIT) & !(commit_seen & ring_up);
-    assign clear  = (state == CHECK) & stage_clear;
+    assign clear  = (state == PRODUCT) & stage_clear;
 
     always_comb begin
         state_next = state;
         case (state)
             IDLE: begin
                 if (copy)
-                    state_next = CHECK;
+                    state_next = PRODUCT;
+            end
+            PRODUCT: begin
+                state_next = SUM;
+            end
+            SUM: begin
+                state_next = CHECK;
             end
             CHECK: begin
                 state_next = legal ? WAIT : ACK;
@@ -208,6 +245,9 @@ module swt_config (
             ACK: begin
                 if (!commit_seen)
                     state_next = IDLE;
+            end
+            default: begin
+                state_next = IDLE;
             end
         endcase
     end
@@ -226,11 +266,20 @@ module swt_config (
     // Core configuration copy
     // ------------------------------------------------------------------------
 
-    assign track_change = stage_restart | (stage_depth != core_depth) | (stage_lines != core_lines) | (stage_enable & !core_enable);
+    // Registered, since the core copy changes only at the apply edge and the
+    // staging register is settled long before it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            track_change <= 1'b0;
+        else
+            track_change <= stage_restart | (stage_depth != core_depth) | (stage_lines != core_lines) | (stage_enable & !core_enable);
+    end
 
-    // The frame-start sample needs only ENABLE and the history from the new set
-    assign cfg_enable      = apply ? stage_enable : core_enable;
-    assign cfg_track_start = apply & track_change;
+    // Each sequencer channel forms the apply from lane 0's markers itself,
+    // since the frame-start sample takes ENABLE and its history from the new set
+    assign apply_enable = stage_enable;
+    assign apply_track  = track_change;
+    assign cfg_enable   = core_enable;
 
     swt_clock_gate u_apply_gate (
         .clk       (clk),
@@ -265,7 +314,21 @@ module swt_config (
     // Sticky status and counters
     // ------------------------------------------------------------------------
 
-    assign events = {disp_sat, fifo_overflow, lockstep_error, marker_error, line_gap, long_frame, short_frame, drop, reject};
+    // Events of the sequencer and the merge are registered before they are
+    // recorded, which keeps their round trip across the top off the counters
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reported     <= '0;
+            dropped_seen <= 1'b0;
+            gap_seen     <= 1'b0;
+        end else begin
+            reported     <= {disp_sat, fifo_overflow, lockstep_error, marker_error, line_gap, long_frame, short_frame};
+            dropped_seen <= sample_dropped;
+            gap_seen     <= gap_counted;
+        end
+    end
+
+    assign events = {reported, drop, reject};
 
     assign dropped_base = clear ? 16'd0 : dropped_total;
     assign gaps_base    = clear ? 16'd0 : gaps_total;
@@ -277,8 +340,8 @@ module swt_config (
             gaps_total    <= '0;
         end else begin
             sticky        <= (clear ? 9'd0 : sticky) | events;
-            dropped_total <= dropped_base + {15'd0, sample_dropped & (dropped_base != 16'hFFFF)};
-            gaps_total    <= gaps_base + {15'd0, gap_counted & (gaps_base != 16'hFFFF)};
+            dropped_total <= dropped_base + {15'd0, dropped_seen & (dropped_base != 16'hFFFF)};
+            gaps_total    <= gaps_base + {15'd0, gap_seen & (gaps_base != 16'hFFFF)};
         end
     end
 

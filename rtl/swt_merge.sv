@@ -36,13 +36,26 @@ module swt_merge (
     logic [4:0]       read_index;
     logic             fifo_empty;
     logic             fifo_full;
-    logic             output_free;
+    logic             waiting;
+    logic             push_hold;
+    logic             push_pass;
+    logic             pop_hold;
+    logic             pop_pass;
+    logic             empty_hold;
+    logic             empty_pass;
+    logic             full_hold;
+    logic             full_pass;
+    logic             valid_hold;
     logic             push;
     logic             pop;
     logic [65:0]      head;
+    logic [DEPTH-1:0] entry_hold;
+    logic [DEPTH-1:0] entry_pass;
     logic [DEPTH-1:0] entry_write;
     logic [DEPTH-1:0] clk_entry;
     logic             clk_beat;
+    logic             clk_write;
+    logic             clk_read;
     logic             clk_output;
 
     // ------------------------------------------------------------------------
@@ -85,28 +98,71 @@ module swt_merge (
     // ------------------------------------------------------------------------
 
     // Every beat is pushed, and a beat that goes straight to the output
-    // register is popped at the same edge. axis_tready then reaches the
-    // write side only when the FIFO is full.
-    assign fifo_empty    = fifo_level == 6'd0;
-    assign fifo_full     = fifo_level[5];
-    assign output_free   = !axis_tvalid | axis_tready;
-    assign push          = beat_valid & (!fifo_full | axis_tready);
-    assign pop           = output_free & (!fifo_empty | beat_valid);
-    assign fifo_overflow = beat_valid & fifo_full & !axis_tready;
+    // register is popped at the same edge. axis_tready comes late in the
+    // cycle, so each decision is formed for it low (hold) and high (pass) and
+    // it only selects. The pointers step through clock gates and the
+    // occupancy is derived from them, which keeps carry chains off its path.
+    assign fifo_level = {fifo_full, write_index - read_index};
+    assign waiting    = !fifo_empty | beat_valid;
+
+    assign push_hold  = beat_valid & !fifo_full;
+    assign push_pass  = beat_valid;
+    assign pop_hold   = !axis_tvalid & waiting;
+    assign pop_pass   = waiting;
+    assign empty_hold = (fifo_empty & !(beat_valid & axis_tvalid)) | (!axis_tvalid & !beat_valid & (fifo_level == 6'd1));
+    assign empty_pass = fifo_empty | (!beat_valid & (fifo_level == 6'd1));
+    assign full_hold  = axis_tvalid & (fifo_full | (beat_valid & (fifo_level == 6'd31)));
+    assign full_pass  = fifo_full & beat_valid;
+    assign valid_hold = axis_tvalid | waiting;
+
+    // Ready selects
+    assign push          = axis_tready ? push_pass : push_hold;
+    assign pop           = axis_tready ? pop_pass : pop_hold;
+    assign fifo_overflow = axis_tready ? 1'b0 : beat_valid & fifo_full;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_index <= '0;
-            read_index  <= '0;
-            fifo_level  <= '0;
-            fifo_peak   <= '0;
+            fifo_empty <= 1'b1;
+            fifo_full  <= 1'b0;
         end else begin
-            write_index <= write_index + {4'd0, push};
-            read_index  <= read_index + {4'd0, pop};
-            fifo_level  <= fifo_level + {5'd0, push} - {5'd0, pop};
-            if (peak_clear | (fifo_level > fifo_peak))
-                fifo_peak <= fifo_level;
+            fifo_empty <= axis_tready ? empty_pass : empty_hold;
+            fifo_full  <= axis_tready ? full_pass : full_hold;
         end
+    end
+
+    swt_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (push | !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_write)
+    );
+
+    always_ff @(posedge clk_write or negedge rst_n) begin
+        if (!rst_n)
+            write_index <= '0;
+        else
+            write_index <= write_index + 5'd1;
+    end
+
+    swt_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (pop | !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_read)
+    );
+
+    always_ff @(posedge clk_read or negedge rst_n) begin
+        if (!rst_n)
+            read_index <= '0;
+        else
+            read_index <= read_index + 5'd1;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            fifo_peak <= '0;
+        else if (peak_clear | (fifo_level > fifo_peak))
+            fifo_peak <= fifo_level;
     end
 
     // ------------------------------------------------------------------------
@@ -114,7 +170,9 @@ module swt_merge (
     // ------------------------------------------------------------------------
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-        assign entry_write[slot] = push & (write_index == slot);
+        assign entry_hold[slot]  = push_hold & (write_index == slot);
+        assign entry_pass[slot]  = push_pass & (write_index == slot);
+        assign entry_write[slot] = axis_tready ? entry_pass[slot] : entry_hold[slot];
 
         swt_clock_gate u_gate (
             .clk       (clk),
@@ -145,7 +203,7 @@ module swt_merge (
         if (!rst_n)
             axis_tvalid <= 1'b0;
         else
-            axis_tvalid <= pop | (axis_tvalid & !axis_tready);
+            axis_tvalid <= axis_tready ? pop_pass : valid_hold;
     end
 
     swt_clock_gate u_output_gate (

@@ -16,11 +16,13 @@ module swt_sequencer (
     input  logic        lead_sof,
     input  logic        lead_sol,
 
+    input  logic        apply_ready,
+    input  logic        apply_enable,
+    input  logic        apply_track,
     input  logic        cfg_enable,
     input  logic [8:0]  cfg_depth_last,
     input  logic [8:0]  cfg_tail_first,
     input  logic [8:0]  cfg_pixel_last,
-    input  logic        cfg_track_start,
 
     output logic        seq_valid,
     output logic [23:0] seq_data,
@@ -46,6 +48,9 @@ module swt_sequencer (
     logic [8:0] pixel;
     logic [8:0] depth;
 
+    logic       apply;
+    logic       enable;
+    logic       track_start;
     logic       sample;
     logic       start;
     logic       follow;
@@ -59,8 +64,14 @@ module swt_sequencer (
     logic [1:0] frame_history;
     logic       clk_accept;
 
+    // Commit applied by lane 0's frame start, formed here from registered
+    // inputs so that the configuration block stays off the sample path
+    assign apply       = apply_ready & lead_valid & lead_sof;
+    assign enable      = apply ? apply_enable : cfg_enable;
+    assign track_start = apply & apply_track;
+
     // Sample classification
-    assign sample  = cfg_enable & pin_valid;
+    assign sample  = enable & pin_valid;
     assign start   = sample & pin_sof;
     assign follow  = sample & !pin_sof & frame_open;
     assign accept  = start | (follow & !frame_full);
@@ -73,7 +84,7 @@ module swt_sequencer (
     assign frame_end  = address == cfg_pixel_last;
 
     // History of the frame
-    assign tracking_start = restart_due | short_frame | cfg_track_start;
+    assign tracking_start = restart_due | short_frame | track_start;
 
     always_comb begin
         if (!start)
@@ -91,7 +102,7 @@ module swt_sequencer (
     assign long_frame     = follow & frame_full;
     assign line_gap       = !pin_valid & in_line;
     assign marker_error   = accept & (pin_sol != line_first);
-    assign lockstep_error = cfg_enable & ((pin_valid != lead_valid) | (pin_sof != lead_sof) | (pin_sol != lead_sol));
+    assign lockstep_error = enable & ((pin_valid != lead_valid) | (pin_sof != lead_sof) | (pin_sol != lead_sol));
 
     // Frame state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -102,10 +113,10 @@ module swt_sequencer (
             restart_due <= 1'b1;
             seq_valid   <= 1'b0;
         end else begin
-            frame_open  <= cfg_enable & (start | frame_open);
+            frame_open  <= enable & (start | frame_open);
             frame_full  <= (accept & frame_end) | (frame_full & !start);
             in_line     <= accept & !line_end & !frame_end;
-            restart_due <= (restart_due & !start) | marker_error | line_gap | (cfg_track_start & !start);
+            restart_due <= (restart_due & !start) | marker_error | line_gap | (track_start & !start);
             seq_valid   <= accept;
         end
     end

@@ -100,11 +100,13 @@ module swt_top (
     logic [5:0]             fifo_peak;
     logic                   peak_clear;
 
+    logic                   apply_ready;
+    logic                   apply_enable;
+    logic                   apply_track;
     logic                   cfg_enable;
     logic [8:0]             cfg_depth_last;
     logic [8:0]             cfg_tail_first;
     logic [8:0]             cfg_pixel_last;
-    logic                   cfg_track_start;
     logic [15:0]            cfg_recip;
     logic [3:0]             cfg_gain;
 
@@ -183,11 +185,13 @@ module swt_top (
             .lead_valid      (pin_valid[0]),
             .lead_sof        (pin_sof[0]),
             .lead_sol        (pin_sol[0]),
+            .apply_ready     (apply_ready),
+            .apply_enable    (apply_enable),
+            .apply_track     (apply_track),
             .cfg_enable      (cfg_enable),
             .cfg_depth_last  (cfg_depth_last),
             .cfg_tail_first  (cfg_tail_first),
             .cfg_pixel_last  (cfg_pixel_last),
-            .cfg_track_start (cfg_track_start),
             .seq_valid       (seq_valid[lane]),
             .seq_data        (seq_sample[lane][38:15]),
             .seq_addr        (seq_sample[lane][14:6]),
@@ -418,11 +422,13 @@ module swt_top (
         .hold_gain       (hold_gain),
         .hold_enable     (hold_enable),
         .frame_start     (pin_valid[0] & pin_sof[0]),
+        .apply_ready     (apply_ready),
+        .apply_enable    (apply_enable),
+        .apply_track     (apply_track),
         .cfg_enable      (cfg_enable),
         .cfg_depth_last  (cfg_depth_last),
         .cfg_tail_first  (cfg_tail_first),
         .cfg_pixel_last  (cfg_pixel_last),
-        .cfg_track_start (cfg_track_start),
         .cfg_recip       (cfg_recip),
         .cfg_gain        (cfg_gain),
         .short_frame     (|short_frame),
