@@ -16,20 +16,12 @@ module swt_top_tb;
 
   localparam real RING_PERIOD   = 40.0;
   localparam real RING_PHASE    = 13.3;
-  localparam int  ARRIVAL       = TOP_LATENCY - 1;
   localparam int  FIFO_DEPTH    = 32;
-  localparam int  COPY_BOUND    = 4;
-  localparam int  APPLY_DELAY   = 8;
-  localparam int  NEVER         = 32'h7FFF_FFFF;
 
   // Allow 20 ring_clk cycles for PENDING to clear after a commit is applied,
   // rejected or dropped, which the specification does not bound. A ring write
   // inside this window is reported as a fault of the scenario.
   localparam int  PENDING_SPREAD = 20;
-
-  localparam int  READY_ALWAYS   = 0;
-  localparam int  READY_PERIODIC = 1;
-  localparam int  READY_RANDOM   = 2;
 
   localparam int  PENDING_NONE     = 0;
   localparam int  PENDING_SET      = 1;
@@ -123,6 +115,10 @@ module swt_top_tb;
   real            lane_axial [4];
   real            lane_line [4];
   real            lane_slow [4];
+  int             stream_serial;
+  bit             sweep_drawn;
+  real            sweep_slope [4][64];
+  real            sweep_step [4][64];
 
   // AXI sink
   int             ready_mode;
@@ -156,6 +152,9 @@ module swt_top_tb;
   realtime        next_pin_time;
   bit             lane_poison [4];
   int             poison_bound [4];
+  bit             channel_open [4];
+  int             channel_count [4];
+  bit             channel_in_gap [4];
   logic [63:0]    beat_data [$];
   logic [3:0]     beat_care [$];
   logic [3:0]     beat_zero [$];
@@ -363,14 +362,8 @@ module swt_top_tb;
     publish(REG_GAPS, 16'(gap_count), t, t + copy_window());
   endfunction
 
-  // The other channels' marker and length errors set the shared status bits,
-  // but DROPPED and GAPS follow lane 0's channel alone.
   function automatic void poison_lane(input int lane);
-    lane_poison[lane]      = 1'b1;
-    status_care[ST_SHORT]  = 1'b0;
-    status_care[ST_LONG]   = 1'b0;
-    status_care[ST_GAP]    = 1'b0;
-    status_care[ST_MARKER] = 1'b0;
+    lane_poison[lane] = 1'b1;
   endfunction
 
   // ==========================================================================
@@ -494,6 +487,13 @@ module swt_top_tb;
         return 24'h000000;
       MODE_FAINT:
         return {12'(random_range(-3, 3)), 12'(random_range(-3, 3))};
+      MODE_SWEEP: begin
+        amplitude = 1900.0;
+        phase     = lane_phase[lane] + sweep_slope[lane][line_index % 64] * depth_index +
+                    sweep_step[lane][line_index % 64] * serial;
+        noise_i   = real'(random_range(-8, 8));
+        noise_q   = real'(random_range(-8, 8));
+      end
       MODE_SPIN: begin
         amplitude = 2047.0;
         phase     = lane_phase[lane] + 0.02 * depth_index + 1.2 * serial;
@@ -528,13 +528,39 @@ module swt_top_tb;
     return w;
   endfunction
 
+  // Small axial slopes of either sign stand beside large ones, so that the
+  // axial phase reaches both saturations of u and the narrow band in which m
+  // clamps at 65535 for a large RECIP. One flat loop over lanes and lines
+  // keeps the simulator from unrolling it.
+  function automatic void sweep_draw();
+    int lane;
+    int line;
+    for (int i = 0; i < 4 * 64; i++) begin
+      lane = i / 64;
+      line = i % 64;
+      case (random_range(0, 4))
+        0, 1:    sweep_slope[lane][line] = -0.0005 * random_range(1, 60);
+        2:       sweep_slope[lane][line] = 0.0005 * random_range(1, 60);
+        default: sweep_slope[lane][line] = 0.001 * random_range(-1500, 1500);
+      endcase
+      sweep_step[lane][line] = 0.001 * random_range(-3000, 3000);
+    end
+    sweep_drawn = 1'b1;
+  endfunction
+
   function automatic void push_frame(input frame_options_t options);
     int    pixels;
     int    position;
     int    line_index;
+    int    fault_word;
+    int    pixel_word [$];
+    word_t words [$];
     word_t w;
 
     pixels = options.depth * options.lines;
+    if (options.mode == MODE_SWEEP && (!sweep_drawn || options.count < pixels))
+      sweep_draw();
+
     for (int p = 0; p < options.count; p++) begin
       position   = p % options.depth;
       line_index = p / options.depth;
@@ -548,14 +574,53 @@ module swt_top_tb;
       end
       if (options.skew_lane >= 0)
         w.lane[options.skew_lane].sof = (p == 1);
-      stim_q.push_back(w);
+      pixel_word.push_back(words.size());
+      words.push_back(w);
 
       // idle cycles
       if (p == options.gap_at)
-        repeat (options.gap_length) stim_q.push_back(idle_word());
+        repeat (options.gap_length) words.push_back(idle_word());
       else if (position == options.depth - 1 && p < pixels - 1 && p < options.count - 1)
-        repeat (options.line_gap) stim_q.push_back(idle_word());
+        repeat (options.line_gap) words.push_back(idle_word());
     end
+
+    // Faults on one lane alone, in the middle of the second line. Each word
+    // is changed through a copy, as the simulator cannot write a lane of a
+    // queue entry in place.
+    fault_word = 0;
+    if (options.depth + options.depth / 2 < options.count)
+      fault_word = pixel_word[options.depth + options.depth / 2];
+    if (options.marker_lane >= 0) begin
+      w                               = words[fault_word];
+      w.lane[options.marker_lane].sol = 1'b1;
+      words[fault_word]               = w;
+    end
+    if (options.short_lane >= 0) begin
+      w                                = words[pixel_word[options.depth]];
+      w.lane[options.short_lane].sof   = 1'b1;
+      words[pixel_word[options.depth]] = w;
+    end
+    if (options.gap_lane >= 0) begin
+      words.push_back(idle_word());
+      for (int i = words.size() - 1; i > fault_word; i--) begin
+        w                        = words[i];
+        w.lane[options.gap_lane] = words[i - 1].lane[options.gap_lane];
+        words[i]                 = w;
+      end
+      w                              = words[fault_word];
+      w.lane[options.gap_lane].valid = 1'b0;
+      w.lane[options.gap_lane].sof   = 1'b0;
+      w.lane[options.gap_lane].sol   = 1'b0;
+      words[fault_word]              = w;
+    end
+    if (options.long_lane >= 0) begin
+      w                               = idle_word();
+      w.lane[options.long_lane].valid = 1'b1;
+      words.push_back(w);
+    end
+
+    foreach (words[i])
+      stim_q.push_back(words[i]);
     repeat (options.frame_gap) stim_q.push_back(idle_word());
     frame_serial++;
   endfunction
@@ -579,8 +644,13 @@ module swt_top_tb;
 
   // keep the stream ahead of the pins
   function automatic void top_up(input int words);
+    frame_options_t options;
     while (stream_left != 0 && stim_q.size() < words) begin
-      push_frame(stream_options);
+      options = stream_options;
+      if (options.short_every > 0 && stream_serial % options.short_every == 0)
+        options.count = options.count / 2;
+      push_frame(options);
+      stream_serial++;
       if (stream_left > 0)
         stream_left--;
     end
@@ -803,16 +873,52 @@ module swt_top_tb;
     accept_pixel(e, t, w);
   endfunction
 
-  function automatic void seq_step(input int e, input realtime t, input word_t w);
+  // Channels 1 to 3 follow their own markers for the status bits alone, and
+  // their lanes' results are poisoned by the lockstep check.
+  function automatic void channel_step(input int k, input realtime t, input pin_t pin);
+    int depth;
+    int pixels;
+    depth  = int'(core_cfg.depth);
+    pixels = depth * int'(core_cfg.lines);
+    if (!core_cfg.enable) begin
+      channel_open[k] = 1'b0;
+      return;
+    end
+
+    if (pin.valid && pin.sof) begin
+      if (channel_open[k] && channel_count[k] < pixels)
+        raise(ST_SHORT, t);
+      if (pin.sol !== 1'b1)
+        raise(ST_MARKER, t);
+      channel_open[k]   = 1'b1;
+      channel_count[k]  = 1;
+      channel_in_gap[k] = 1'b0;
+      return;
+    end
+    if (!channel_open[k])
+      return;
+
+    if (pin.valid) begin
+      channel_in_gap[k] = 1'b0;
+      if (channel_count[k] >= pixels) begin
+        raise(ST_LONG, t);
+        return;
+      end
+      if (pin.sol !== ((channel_count[k] % depth) == 0))
+        raise(ST_MARKER, t);
+      channel_count[k]++;
+      return;
+    end
+
+    if (!channel_in_gap[k] && channel_count[k] < pixels && (channel_count[k] - 1) % depth < depth - 1) begin
+      channel_in_gap[k] = 1'b1;
+      raise(ST_GAP, t);
+    end
+  endfunction
+
+  function automatic void lead_step(input int e, input realtime t, input word_t w);
     pin_t lead;
     lead = w.lane[0];
-
-    // lockstep check
-    for (int k = 1; k < 4; k++)
-      if (w.lane[k].valid !== lead.valid || w.lane[k].sof !== lead.sof || w.lane[k].sol !== lead.sol) begin
-        raise(ST_LOCKSTEP, t);
-        poison_lane(k);
-      end
 
     if (lead.valid && lead.sof) begin
       frame_start(e, t, w);
@@ -841,6 +947,21 @@ module swt_top_tb;
       raise(ST_GAP, t);
       count_gap(t);
     end
+  endfunction
+
+  // Lane 0's channel goes first, since its frame start applies a commit for
+  // all four channels at the same edge.
+  function automatic void seq_step(input int e, input realtime t, input word_t w);
+    for (int k = 1; k < 4; k++)
+      if (w.lane[k].valid !== w.lane[0].valid || w.lane[k].sof !== w.lane[0].sof ||
+          w.lane[k].sol !== w.lane[0].sol) begin
+        raise(ST_LOCKSTEP, t);
+        poison_lane(k);
+      end
+
+    lead_step(e, t, w);
+    for (int k = 1; k < 4; k++)
+      channel_step(k, t, w.lane[k]);
   endfunction
 
   // ==========================================================================
@@ -971,8 +1092,11 @@ module swt_top_tb;
     frame_hist     = 0;
     silent_session = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      lane_poison[k]  = 1'b0;
-      poison_bound[k] = 0;
+      lane_poison[k]    = 1'b0;
+      poison_bound[k]   = 0;
+      channel_open[k]   = 1'b0;
+      channel_count[k]  = 0;
+      channel_in_gap[k] = 1'b0;
     end
 
     // configuration and status
@@ -1374,104 +1498,15 @@ module swt_top_tb;
     end
 
   // ==========================================================================
-  // Procedures of the runs
+  // Player
   // ==========================================================================
 
-  task automatic wait_cycles(input int count);
-    repeat (count) @(core_tick);
-  endtask
+  step_t        plan [$];
+  ring_transfer sent [$];
+  step_t        sent_step [$];
+  ring_transfer last_sent;
 
-  task automatic wait_ring(input int count);
-    repeat (count) @(ring_tick);
-  endtask
-
-  task automatic settle();
-    wait_ring(20);
-  endtask
-
-  task automatic wait_frames(input int count);
-    int target;
-    target = sof_count + count;
-    while (sof_count < target)
-      @(core_tick);
-  endtask
-
-  task automatic start_stream(input int frames, input frame_options_t options);
-    stream_options = options;
-    stream_left = frames;
-  endtask
-
-  task automatic wait_stream();
-    while (stream_left != 0)
-      @(core_tick);
-  endtask
-
-  task automatic wait_quiet();
-    int guard;
-    guard = 0;
-    while (stream_left != 0 || stim_q.size() > 0 || arrivals.num() > 0 || fifo_q.size() > 0 || out_full) begin
-      @(core_tick);
-      guard++;
-      if (guard > 40000) begin
-        fail("output did not drain");
-        break;
-      end
-    end
-    wait_cycles(4);
-  endtask
-
-  task automatic core_reset_assert();
-    req_core_assert = 1'b1;
-    @(core_tick);
-  endtask
-
-  task automatic core_reset_release();
-    req_core_release = 1'b1;
-    @(core_tick);
-  endtask
-
-  // A pulse of a few ns inside the low phase of clk, clear of the ring_clk
-  // rising edges.
-  task automatic core_reset_glitch(input real width);
-    realtime start;
-    do begin
-      @(core_tick);
-      start = $realtime + period_ns;
-    end while (ring_edge_between(start - 1.0, start + width + 1.0));
-    req_core_pulse = width;
-    @(core_tick);
-  endtask
-
-  task automatic core_reset_pulse(input int length);
-    core_reset_assert();
-    wait_cycles(length);
-    core_reset_release();
-    wait_cycles(4);
-  endtask
-
-  task automatic ring_reset_assert();
-    req_ring_assert = 1'b1;
-    @(ring_tick);
-  endtask
-
-  task automatic ring_reset_pulse(input int length);
-    ring_reset_assert();
-    wait_ring(length);
-    req_ring_release = 1'b1;
-    @(ring_tick);
-    wait_ring(2);
-  endtask
-
-  // --------------------------------------------------------------------------
-  // Ring master
-  // --------------------------------------------------------------------------
-
-  function automatic logic [27:0] ring_word(input logic [3:0] hop, input bit write, input bit ack,
-                                            input logic [4:0] addr, input logic [15:0] data);
-    return {hop, write, ack, 1'b0, addr, data};
-  endfunction
-
-  function automatic ring_transfer ring_send(input logic [27:0] word, input int bits = 28);
+  function automatic ring_transfer ring_transmit(input logic [27:0] word, input int bits = 28);
     ring_transfer x;
     x = new(word, bits);
     for (int i = 0; i < bits; i++) begin
@@ -1501,52 +1536,67 @@ module swt_top_tb;
     end
   endtask
 
-  task automatic reg_access(input bit write, input logic [4:0] addr, input logic [15:0] data, output ring_transfer x);
-    x = ring_send(ring_word(4'd0, write, 1'b0, addr, data));
+  task automatic ring_access(input logic [27:0] word, output ring_transfer x);
+    x = ring_transmit(word);
     ring_wait(x);
     if (x.lost || !x.taken)
-      fail($sformatf("access to register 0x%02h was lost", addr));
+      fail($sformatf("access to register 0x%02h was lost", word[20:16]));
   endtask
 
-  task automatic reg_write(input logic [4:0] addr, input logic [15:0] data, input bit refused = 1'b0);
+  task automatic register_access(input step_t s);
     ring_transfer x;
-    reg_access(1'b1, addr, data, x);
-    if (!x.lost && x.reply[21] !== refused)
-      fail($sformatf("write of 0x%04h to register 0x%02h: ERROR %b, expected %b", data, addr, x.reply[21], refused));
+    logic [15:0]  expected;
+    logic [15:0]  mask;
+    bit           write;
+
+    expected = s.value;
+    mask     = s.mask;
+    write    = s.mode == ACCESS_WRITE;
+    if (s.mode == ACCESS_STATUS) begin
+      repeat (20) @(ring_tick);
+      mask = read_mask(REG_STATUS);
+    end
+    if (s.mode == ACCESS_MODEL) begin
+      expected = reg_history[s.addr].current();
+      mask     = read_mask(s.addr);
+    end
+
+    ring_access(ring_word(4'd0, write, 1'b0, s.addr, write ? s.value : 16'h0000), x);
+    if (x.lost || !x.taken)
+      return;
+    if (write && x.reply[21] !== s.refused)
+      fail($sformatf("write of 0x%04h to register 0x%02h: ERROR %b, expected %b", s.value, s.addr, x.reply[21],
+                     s.refused));
+    if (s.mode >= ACCESS_EXPECT && ((x.reply[15:0] ^ expected) & mask) !== 16'h0000)
+      fail($sformatf("register 0x%02h is 0x%04h, the run expects 0x%04h under mask 0x%04h", s.addr, x.reply[15:0],
+                     expected, mask));
   endtask
 
-  task automatic reg_read(input logic [4:0] addr, output logic [15:0] value);
-    ring_transfer x;
-    reg_access(1'b0, addr, 16'h0000, x);
-    value = x.reply[15:0];
-  endtask
-
-  task automatic reg_expect(input logic [4:0] addr, input logic [15:0] value, input logic [15:0] mask = 16'hFFFF);
-    logic [15:0] seen;
-    reg_read(addr, seen);
-    if (((seen ^ value) & mask) != 16'h0000)
-      fail($sformatf("register 0x%02h is 0x%04h, the run expects 0x%04h under mask 0x%04h", addr, seen, value, mask));
-  endtask
-
-  task automatic status_expect(input logic [15:0] bits);
-    settle();
-    reg_expect(REG_STATUS, bits, read_mask(REG_STATUS));
-  endtask
-
-  task automatic write_config(input config_t c, input logic [2:0] flags = 3'b000);
+  // The writes go to the front of the plan, so that each is played as a
+  // register step of its own.
+  function automatic void expand_config(input step_t s);
     logic [2:0] ctrl;
-    ctrl = {flags[2:1], c.enable};
-    if (shadow_depth != c.depth)
-      reg_write(REG_DEPTH, {6'd0, c.depth});
-    if (shadow_lines != c.lines)
-      reg_write(REG_LINES, {6'd0, c.lines});
-    if (shadow_recip != c.recip)
-      reg_write(REG_RECIP, c.recip);
-    if (shadow_gain != c.gain)
-      reg_write(REG_GAIN, {12'd0, c.gain});
+    ctrl = {s.flags[2:1], s.setting.enable};
     if (shadow_ctrl != ctrl)
-      reg_write(REG_CTRL, {13'd0, ctrl});
-  endtask
+      plan.push_front(register_write(REG_CTRL, {13'd0, ctrl}));
+    if (shadow_gain != s.setting.gain)
+      plan.push_front(register_write(REG_GAIN, {12'd0, s.setting.gain}));
+    if (shadow_recip != s.setting.recip)
+      plan.push_front(register_write(REG_RECIP, s.setting.recip));
+    if (shadow_lines != s.setting.lines)
+      plan.push_front(register_write(REG_LINES, {6'd0, s.setting.lines}));
+    if (shadow_depth != s.setting.depth)
+      plan.push_front(register_write(REG_DEPTH, {6'd0, s.setting.depth}));
+  endfunction
+
+  function automatic step_t register_write(input logic [4:0] addr, input logic [15:0] data);
+    step_t s;
+    s       = blank_step(STEP_REGISTER);
+    s.mode  = ACCESS_WRITE;
+    s.addr  = addr;
+    s.value = data;
+    return s;
+  endfunction
 
   // Frame starts of the queued stream, in clk cycles from a given time to the
   // edge at which the sequencer register takes them.
@@ -1562,7 +1612,7 @@ module swt_top_tb;
   // frame start falls between 8 and 12 cycles after the write takes effect,
   // where the outcome depends on the copy. With low at 0 or above, a frame
   // start must also fall between low and high cycles after it.
-  task automatic send_commit(input real low = -1.0, input real high = -1.0);
+  task automatic commit_write(input real low, input real high);
     ring_transfer x;
     realtime      effect;
     real          offsets [$];
@@ -1594,891 +1644,242 @@ module swt_top_tb;
         break;
     end
 
-    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
-    ring_wait(x);
-    if (x.lost || !x.taken)
-      fail("COMMIT write was lost");
-    else if (x.reply[21] !== 1'b0)
+    ring_access(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001), x);
+    if (x.taken && !x.lost && x.reply[21] !== 1'b0)
       fail("COMMIT write was refused");
     if (x.taken && commit_written != effect)
       bench_fault($sformatf("COMMIT took effect at %0t, not at %0t", commit_written, effect));
   endtask
 
-  task automatic commit(input config_t c, input logic [2:0] flags = 3'b000);
-    write_config(c, flags);
-    send_commit();
-  endtask
-
-  task automatic wait_copy_window();
-    while ($realtime < commit_time + clk_time(COPY_BOUND + APPLY_DELAY + 2))
-      @(core_tick);
-  endtask
-
-  task automatic wait_applied();
-    int guard;
-    guard = 0;
-    while (commit_active && guard < 20000) begin
-      @(core_tick);
-      guard++;
-    end
-    if (commit_active)
-      bench_fault("the commit found no frame start");
-  endtask
-
-  task automatic wait_commit_done();
-    logic [15:0] seen;
-    int          polls;
+  task automatic commit_poll();
+    ring_transfer x;
+    int           polls;
     polls = 0;
     do begin
-      reg_read(REG_COMMIT, seen);
+      ring_access(ring_word(4'd0, 1'b0, 1'b0, REG_COMMIT, 16'h0000), x);
       polls++;
-    end while (seen[0] && polls < 8);
-    if (seen[0])
+    end while (x.reply[0] && polls < 8);
+    if (x.reply[0])
       fail("PENDING did not clear");
     pending_state = PENDING_NONE;
   endtask
 
-  function automatic config_t make_config(input int depth, input int lines, input logic [15:0] recip = 16'h1000,
-                                          input logic [3:0] gain = 4'd8);
-    config_t c;
-    c.enable = 1'b1;
-    c.depth  = 10'(depth);
-    c.lines  = 10'(lines);
-    c.recip  = recip;
-    c.gain   = gain;
-    return c;
-  endfunction
+  task automatic drain();
+    int guard;
+    guard = 0;
+    while (stream_left != 0 || stim_q.size() > 0 || arrivals.num() > 0 || fifo_q.size() > 0 || out_full) begin
+      @(core_tick);
+      guard++;
+      if (guard > 40000) begin
+        fail("output did not drain");
+        break;
+      end
+    end
+    repeat (4) @(core_tick);
+  endtask
 
-  task automatic bring_up();
-    wait_ring(4);
+  // A pulse of a few ns inside the low phase of clk, clear of the ring_clk
+  // rising edges.
+  task automatic glitch_core(input real width);
+    realtime start;
+    do begin
+      @(core_tick);
+      start = $realtime + period_ns;
+    end while (ring_edge_between(start - 1.0, start + width + 1.0));
+    req_core_pulse = width;
+    @(core_tick);
+  endtask
+
+  task automatic start_bench();
+    repeat (4) @(ring_tick);
     req_ring_release = 1'b1;
     @(ring_tick);
     ring_checking = 1'b1;
-    wait_ring(2);
+    repeat (2) @(ring_tick);
     req_core_release = 1'b1;
     @(core_tick);
     axis_checking = 1'b1;
-    wait_cycles(8);
+    repeat (8) @(core_tick);
   endtask
 
-  // ==========================================================================
-  // Runs
-  // ==========================================================================
-
-  task automatic run_workload();
-    real figure;
-    bring_up();
-    start_stream(5, plain_frame(64, 8));
-    wait_quiet();
-    figure = 4.0 * transfers / real'(last_transfer - first_transfer + 1);
-    $display("FIGURE pixels_per_cycle %0.3f", figure);
-    if (transfers != 5 * 512)
-      fail($sformatf("%0d beats left, 2560 expected", transfers));
-    status_expect(16'h0000);
-    reg_expect(REG_FIFO, 16'h0000);
-    reg_expect(REG_ACT_GAIN, 16'h0018);
-  endtask
-
-  task automatic run_stalls();
-    logic [15:0] seen;
-    int          backlog;
-    bring_up();
-
-    // backlog below the FIFO size
-    start_stream(3, plain_frame(64, 8));
-    wait_cycles(64);
-    ready_mode        = READY_PERIODIC;
-    ready_period      = 97;
-    ready_stalls_left = -1;
-    wait_cycles(300);
-    reg_read(REG_FIFO, seen);
-    wait_cycles(200);
-    reg_read(REG_FIFO, seen);
-    wait_stream();
-    ready_mode = READY_ALWAYS;
-    wait_quiet();
-    if (fifo_high < 8 || drops != 0)
-      bench_fault($sformatf("first phase built a backlog of %0d with %0d drops", fifo_high, drops));
-    settle();
-    reg_expect(REG_FIFO, {2'b00, 6'(fifo_high), 8'h00});
-    status_expect(16'h0000);
-
-    // 33 stalls under continuous input
-    start_stream(2, plain_frame(64, 8));
-    wait_cycles(64);
-    ready_mode        = READY_PERIODIC;
-    ready_period      = 7;
-    ready_stalls_left = 33;
-    while (ready_stalls_left != 0)
-      @(core_tick);
-    wait_cycles(8);
-    reg_expect(REG_FIFO, 16'h2020);
-    wait_stream();
-    ready_mode = READY_ALWAYS;
-    wait_quiet();
-    if (drops != 1)
-      fail($sformatf("%0d beats dropped after 33 stalls, 1 expected", drops));
-    status_expect(16'h0001 << ST_OVERFLOW);
-    reg_expect(REG_FIFO, 16'h2000);
-
-    // CLEAR over a steady FIFO backlog
-    @(core_tick);
-    push_frame(plain_frame(64, 8));
-    ready_low_from = cycle + 2 + 500 + ARRIVAL;
-    while (stim_q.size() > 0 || arrivals.num() > 0)
-      @(core_tick);
-    backlog = fifo_q.size();
-    if (backlog != 12)
-      bench_fault($sformatf("the sink held %0d beats in the FIFO, not 12", backlog));
-    commit(CONFIG_DEFAULT, 3'b100);
-    settle();
-    reg_expect(REG_FIFO, {2'b00, 6'(backlog), 2'b00, 6'(backlog)});
-    status_expect(16'h0000);
-    reg_expect(REG_CTRL, 16'h0005);
-    reg_expect(REG_COMMIT, 16'h0001);
-    ready_low_to = cycle + 1;
-    wait_quiet();
-    settle();
-    reg_expect(REG_FIFO, {2'b00, 6'(backlog), 8'h00});
-
-    // random sink with gaps between lines
-    ready_mode    = READY_RANDOM;
-    ready_percent = 70;
-    start_stream(2, '{depth: 64, lines: 8, count: 512, line_gap: 3, frame_gap: 5, gap_at: -1, gap_length: 0,
-                      marker_at: -1, skew_lane: -1, mode: MODE_WAVE});
-    wait_stream();
-    ready_mode = READY_ALWAYS;
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_CTRL, 16'h0001);
-    settle();
-    reg_read(REG_FIFO, seen);
-    reg_read(REG_STATUS, seen);
-  endtask
-
-  task automatic run_region28();
-    frame_options_t options;
-    bring_up();
-
-    // 28-pixel frames back to back
-    commit(make_config(28, 1));
-    wait_copy_window();
-    start_stream(10, plain_frame(28, 1));
-    wait_stream();
-    options       = plain_frame(28, 1);
-    options.count = 22;
-    push_frame(options);
-    start_stream(6, plain_frame(28, 1));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_DEPTH, 16'd28);
-    status_expect(16'h0001 << ST_SHORT);
-
-    // commit between 28-pixel frames
-    start_stream(-1, plain_frame(28, 1));
-    wait_frames(3);
-    write_config(make_config(28, 1, 16'h1400, 4'd10));
-    send_commit(COPY_BOUND + APPLY_DELAY, COPY_BOUND + APPLY_DELAY + 1.4);
-    wait_commit_done();
-    reg_expect(REG_ACT_RECIP, 16'h1400);
-    reg_expect(REG_ACT_GAIN, 16'h001A);
-
-    // frame start too soon after the write
-    write_config(make_config(28, 1, 16'h0C00, 4'd9));
-    send_commit(APPLY_DELAY - 1.4, APPLY_DELAY);
-    wait_commit_done();
-    reg_expect(REG_ACT_RECIP, 16'h0C00);
-    reg_expect(REG_ACT_GAIN, 16'h0019);
-    stream_left = 0;
-    wait_quiet();
-    status_expect(16'h0001 << ST_SHORT);
-
-    // lines of eight
-    commit(make_config(8, 4, 16'h1400));
-    wait_copy_window();
-    start_stream(12, plain_frame(8, 4));
-    wait_stream();
-    options           = plain_frame(8, 4);
-    options.line_gap  = 2;
-    options.frame_gap = 3;
-    start_stream(4, options);
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_DEPTH, 16'd8);
-    reg_expect(REG_ACT_LINES, 16'd4);
-
-    // one line of 512
-    commit(make_config(512, 1));
-    wait_copy_window();
-    start_stream(3, plain_frame(512, 1));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_DEPTH, 16'd512);
-  endtask
-
-  task automatic run_commit();
-    int marker;
-    bring_up();
-
-    // new RECIP and GAIN from the next frame of a continuous stream
-    start_stream(6, plain_frame(64, 8));
-    wait_frames(1);
-    write_config(make_config(64, 8, 16'h0C00, 4'd11));
-    marker = sof_count;
-    while (sof_count == marker)
-      @(core_tick);
-    wait_cycles(8);
-    send_commit();
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_RECIP, 16'h0C00);
-    reg_expect(REG_ACT_GAIN, 16'h001B);
-
-    // refusals while a commit waits for its frame
-    commit(make_config(64, 8, 16'h1800, 4'd5));
-    reg_expect(REG_COMMIT, 16'h0001);
-    reg_write(REG_RECIP, 16'h2222, 1'b1);
-    reg_write(REG_COMMIT, 16'h0001, 1'b1);
-    reg_expect(REG_RECIP, 16'h1800);
-    reg_expect(REG_CTRL, 16'h0001);
-    reg_expect(REG_ACT_RECIP, 16'h0C00);
-    start_stream(3, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_RECIP, 16'h1800);
-    reg_expect(REG_ACT_GAIN, 16'h0015);
-
-    // an unchanged set keeps the session
-    start_stream(3, plain_frame(64, 8));
-    wait_frames(1);
-    wait_cycles(8);
-    send_commit();
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    status_expect(16'h0000);
-  endtask
-
-  task automatic run_resets();
-    config_t      wide;
-    config_t      narrow;
+  task automatic play();
+    step_t        s;
+    step_t        sent_check;
     ring_transfer x;
-    bring_up();
-
-    // core reset between the writes of D and L
-    commit(make_config(28, 1));
-    wait_copy_window();
-    start_stream(4, plain_frame(28, 1));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_write(REG_DEPTH, 16'd14);
-    core_reset_pulse(16);
-    reg_write(REG_LINES, 16'd2);
-    settle();
-    reg_expect(REG_ACT_DEPTH, 16'd64);
-    reg_expect(REG_ACT_LINES, 16'd8);
-    reg_expect(REG_DEPTH, 16'd14);
-    reg_expect(REG_LINES, 16'd2);
-    start_stream(2, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    send_commit();
-    wait_copy_window();
-    start_stream(6, plain_frame(14, 2));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_DEPTH, 16'd14);
-    reg_expect(REG_ACT_LINES, 16'd2);
-
-    // rst_n pulse of 3 ns while pending
-    wide = make_config(32, 4, 16'h1800, 4'd6);
-    commit(wide, 3'b110);
-    reg_expect(REG_COMMIT, 16'h0001);
-    core_reset_glitch(3.0);
-    wait_commit_done();
-    reg_expect(REG_CTRL, 16'h0001);
-    status_expect(16'h0001 << ST_DROPPED);
-    reg_expect(REG_ACT_DEPTH, 16'd64);
-    reg_expect(REG_ACT_LINES, 16'd8);
-    reg_expect(REG_ACT_RECIP, 16'h1000);
-    start_stream(2, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-
-    // COMMIT refused while the core is in reset
-    core_reset_assert();
-    wait_ring(6);
-    reg_write(REG_COMMIT, 16'h0001, 1'b1);
-    reg_expect(REG_COMMIT, 16'h0000);
-    core_reset_release();
-    wait_ring(8);
-
-    // a core reset drops a pending commit
-    commit(wide, 3'b010);
-    reg_expect(REG_COMMIT, 16'h0001);
-    core_reset_pulse(16);
-    wait_commit_done();
-    reg_expect(REG_CTRL, 16'h0001);
-    status_expect(16'h0001 << ST_DROPPED);
-    reg_expect(REG_ACT_DEPTH, 16'd64);
-    reg_expect(REG_ACT_RECIP, 16'h1000);
-    start_stream(2, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-
-    // ring reset after the copy
-    send_commit();
-    wait_copy_window();
-    start_stream(3, plain_frame(32, 4));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_GAIN, 16'h0016);
-    narrow = make_config(16, 8, 16'h0A00, 4'd10);
-    commit(narrow);
-    reg_expect(REG_COMMIT, 16'h0001);
-    ring_reset_pulse(4);
-    settle();
-    reg_expect(REG_COMMIT, 16'h0000);
-    reg_expect(REG_CTRL, 16'h0001);
-    reg_expect(REG_DEPTH, 16'd64);
-    reg_expect(REG_LINES, 16'd8);
-    reg_expect(REG_RECIP, 16'h1000);
-    reg_expect(REG_GAIN, 16'h0008);
-    status_expect(16'h0001 << ST_DROPPED);
-    reg_expect(REG_ACT_DEPTH, 16'd32);
-    reg_expect(REG_ACT_LINES, 16'd4);
-    reg_expect(REG_ACT_RECIP, 16'h1800);
-    reg_expect(REG_ACT_GAIN, 16'h0016);
-    start_stream(3, plain_frame(32, 4));
-    wait_stream();
-    wait_quiet();
-    reg_expect(REG_ACT_DEPTH, 16'd32);
-
-    // ring reset after the apply edge
-    commit(narrow, 3'b100);
-    start_stream(4, plain_frame(16, 8));
-    wait_applied();
-    wait_cycles(3);
-    ring_reset_pulse(4);
-    settle();
-    reg_expect(REG_COMMIT, 16'h0000);
-    reg_expect(REG_CTRL, 16'h0001);
-    reg_expect(REG_RECIP, 16'h1000);
-    status_expect(16'h0000);
-    reg_expect(REG_ACT_DEPTH, 16'd16);
-    reg_expect(REG_ACT_LINES, 16'd8);
-    reg_expect(REG_ACT_RECIP, 16'h0A00);
-    reg_expect(REG_ACT_GAIN, 16'h001A);
-    wait_stream();
-    wait_quiet();
-
-    // ring reset before the copy
-    write_config(wide);
-    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
-    while (!x.taken)
-      @(ring_tick);
-    wait_ring(1);
-    ring_reset_pulse(4);
-    settle();
-    reg_expect(REG_COMMIT, 16'h0000);
-    reg_expect(REG_DEPTH, 16'd64);
-    reg_expect(REG_ACT_DEPTH, 16'd16);
-    reg_expect(REG_ACT_RECIP, 16'h0A00);
-    start_stream(2, plain_frame(16, 8));
-    wait_stream();
-    wait_quiet();
-    reg_expect(REG_ACT_DEPTH, 16'd16);
-    reg_expect(REG_ACT_RECIP, 16'h0A00);
-  endtask
-
-  task automatic run_sessions();
-    int marker;
-    bring_up();
-
-    // first session, then a restart in mid-stream
-    start_stream(8, plain_frame(64, 8));
-    wait_frames(2);
-    write_config(CONFIG_DEFAULT, 3'b010);
-    wait_frames(1);
-    marker = sof_count;
-    while (sof_count == marker)
-      @(core_tick);
-    wait_cycles(8);
-    send_commit();
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_CTRL, 16'h0001);
-
-    // disabled frames are ignored, and enabling starts a session
-    write_config(CONFIG_DEFAULT, 3'b000);
-    reg_write(REG_CTRL, 16'h0000);
-    send_commit();
-    wait_copy_window();
-    start_stream(2, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_GAIN, 16'h0008);
-    reg_write(REG_CTRL, 16'h0001);
-    send_commit();
-    wait_copy_window();
-    start_stream(3, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_GAIN, 16'h0018);
-  endtask
-
-  task automatic run_errors();
-    config_t        region;
-    frame_options_t options;
-    logic [15:0]    expected;
-    logic [4:0]     unmapped [4];
-    ring_transfer   x;
-    bring_up();
-
-    // reads of unmapped addresses
-    unmapped = '{5'h06, 5'h07, 5'h10, 5'h1F};
-    foreach (unmapped[i]) begin
-      x = ring_send(ring_word(4'd0, 1'b0, 1'b0, unmapped[i], 16'hA5A5));
-      ring_wait(x);
-      if (x.reply[22:21] !== 2'b11 || x.reply[15:0] !== 16'h0000)
-        fail($sformatf("read of address 0x%02h came back as 0x%07h", unmapped[i], x.reply));
-    end
-
-    region = make_config(16, 4);
-    commit(region);
-    wait_copy_window();
-    start_stream(3, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    status_expect(16'h0000);
-    expected = 16'h0000;
-
-    // short frame
-    options       = plain_frame(16, 4);
-    options.count = 40;
-    push_frame(options);
-    start_stream(2, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    expected[ST_SHORT] = 1'b1;
-    status_expect(expected);
-
-    // long frame
-    options       = plain_frame(16, 4);
-    options.count = 64 + 5;
-    push_frame(options);
-    start_stream(2, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    expected[ST_LONG] = 1'b1;
-    status_expect(expected);
-    reg_expect(REG_DROPPED, 16'd5);
-
-    // gaps inside lines
-    options            = plain_frame(16, 4);
-    options.gap_at     = 20;
-    options.gap_length = 3;
-    push_frame(options);
-    options            = plain_frame(16, 4);
-    options.gap_at     = 40;
-    options.gap_length = 1;
-    options.line_gap   = 2;
-    push_frame(options);
-    start_stream(2, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    expected[ST_GAP] = 1'b1;
-    status_expect(expected);
-    reg_expect(REG_GAPS, 16'd2);
-
-    // marker error
-    options           = plain_frame(16, 4);
-    options.marker_at = 16;
-    push_frame(options);
-    start_stream(2, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    expected[ST_MARKER] = 1'b1;
-    status_expect(expected);
-
-    // rejected commits
-    commit(make_config(27, 1));
-    wait_commit_done();
-    commit(make_config(7, 4));
-    wait_commit_done();
-    commit(make_config(57, 9));
-    wait_commit_done();
-    expected[ST_REJECTED] = 1'b1;
-    status_expect(expected);
-    reg_expect(REG_ACT_DEPTH, 16'd16);
-    reg_expect(REG_ACT_LINES, 16'd4);
-
-    // rejected commit with CLEAR and RESTART
-    start_stream(-1, plain_frame(16, 4));
-    wait_frames(2);
-    commit(make_config(7, 4), 3'b110);
-    wait_commit_done();
-    reg_expect(REG_CTRL, 16'h0001);
-    expected = 16'h0001 << ST_REJECTED;
-    status_expect(expected);
-    reg_expect(REG_DROPPED, 16'd0);
-    reg_expect(REG_GAPS, 16'd0);
-
-    // next commit keeps status and session
-    options            = plain_frame(16, 4);
-    options.gap_at     = 30;
-    options.gap_length = 2;
-    stream_left        = 0;
-    push_frame(options);
-    start_stream(-1, plain_frame(16, 4));
-    wait_frames(4);
-    region.recip = 16'h1100;
-    commit(region);
-    wait_commit_done();
-    reg_expect(REG_ACT_RECIP, 16'h1100);
-    stream_left = 0;
-    wait_quiet();
-    expected[ST_GAP] = 1'b1;
-    status_expect(expected);
-    reg_expect(REG_GAPS, 16'd1);
-
-    // FIFO overflow
-    start_stream(2, plain_frame(16, 4));
-    wait_cycles(60);
-    ready_low_from = cycle + 2;
-    ready_low_to   = ready_low_from + 40;
-    wait_stream();
-    wait_quiet();
-    expected[ST_OVERFLOW] = 1'b1;
-    status_expect(expected);
-    reg_expect(REG_FIFO, 16'h2000);
-
-    // displacement held at its range end
-    region.gain = 4'd15;
-    commit(region);
-    wait_copy_window();
-    start_stream(4, plain_frame(16, 4, MODE_SPIN));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    if (!sticky[ST_SAT])
-      bench_fault("the spinning frames did not saturate the displacement");
-    expected[ST_SAT] = 1'b1;
-    status_expect(expected);
-
-    // lane 3 out of step
-    options           = plain_frame(16, 4);
-    options.skew_lane = 3;
-    push_frame(options);
-    start_stream(3, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    expected[ST_LOCKSTEP] = 1'b1;
-    status_expect(expected);
-    reg_expect(REG_DROPPED, 16'(dropped_count));
-    reg_expect(REG_GAPS, 16'(gap_count));
-
-    // CLEAR with RESTART
-    region.gain = 4'd8;
-    commit(region, 3'b110);
-    wait_copy_window();
-    start_stream(2, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    status_expect(16'h0000);
-    reg_expect(REG_DROPPED, 16'd0);
-    reg_expect(REG_GAPS, 16'd0);
-    reg_expect(REG_FIFO, 16'h0000);
-    reg_expect(REG_CTRL, 16'h0001);
-
-    // COMMIT_DROPPED, cleared by the next CLEAR
-    send_commit();
-    reg_expect(REG_COMMIT, 16'h0001);
-    core_reset_pulse(16);
-    wait_commit_done();
-    status_expect(16'h0001 << ST_DROPPED);
-    commit(region, 3'b100);
-    wait_copy_window();
-    start_stream(2, plain_frame(16, 4));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    status_expect(16'h0000);
-  endtask
-
-  task automatic run_fullscale();
-    config_t c;
-    bring_up();
-
-    c = make_config(64, 1);
-    commit(c);
-    wait_copy_window();
-    start_stream(3, plain_frame(64, 1, MODE_NEG));
-    wait_stream();
-    start_stream(3, plain_frame(64, 1, MODE_POS));
-    wait_stream();
-    start_stream(4, plain_frame(64, 1, MODE_CORNERS));
-    wait_stream();
-    start_stream(3, plain_frame(64, 1, MODE_RANDOM));
-    wait_stream();
-    start_stream(2, plain_frame(64, 1, MODE_NEG));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-
-    // largest gain
-    c.gain = 4'd15;
-    commit(c);
-    wait_copy_window();
-    start_stream(4, plain_frame(64, 1, MODE_SPIN));
-    wait_stream();
-    start_stream(3, plain_frame(64, 1, MODE_CORNERS));
-    wait_stream();
-    start_stream(2, plain_frame(64, 1, MODE_NEG));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    if (!sticky[ST_SAT])
-      bench_fault("the spinning frames did not saturate the displacement");
-    status_expect(16'h0001 << ST_SAT);
-  endtask
-
-  task automatic run_core_reset();
-    frame_options_t options;
-    bring_up();
-
-    // core copy differs from the defaults
-    commit(make_config(64, 8, 16'h1000, 4'd10));
-    wait_copy_window();
-    start_stream(2, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_GAIN, 16'h001A);
-
-    // status copy held through a core reset
-    options       = plain_frame(64, 8);
-    options.count = 100;
-    push_frame(options);
-    start_stream(1, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    status_expect(16'h0001 << ST_SHORT);
-    core_reset_assert();
-    reg_expect(REG_STATUS, 16'h0001 << ST_SHORT);
-    reg_expect(REG_ACT_GAIN, 16'h001A);
-    core_reset_release();
-    settle();
-    status_expect(16'h0000);
-    reg_expect(REG_ACT_GAIN, 16'h0018);
-    commit(make_config(64, 8, 16'h1000, 4'd10));
-    start_stream(1, plain_frame(64, 8));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_ACT_GAIN, 16'h001A);
-
-    // reset in mid-traffic, frame start at the first edge after it
-    ready_mode    = READY_RANDOM;
-    ready_percent = 85;
-    start_stream(-1, plain_frame(64, 8));
-    wait_frames(2);
-    wait_cycles(505);
-    core_reset_assert();
-    wait_cycles(16);
-    stream_left = 0;
-    stim_q.delete();
-    stim_q.push_back(loose_word());
-    stim_q.push_back(loose_word());
-    push_frame(plain_frame(64, 8));
-    start_stream(2, plain_frame(64, 8));
-    core_reset_release();
-    wait_stream();
-    ready_mode = READY_ALWAYS;
-    wait_quiet();
-    settle();
-    reg_expect(REG_ACT_GAIN, 16'h0018);
-
-    // frame start one edge too early is ignored with its frame
-    ready_mode = READY_RANDOM;
-    start_stream(-1, plain_frame(64, 8));
-    wait_frames(1);
-    wait_cycles(100);
-    core_reset_assert();
-    wait_cycles(10);
-    stream_left = 0;
-    stim_q.delete();
-    stim_q.push_back(idle_word());
-    push_frame(plain_frame(64, 8));
-    start_stream(2, plain_frame(64, 8));
-    core_reset_release();
-    wait_stream();
-    ready_mode = READY_ALWAYS;
-    wait_quiet();
-  endtask
-
-  task automatic run_ring_reset();
-    ring_transfer x;
-    ring_transfer burst [3];
-    logic [27:0]  word;
+    int           target;
     int           guard;
-    bring_up();
+    real          figure;
 
-    // core copy apart from the reset values
-    commit(make_config(64, 8, 16'h1000, 4'd9));
-    ready_mode        = READY_PERIODIC;
-    ready_period      = 50;
-    ready_stalls_left = -1;
-    start_stream(14, '{depth: 64, lines: 8, count: 512, line_gap: 2, frame_gap: 0, gap_at: -1, gap_length: 0,
-                       marker_at: -1, skew_lane: -1, mode: MODE_WAVE});
-    wait_frames(1);
-    wait_commit_done();
+    while (plan.size() > 0) begin
+      s = plan.pop_front();
+      case (s.kind)
+        STEP_BRING_UP:
+          start_bench();
 
-    // frames for another node and frames already answered
-    word = ring_word(4'd1, 1'b1, 1'b0, REG_RECIP, 16'h4321);
-    x    = ring_send(word);
-    ring_wait(x);
-    if (x.reply !== ring_word(4'd0, 1'b1, 1'b0, REG_RECIP, 16'h4321))
-      fail($sformatf("HOP 1 frame came back as 0x%07h", x.reply));
-    word = ring_word(4'd3, 1'b0, 1'b0, REG_DEPTH, 16'h0000);
-    x    = ring_send(word);
-    ring_wait(x);
-    if (x.reply !== ring_word(4'd2, 1'b0, 1'b0, REG_DEPTH, 16'h0000))
-      fail($sformatf("HOP 3 frame came back as 0x%07h", x.reply));
-    word = ring_word(4'd0, 1'b0, 1'b1, REG_GAIN, 16'h5555);
-    x    = ring_send(word);
-    ring_wait(x);
-    if (x.reply !== word)
-      fail($sformatf("answered frame came back as 0x%07h", x.reply));
-    word = ring_word(4'd0, 1'b1, 1'b1, REG_RECIP, 16'hAAAA) | 28'h020_0000;
-    x    = ring_send(word);
-    ring_wait(x);
-    if (x.reply !== word)
-      fail($sformatf("refused frame came back as 0x%07h", x.reply));
-    reg_expect(REG_RECIP, 16'h1000);
+        // stimulus
+        STEP_STREAM: begin
+          stream_options = s.frame;
+          stream_left    = s.count;
+          stream_serial  = 0;
+        end
+        STEP_PUSH_FRAME:
+          push_frame(s.frame);
+        STEP_PUSH_IDLE:
+          repeat (s.count) stim_q.push_back(idle_word());
+        STEP_PUSH_LOOSE:
+          repeat (s.count) stim_q.push_back(loose_word());
+        STEP_STOP_STREAM:
+          stream_left = 0;
+        STEP_DROP_STIMULUS: begin
+          stream_left = 0;
+          stim_q.delete();
+        end
 
-    // refused accesses
-    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h06, 16'h1234));
-    ring_wait(x);
-    if (x.reply[22:21] !== 2'b11 || x.reply[15:0] !== 16'h0000)
-      fail($sformatf("read of address 0x06 came back as 0x%07h", x.reply));
-    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, 5'h13, 16'h00FF));
-    ring_wait(x);
-    if (x.reply[22:21] !== 2'b11)
-      fail("write to address 0x13 was not refused");
-    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, 5'h1F, 16'hFFFF));
-    ring_wait(x);
-    if (x.reply[22:21] !== 2'b11 || x.reply[15:0] !== 16'h0000)
-      fail($sformatf("read of address 0x1F came back as 0x%07h", x.reply));
-    reg_write(REG_STATUS, 16'hFFFF, 1'b1);
-    reg_write(REG_ACT_RECIP, 16'h0001, 1'b1);
-    reg_write(REG_CTRL, 16'hFFF9);
-    reg_expect(REG_CTRL, 16'h0001);
+        // waits
+        STEP_WAIT_CYCLES:
+          repeat (s.count) @(core_tick);
+        STEP_WAIT_RING:
+          repeat (s.count) @(ring_tick);
+        STEP_WAIT_FRAMES: begin
+          target = sof_count + s.count;
+          while (sof_count < target)
+            @(core_tick);
+        end
+        STEP_WAIT_STREAM:
+          while (stream_left != 0)
+            @(core_tick);
+        STEP_WAIT_DELIVERED:
+          while (stim_q.size() > 0 || arrivals.num() > 0)
+            @(core_tick);
+        STEP_WAIT_QUIET:
+          drain();
 
-    // short and long markers, and frames one cycle apart
-    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_GAIN, 16'h0003), 20);
-    ring_wait(x);
-    wait_ring(30);
-    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_GAIN, 16'h0007), 31);
-    ring_wait(x);
-    reg_expect(REG_GAIN, 16'h0007);
-    burst[0] = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_GAIN, 16'h0000));
-    burst[1] = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_DEPTH, 16'hFC20));
-    burst[2] = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_DEPTH, 16'h0000));
-    for (int i = 0; i < 3; i++)
-      ring_wait(burst[i]);
-    if (burst[2].reply[15:0] !== 16'h0020)
-      fail($sformatf("DEPTH read 0x%04h after a write of 0xFC20", burst[2].reply[15:0]));
+        // sink
+        STEP_SINK: begin
+          ready_mode        = s.mode;
+          ready_period      = s.period;
+          ready_percent     = s.percent;
+          ready_stalls_left = s.count;
+        end
+        STEP_SINK_HOLD: begin
+          ready_low_from = cycle + s.count;
+          if (s.length > 0)
+            ready_low_to = ready_low_from + s.length;
+        end
+        STEP_SINK_FREE:
+          ready_low_to = cycle + 1;
+        STEP_WAIT_STALLS:
+          while (ready_stalls_left != 0)
+            @(core_tick);
 
-    // ring reset while a frame comes in, and a frame at the first edge after it
-    x = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_RECIP, 16'h0000));
-    wait_ring(12);
-    ring_reset_assert();
-    wait_ring(3);
-    req_ring_release = 1'b1;
-    tx_frame_q.push_back(1'b0);
-    tx_data_q.push_back(1'b0);
-    tx_transfer_q.push_back(null);
-    tx_index_q.push_back(-1);
-    tx_frame_q.push_back(1'b0);
-    tx_data_q.push_back(1'b0);
-    tx_transfer_q.push_back(null);
-    tx_index_q.push_back(-1);
-    x = ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_RECIP, 16'h1234));
-    ring_wait(x);
-    if (!x.taken || x.reply[22:21] !== 2'b10)
-      fail($sformatf("first frame after the ring reset came back as 0x%07h", x.reply));
-    reg_expect(REG_ACT_GAIN, 16'h0019);
-    reg_expect(REG_RECIP, 16'h1234);
-    reg_expect(REG_GAIN, 16'h0008);
+        // registers and commits
+        STEP_REGISTER:
+          register_access(s);
+        STEP_CONFIG:
+          expand_config(s);
+        STEP_COMMIT:
+          commit_write(s.low, s.high);
+        STEP_WAIT_COPY:
+          while ($realtime < commit_time + clk_time(COPY_BOUND + APPLY_DELAY + 2))
+            @(core_tick);
+        STEP_WAIT_APPLIED: begin
+          guard = 0;
+          while (commit_active && guard < 20000) begin
+            @(core_tick);
+            guard++;
+          end
+          if (commit_active)
+            bench_fault("the commit found no frame start");
+        end
+        STEP_WAIT_DONE:
+          commit_poll();
 
-    // ring reset while a reply goes out
-    x     = ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_ACT_RECIP, 16'h0000));
-    guard = 0;
-    while (ring_out_frame !== 1'b1 && guard < 100) begin
-      @(ring_tick);
-      guard++;
+        // ring frames
+        STEP_RING_SEND: begin
+          last_sent = ring_transmit(s.word, s.count);
+          sent.push_back(last_sent);
+          sent_step.push_back(s);
+        end
+        STEP_RING_IDLE:
+          repeat (s.count) begin
+            tx_frame_q.push_back(1'b0);
+            tx_data_q.push_back(1'b0);
+            tx_transfer_q.push_back(null);
+            tx_index_q.push_back(-1);
+          end
+        STEP_RING_WAIT:
+          while (sent.size() > 0) begin
+            x          = sent.pop_front();
+            sent_check = sent_step.pop_front();
+            ring_wait(x);
+            if (sent_check.mode == REPLY_CHECK &&
+                (x.lost || !x.taken || ((x.reply ^ sent_check.reply) & sent_check.reply_mask) !== 28'h0))
+              fail($sformatf("ring frame 0x%07h came back as 0x%07h, expected 0x%07h under mask 0x%07h", x.word,
+                             x.reply, sent_check.reply, sent_check.reply_mask));
+          end
+        STEP_WAIT_TAKEN: begin
+          guard = 0;
+          while (!last_sent.taken && guard < 100) begin
+            @(ring_tick);
+            guard++;
+          end
+          if (!last_sent.taken)
+            fail($sformatf("ring frame 0x%07h was not taken", last_sent.word));
+        end
+        STEP_WAIT_REPLY: begin
+          guard = 0;
+          while (ring_out_frame !== 1'b1 && guard < 100) begin
+            @(ring_tick);
+            guard++;
+          end
+        end
+        STEP_EXPECT_LOST:
+          if (!last_sent.lost)
+            fail("reply survived the ring reset");
+
+        // resets
+        STEP_CORE_ASSERT: begin
+          req_core_assert = 1'b1;
+          @(core_tick);
+        end
+        STEP_CORE_RELEASE: begin
+          req_core_release = 1'b1;
+          @(core_tick);
+        end
+        STEP_CORE_GLITCH:
+          glitch_core(s.low);
+        STEP_RING_ASSERT: begin
+          req_ring_assert = 1'b1;
+          @(ring_tick);
+        end
+        STEP_RING_RELEASE: begin
+          req_ring_release = 1'b1;
+          repeat (s.count) @(ring_tick);
+        end
+
+        // bench state
+        STEP_CHECK_HIGH_WATER:
+          if (fifo_high < s.count || drops != 0)
+            bench_fault($sformatf("the sink built a backlog of %0d with %0d drops", fifo_high, drops));
+        STEP_CHECK_BACKLOG:
+          if (fifo_q.size() != s.count)
+            bench_fault($sformatf("the sink held %0d beats in the FIFO, not %0d", fifo_q.size(), s.count));
+        STEP_CHECK_DROPS:
+          if (drops != s.count)
+            fail($sformatf("%0d beats dropped, %0d expected", drops, s.count));
+        STEP_CHECK_SATURATED:
+          if (!sticky[ST_SAT])
+            bench_fault("the frames did not saturate the displacement");
+        STEP_FIGURE: begin
+          figure = 4.0 * transfers / real'(last_transfer - first_transfer + 1);
+          $display("FIGURE pixels_per_cycle %0.3f", figure);
+          if (transfers != s.count)
+            fail($sformatf("%0d beats left, %0d expected", transfers, s.count));
+        end
+        default:
+          bench_fault($sformatf("step %0d has no player", s.kind));
+      endcase
     end
-    wait_ring(10);
-    ring_reset_pulse(2);
-    if (!x.lost)
-      fail("reply survived the ring reset");
-    reg_expect(REG_RECIP, 16'h1000);
-    settle();
-    reg_expect(REG_ACT_RECIP, 16'h1000);
-    reg_expect(REG_ACT_GAIN, 16'h0019);
-    status_expect(16'h0000);
-
-    wait_stream();
-    ready_mode = READY_ALWAYS;
-    wait_quiet();
-  endtask
-
-  task automatic run_silent();
-    config_t     c;
-    logic [15:0] angle;
-    bring_up();
-
-    // model of a zero CORDIC input
-    angle = cordic(16'sd0, 16'sd0);
-    if (angle !== 16'h0000)
-      fail($sformatf("the model gives cordic(0, 0) = 0x%04h, section 4.5 gives 0", angle));
-
-    c = make_config(32, 4, 16'h1000, 4'd12);
-    commit(c);
-    start_stream(3, plain_frame(32, 4));
-    wait_stream();
-
-    // silent frames in a running session
-    start_stream(3, plain_frame(32, 4, MODE_ZERO));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-
-    // silent session, then faint input
-    commit(c, 3'b010);
-    start_stream(4, plain_frame(32, 4, MODE_ZERO));
-    wait_stream();
-    start_stream(3, plain_frame(32, 4, MODE_FAINT));
-    wait_stream();
-    start_stream(3, plain_frame(32, 4));
-    wait_stream();
-    wait_quiet();
-    wait_commit_done();
-    reg_expect(REG_CTRL, 16'h0001);
   endtask
 
   // ==========================================================================
@@ -2513,11 +1914,16 @@ module swt_top_tb;
       lane_axial[k]   = 0.12 + 0.07 * k + 0.0001 * random_range(0, 300);
       lane_line[k]    = 0.35 * k;
       lane_slow[k]    = 0.04 + 0.06 * k + 0.0001 * random_range(0, 200);
-      lane_poison[k]  = 1'b0;
-      poison_bound[k] = 0;
+      lane_poison[k]    = 1'b0;
+      poison_bound[k]   = 0;
+      channel_open[k]   = 1'b0;
+      channel_count[k]  = 0;
+      channel_in_gap[k] = 1'b0;
     end
 
     stream_left       = 0;
+    stream_serial     = 0;
+    sweep_drawn       = 1'b0;
     frame_serial      = 0;
     sof_count         = 0;
     ready_mode        = READY_ALWAYS;
@@ -2609,6 +2015,7 @@ module swt_top_tb;
   endtask
 
   initial begin
+    run_plan runs;
     period_ns = 7.5;
     seed      = 1;
     test_name = "workload";
@@ -2634,23 +2041,19 @@ module swt_top_tb;
     join_none
 
     case (test_name)
-      "workload":   run_workload();
-      "stalls":     run_stalls();
-      "region28":   run_region28();
-      "commit":     run_commit();
-      "resets":     run_resets();
-      "sessions":   run_sessions();
-      "errors":     run_errors();
-      "fullscale":  run_fullscale();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "silent":     run_silent();
-      default:      fail({"unknown test ", test_name});
+      "workload", "stalls", "region28", "commit", "resets", "sessions", "errors", "fullscale", "core_reset",
+      "ring_reset", "silent": ;
+      default:
+        fail({"unknown test ", test_name});
     endcase
+    if (test_name == "silent" && cordic(16'sd0, 16'sd0) !== 16'sh0000)
+      fail("the model gives cordic(0, 0) a nonzero angle, section 4.5 gives 0");
 
-    // closing checks
-    wait_quiet();
-    wait_ring(4);
+    runs = new(seed);
+    runs.build(test_name);
+    plan = runs.steps;
+    play();
+
     if (expect_q.size() != 0 || tx_frame_q.size() != 0)
       fail("ring frames still outstanding at the end");
     if (transfers == 0)

@@ -1,8 +1,23 @@
 // ----------------------------------------------------------------------------
-// swt_top_tb_pkg.sv  Types and records of the top-level bench
+// swt_top_tb_pkg.sv  Types, records and run plans of the top-level bench
 // ----------------------------------------------------------------------------
 
 package swt_top_tb_pkg;
+
+  import swt_model_pkg::*;
+
+  // ==========================================================================
+  // Timing of the top
+  // ==========================================================================
+
+  localparam int ARRIVAL     = TOP_LATENCY - 1;
+  localparam int COPY_BOUND  = 4;
+  localparam int APPLY_DELAY = 8;
+  localparam int NEVER       = 32'h7FFF_FFFF;
+
+  localparam int READY_ALWAYS   = 0;
+  localparam int READY_PERIODIC = 1;
+  localparam int READY_RANDOM   = 2;
 
   // ==========================================================================
   // Register map
@@ -89,6 +104,7 @@ package swt_top_tb_pkg;
   localparam int MODE_SPIN    = 5;
   localparam int MODE_ZERO    = 6;
   localparam int MODE_FAINT   = 7;
+  localparam int MODE_SWEEP   = 8;
 
   typedef struct packed {
     int depth;
@@ -100,23 +116,1331 @@ package swt_top_tb_pkg;
     int gap_length;
     int marker_at;
     int skew_lane;
+    int long_lane;
+    int gap_lane;
+    int marker_lane;
+    int short_lane;
+    int short_every;
     int mode;
   } frame_options_t;
 
   function automatic frame_options_t plain_frame(input int depth, input int lines, input int mode = MODE_WAVE);
     frame_options_t options;
-    options.depth      = depth;
-    options.lines      = lines;
-    options.count      = depth * lines;
-    options.line_gap   = 0;
-    options.frame_gap  = 0;
-    options.gap_at     = -1;
-    options.gap_length = 0;
-    options.marker_at  = -1;
-    options.skew_lane  = -1;
-    options.mode       = mode;
+    options.depth       = depth;
+    options.lines       = lines;
+    options.count       = depth * lines;
+    options.line_gap    = 0;
+    options.frame_gap   = 0;
+    options.gap_at      = -1;
+    options.gap_length  = 0;
+    options.marker_at   = -1;
+    options.skew_lane   = -1;
+    options.long_lane   = -1;
+    options.gap_lane    = -1;
+    options.marker_lane = -1;
+    options.short_lane  = -1;
+    options.short_every = 0;
+    options.mode        = mode;
     return options;
   endfunction
+
+  // ==========================================================================
+  // Plan steps
+  // ==========================================================================
+
+  typedef enum int {
+    STEP_BRING_UP,
+    STEP_STREAM,
+    STEP_PUSH_FRAME,
+    STEP_PUSH_IDLE,
+    STEP_PUSH_LOOSE,
+    STEP_STOP_STREAM,
+    STEP_DROP_STIMULUS,
+    STEP_WAIT_CYCLES,
+    STEP_WAIT_RING,
+    STEP_WAIT_FRAMES,
+    STEP_WAIT_STREAM,
+    STEP_WAIT_DELIVERED,
+    STEP_WAIT_QUIET,
+    STEP_SINK,
+    STEP_SINK_HOLD,
+    STEP_SINK_FREE,
+    STEP_WAIT_STALLS,
+    STEP_REGISTER,
+    STEP_CONFIG,
+    STEP_COMMIT,
+    STEP_WAIT_COPY,
+    STEP_WAIT_APPLIED,
+    STEP_WAIT_DONE,
+    STEP_RING_SEND,
+    STEP_RING_IDLE,
+    STEP_RING_WAIT,
+    STEP_WAIT_TAKEN,
+    STEP_WAIT_REPLY,
+    STEP_EXPECT_LOST,
+    STEP_CORE_ASSERT,
+    STEP_CORE_RELEASE,
+    STEP_CORE_GLITCH,
+    STEP_RING_ASSERT,
+    STEP_RING_RELEASE,
+    STEP_CHECK_HIGH_WATER,
+    STEP_CHECK_BACKLOG,
+    STEP_CHECK_DROPS,
+    STEP_CHECK_SATURATED,
+    STEP_FIGURE
+  } step_kind_t;
+
+  // modes of a STEP_REGISTER step
+  localparam int ACCESS_WRITE  = 0;
+  localparam int ACCESS_READ   = 1;
+  localparam int ACCESS_EXPECT = 2;
+  localparam int ACCESS_MODEL  = 3;
+  localparam int ACCESS_STATUS = 4;
+
+  // modes of a STEP_RING_SEND step
+  localparam int REPLY_ANY   = 0;
+  localparam int REPLY_CHECK = 1;
+
+  typedef struct {
+    step_kind_t     kind;
+    int             mode;
+    int             count;
+    int             length;
+    int             period;
+    int             percent;
+    real            low;
+    real            high;
+    frame_options_t frame;
+    config_t        setting;
+    logic [2:0]     flags;
+    logic [4:0]     addr;
+    logic [15:0]    value;
+    logic [15:0]    mask;
+    bit             refused;
+    logic [27:0]    word;
+    logic [27:0]    reply;
+    logic [27:0]    reply_mask;
+  } step_t;
+
+  // ==========================================================================
+  // Steps
+  // ==========================================================================
+
+  function automatic step_t blank_step(input step_kind_t kind);
+    step_t s;
+    s.kind       = kind;
+    s.mode       = 0;
+    s.count      = 0;
+    s.length     = 0;
+    s.period     = 1;
+    s.percent    = 100;
+    s.low        = -1.0;
+    s.high       = -1.0;
+    s.frame      = plain_frame(64, 8);
+    s.setting    = CONFIG_DEFAULT;
+    s.flags      = 3'b000;
+    s.addr       = 5'h00;
+    s.value      = 16'h0000;
+    s.mask       = 16'hFFFF;
+    s.refused    = 1'b0;
+    s.word       = '0;
+    s.reply      = '0;
+    s.reply_mask = '0;
+    return s;
+  endfunction
+
+  // ==========================================================================
+  // Ring words and configurations
+  // ==========================================================================
+
+  function automatic logic [27:0] ring_word(input logic [3:0] hop, input bit write, input bit ack,
+                                            input logic [4:0] addr, input logic [15:0] data);
+    return {hop, write, ack, 1'b0, addr, data};
+  endfunction
+
+  function automatic config_t make_config(input int depth, input int lines, input logic [15:0] recip = 16'h1000,
+                                          input logic [3:0] gain = 4'd8);
+    config_t c;
+    c.enable = 1'b1;
+    c.depth  = 10'(depth);
+    c.lines  = 10'(lines);
+    c.recip  = recip;
+    c.gain   = gain;
+    return c;
+  endfunction
+
+  // ==========================================================================
+  // Run plans
+  // ==========================================================================
+
+  // A run is planned as a list of steps before time starts, and the bench
+  // plays the list from one loop. Each timed procedure then has a single call
+  // site, and the planning code stays out of the simulator's inlined process.
+  class run_plan;
+    step_t       steps [$];
+    int unsigned random_state;
+
+    function new(input int unsigned seed);
+      random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+      if (random_state == 0)
+        random_state = 32'h1;
+    endfunction
+
+    function int random_range(input int low, input int high);
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      return low + int'(random_state % (high - low + 1));
+    endfunction
+
+    function void build(input string test);
+      case (test)
+        "workload":   plan_workload();
+        "stalls":     plan_stalls();
+        "region28":   plan_region28();
+        "commit":     plan_commit();
+        "resets":     plan_resets();
+        "sessions":   plan_sessions();
+        "errors":     plan_errors();
+        "fullscale":  plan_fullscale();
+        "core_reset": plan_core_reset();
+        "ring_reset": plan_ring_reset();
+        "silent":     plan_silent();
+        default:      ;
+      endcase
+
+      // closing steps
+      ring_wait_all();
+      wait_quiet();
+      wait_ring(4);
+    endfunction
+
+    function void add(input step_kind_t kind, input int count = 0);
+      step_t s;
+      s       = blank_step(kind);
+      s.count = count;
+      steps.push_back(s);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Stimulus and waits
+    // --------------------------------------------------------------------------
+
+    function void bring_up();
+      add(STEP_BRING_UP);
+    endfunction
+
+    function void start_stream(input int frames, input frame_options_t options);
+      step_t s;
+      s       = blank_step(STEP_STREAM);
+      s.count = frames;
+      s.frame = options;
+      steps.push_back(s);
+    endfunction
+
+    function void queue_frame(input frame_options_t options);
+      step_t s;
+      s       = blank_step(STEP_PUSH_FRAME);
+      s.frame = options;
+      steps.push_back(s);
+    endfunction
+
+    function void queue_idle(input int words);
+      add(STEP_PUSH_IDLE, words);
+    endfunction
+
+    function void queue_loose(input int words);
+      add(STEP_PUSH_LOOSE, words);
+    endfunction
+
+    function void stop_stream();
+      add(STEP_STOP_STREAM);
+    endfunction
+
+    function void drop_stimulus();
+      add(STEP_DROP_STIMULUS);
+    endfunction
+
+    function void wait_cycles(input int count);
+      add(STEP_WAIT_CYCLES, count);
+    endfunction
+
+    function void wait_ring(input int count);
+      add(STEP_WAIT_RING, count);
+    endfunction
+
+    function void settle();
+      wait_ring(20);
+    endfunction
+
+    function void wait_frames(input int count);
+      add(STEP_WAIT_FRAMES, count);
+    endfunction
+
+    function void wait_stream();
+      add(STEP_WAIT_STREAM);
+    endfunction
+
+    function void wait_delivered();
+      add(STEP_WAIT_DELIVERED);
+    endfunction
+
+    function void wait_quiet();
+      add(STEP_WAIT_QUIET);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // AXI sink
+    // --------------------------------------------------------------------------
+
+    function void sink(input int mode, input int period = 1, input int percent = 100, input int stalls = 0);
+      step_t s;
+      s         = blank_step(STEP_SINK);
+      s.mode    = mode;
+      s.period  = period;
+      s.percent = percent;
+      s.count   = stalls;
+      steps.push_back(s);
+    endfunction
+
+    // axis_tready low from a number of cycles on, for a length or for good
+    function void sink_hold(input int delay, input int length = 0);
+      step_t s;
+      s        = blank_step(STEP_SINK_HOLD);
+      s.count  = delay;
+      s.length = length;
+      steps.push_back(s);
+    endfunction
+
+    function void sink_free();
+      add(STEP_SINK_FREE);
+    endfunction
+
+    function void wait_stalls();
+      add(STEP_WAIT_STALLS);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Registers and commits
+    // --------------------------------------------------------------------------
+
+    function void register_step(input int mode, input logic [4:0] addr, input logic [15:0] value,
+                                          input logic [15:0] mask, input bit refused);
+      step_t s;
+      s         = blank_step(STEP_REGISTER);
+      s.mode    = mode;
+      s.addr    = addr;
+      s.value   = value;
+      s.mask    = mask;
+      s.refused = refused;
+      steps.push_back(s);
+    endfunction
+
+    function void reg_write(input logic [4:0] addr, input logic [15:0] data, input bit refused = 1'b0);
+      register_step(ACCESS_WRITE, addr, data, 16'hFFFF, refused);
+    endfunction
+
+    function void reg_read(input logic [4:0] addr);
+      register_step(ACCESS_READ, addr, 16'h0000, 16'h0000, 1'b0);
+    endfunction
+
+    function void reg_expect(input logic [4:0] addr, input logic [15:0] value,
+                                       input logic [15:0] mask = 16'hFFFF);
+      register_step(ACCESS_EXPECT, addr, value, mask, 1'b0);
+    endfunction
+
+    // the register model's value when the read is sent
+    function void reg_expect_model(input logic [4:0] addr);
+      register_step(ACCESS_MODEL, addr, 16'h0000, 16'hFFFF, 1'b0);
+    endfunction
+
+    function void status_expect(input logic [15:0] bits);
+      register_step(ACCESS_STATUS, REG_STATUS, bits, 16'hFFFF, 1'b0);
+    endfunction
+
+    // Only the shadow registers that differ from the set are written.
+    function void write_config(input config_t c, input logic [2:0] flags = 3'b000);
+      step_t s;
+      s         = blank_step(STEP_CONFIG);
+      s.setting = c;
+      s.flags   = flags;
+      steps.push_back(s);
+    endfunction
+
+    function void send_commit(input real low = -1.0, input real high = -1.0);
+      step_t s;
+      s      = blank_step(STEP_COMMIT);
+      s.low  = low;
+      s.high = high;
+      steps.push_back(s);
+    endfunction
+
+    function void commit(input config_t c, input logic [2:0] flags = 3'b000);
+      write_config(c, flags);
+      send_commit();
+    endfunction
+
+    function void wait_copy_window();
+      add(STEP_WAIT_COPY);
+    endfunction
+
+    function void wait_applied();
+      add(STEP_WAIT_APPLIED);
+    endfunction
+
+    function void wait_commit_done();
+      add(STEP_WAIT_DONE);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Ring frames of the run's own making
+    // --------------------------------------------------------------------------
+
+    // A frame with a reply mask must be taken and come back as the reply under
+    // that mask when ring_wait_all() collects it.
+    function void ring_send(input logic [27:0] word, input logic [27:0] reply = '0,
+                                      input logic [27:0] mask = '0, input int bits = 28);
+      step_t s;
+      s            = blank_step(STEP_RING_SEND);
+      s.mode       = (mask != '0) ? REPLY_CHECK : REPLY_ANY;
+      s.word       = word;
+      s.reply      = reply;
+      s.reply_mask = mask;
+      s.count      = bits;
+      steps.push_back(s);
+    endfunction
+
+    function void ring_wait_all();
+      add(STEP_RING_WAIT);
+    endfunction
+
+    function void ring_frame(input logic [27:0] word, input logic [27:0] reply,
+                                       input logic [27:0] mask = '1);
+      ring_send(word, reply, mask);
+      ring_wait_all();
+    endfunction
+
+    function void ring_idle(input int bits);
+      add(STEP_RING_IDLE, bits);
+    endfunction
+
+    function void wait_taken();
+      add(STEP_WAIT_TAKEN);
+    endfunction
+
+    function void wait_reply();
+      add(STEP_WAIT_REPLY);
+    endfunction
+
+    function void expect_lost();
+      add(STEP_EXPECT_LOST);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Resets
+    // --------------------------------------------------------------------------
+
+    function void core_reset_assert();
+      add(STEP_CORE_ASSERT);
+    endfunction
+
+    function void core_reset_release();
+      add(STEP_CORE_RELEASE);
+    endfunction
+
+    function void core_reset_glitch(input real width);
+      step_t s;
+      s     = blank_step(STEP_CORE_GLITCH);
+      s.low = width;
+      steps.push_back(s);
+    endfunction
+
+    function void core_reset_pulse(input int length);
+      core_reset_assert();
+      wait_cycles(length);
+      core_reset_release();
+      wait_cycles(4);
+    endfunction
+
+    function void ring_reset_assert();
+      add(STEP_RING_ASSERT);
+    endfunction
+
+    // A frame can be queued at the release, with no ring_clk edge in between.
+    function void ring_reset_release(input bit hold = 1'b1);
+      add(STEP_RING_RELEASE, hold);
+    endfunction
+
+    function void ring_reset_pulse(input int length);
+      ring_reset_assert();
+      wait_ring(length);
+      ring_reset_release();
+      wait_ring(2);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Checks of the bench's own state
+    // --------------------------------------------------------------------------
+
+    function void check_high_water(input int least);
+      add(STEP_CHECK_HIGH_WATER, least);
+    endfunction
+
+    function void check_backlog(input int beats);
+      add(STEP_CHECK_BACKLOG, beats);
+    endfunction
+
+    function void check_drops(input int beats);
+      add(STEP_CHECK_DROPS, beats);
+    endfunction
+
+    function void check_saturated();
+      add(STEP_CHECK_SATURATED);
+    endfunction
+
+    function void report_figure(input int beats);
+      add(STEP_FIGURE, beats);
+    endfunction
+
+    function void plan_workload();
+      bring_up();
+      start_stream(5, plain_frame(64, 8));
+      wait_quiet();
+      report_figure(5 * 512);
+      status_expect(16'h0000);
+      reg_expect(REG_FIFO, 16'h0000);
+      reg_expect(REG_ACT_GAIN, 16'h0018);
+    endfunction
+
+    function void plan_stalls();
+      frame_options_t options;
+      bring_up();
+
+      // backlog below the FIFO size
+      start_stream(3, plain_frame(64, 8));
+      wait_cycles(64);
+      sink(READY_PERIODIC, 97, 100, -1);
+      wait_cycles(300);
+      reg_read(REG_FIFO);
+      wait_cycles(200);
+      reg_read(REG_FIFO);
+      wait_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+      check_high_water(8);
+      settle();
+      reg_expect_model(REG_FIFO);
+      status_expect(16'h0000);
+
+      // 33 stalls under continuous input
+      start_stream(2, plain_frame(64, 8));
+      wait_cycles(64);
+      sink(READY_PERIODIC, 7, 100, 33);
+      wait_stalls();
+      wait_cycles(8);
+      reg_expect(REG_FIFO, 16'h2020);
+      wait_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+      check_drops(1);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // CLEAR over a steady FIFO backlog of 12 beats
+      wait_cycles(1);
+      queue_frame(plain_frame(64, 8));
+      sink_hold(2 + 500 + ARRIVAL);
+      wait_delivered();
+      check_backlog(12);
+      commit(CONFIG_DEFAULT, 3'b100);
+      settle();
+      reg_expect(REG_FIFO, 16'h0C0C);
+      status_expect(16'h0000);
+      reg_expect(REG_CTRL, 16'h0005);
+      reg_expect(REG_COMMIT, 16'h0001);
+      sink_free();
+      wait_quiet();
+      settle();
+      reg_expect(REG_FIFO, 16'h0C00);
+
+      // random sink with gaps between lines
+      sink(READY_RANDOM, 1, 70);
+      options           = plain_frame(64, 8);
+      options.line_gap  = 3;
+      options.frame_gap = 5;
+      start_stream(2, options);
+      wait_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_CTRL, 16'h0001);
+      settle();
+      reg_read(REG_FIFO);
+      reg_read(REG_STATUS);
+    endfunction
+
+    function void plan_region28();
+      frame_options_t options;
+      bring_up();
+
+      // 28-pixel frames back to back
+      commit(make_config(28, 1));
+      wait_copy_window();
+      start_stream(10, plain_frame(28, 1));
+      wait_stream();
+      options       = plain_frame(28, 1);
+      options.count = 22;
+      queue_frame(options);
+      start_stream(6, plain_frame(28, 1));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_DEPTH, 16'd28);
+      status_expect(16'h0001 << ST_SHORT);
+
+      // commit between 28-pixel frames
+      start_stream(-1, plain_frame(28, 1));
+      wait_frames(3);
+      write_config(make_config(28, 1, 16'h1400, 4'd10));
+      send_commit(COPY_BOUND + APPLY_DELAY, COPY_BOUND + APPLY_DELAY + 1.4);
+      wait_commit_done();
+      reg_expect(REG_ACT_RECIP, 16'h1400);
+      reg_expect(REG_ACT_GAIN, 16'h001A);
+
+      // frame start too soon after the write
+      write_config(make_config(28, 1, 16'h0C00, 4'd9));
+      send_commit(APPLY_DELAY - 1.4, APPLY_DELAY);
+      wait_commit_done();
+      reg_expect(REG_ACT_RECIP, 16'h0C00);
+      reg_expect(REG_ACT_GAIN, 16'h0019);
+      stop_stream();
+      wait_quiet();
+      status_expect(16'h0001 << ST_SHORT);
+
+      // lines of eight
+      commit(make_config(8, 4, 16'h1400));
+      wait_copy_window();
+      start_stream(12, plain_frame(8, 4));
+      wait_stream();
+      options           = plain_frame(8, 4);
+      options.line_gap  = 2;
+      options.frame_gap = 3;
+      start_stream(4, options);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_DEPTH, 16'd8);
+      reg_expect(REG_ACT_LINES, 16'd4);
+
+      // one line of 512
+      commit(make_config(512, 1));
+      wait_copy_window();
+      start_stream(3, plain_frame(512, 1));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_DEPTH, 16'd512);
+    endfunction
+
+    function void plan_commit();
+      bring_up();
+
+      // new RECIP and GAIN from the next frame of a continuous stream
+      start_stream(6, plain_frame(64, 8));
+      wait_frames(1);
+      write_config(make_config(64, 8, 16'h0C00, 4'd11));
+      wait_frames(1);
+      wait_cycles(8);
+      send_commit();
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_RECIP, 16'h0C00);
+      reg_expect(REG_ACT_GAIN, 16'h001B);
+
+      // refusals while a commit waits for its frame
+      commit(make_config(64, 8, 16'h1800, 4'd5));
+      reg_expect(REG_COMMIT, 16'h0001);
+      reg_write(REG_RECIP, 16'h2222, 1'b1);
+      reg_write(REG_COMMIT, 16'h0001, 1'b1);
+      reg_expect(REG_RECIP, 16'h1800);
+      reg_expect(REG_CTRL, 16'h0001);
+      reg_expect(REG_ACT_RECIP, 16'h0C00);
+      start_stream(3, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_RECIP, 16'h1800);
+      reg_expect(REG_ACT_GAIN, 16'h0015);
+
+      // an unchanged set keeps the session
+      start_stream(3, plain_frame(64, 8));
+      wait_frames(1);
+      wait_cycles(8);
+      send_commit();
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      status_expect(16'h0000);
+    endfunction
+
+    function void plan_resets();
+      config_t wide;
+      config_t narrow;
+      bring_up();
+
+      // core reset between the writes of D and L
+      commit(make_config(28, 1));
+      wait_copy_window();
+      start_stream(4, plain_frame(28, 1));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_write(REG_DEPTH, 16'd14);
+      core_reset_pulse(16);
+      reg_write(REG_LINES, 16'd2);
+      settle();
+      reg_expect(REG_ACT_DEPTH, 16'd64);
+      reg_expect(REG_ACT_LINES, 16'd8);
+      reg_expect(REG_DEPTH, 16'd14);
+      reg_expect(REG_LINES, 16'd2);
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      send_commit();
+      wait_copy_window();
+      start_stream(6, plain_frame(14, 2));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_DEPTH, 16'd14);
+      reg_expect(REG_ACT_LINES, 16'd2);
+
+      // rst_n pulse of 3 ns while pending
+      wide = make_config(32, 4, 16'h1800, 4'd6);
+      commit(wide, 3'b110);
+      reg_expect(REG_COMMIT, 16'h0001);
+      core_reset_glitch(3.0);
+      wait_commit_done();
+      reg_expect(REG_CTRL, 16'h0001);
+      status_expect(16'h0001 << ST_DROPPED);
+      reg_expect(REG_ACT_DEPTH, 16'd64);
+      reg_expect(REG_ACT_LINES, 16'd8);
+      reg_expect(REG_ACT_RECIP, 16'h1000);
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+
+      // COMMIT refused while the core is in reset
+      core_reset_assert();
+      wait_ring(6);
+      reg_write(REG_COMMIT, 16'h0001, 1'b1);
+      reg_expect(REG_COMMIT, 16'h0000);
+      core_reset_release();
+      wait_ring(8);
+
+      // a core reset drops a pending commit
+      commit(wide, 3'b010);
+      reg_expect(REG_COMMIT, 16'h0001);
+      core_reset_pulse(16);
+      wait_commit_done();
+      reg_expect(REG_CTRL, 16'h0001);
+      status_expect(16'h0001 << ST_DROPPED);
+      reg_expect(REG_ACT_DEPTH, 16'd64);
+      reg_expect(REG_ACT_RECIP, 16'h1000);
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+
+      // ring reset after the copy
+      send_commit();
+      wait_copy_window();
+      start_stream(3, plain_frame(32, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_GAIN, 16'h0016);
+      narrow = make_config(16, 8, 16'h0A00, 4'd10);
+      commit(narrow);
+      reg_expect(REG_COMMIT, 16'h0001);
+      ring_reset_pulse(4);
+      settle();
+      reg_expect(REG_COMMIT, 16'h0000);
+      reg_expect(REG_CTRL, 16'h0001);
+      reg_expect(REG_DEPTH, 16'd64);
+      reg_expect(REG_LINES, 16'd8);
+      reg_expect(REG_RECIP, 16'h1000);
+      reg_expect(REG_GAIN, 16'h0008);
+      status_expect(16'h0001 << ST_DROPPED);
+      reg_expect(REG_ACT_DEPTH, 16'd32);
+      reg_expect(REG_ACT_LINES, 16'd4);
+      reg_expect(REG_ACT_RECIP, 16'h1800);
+      reg_expect(REG_ACT_GAIN, 16'h0016);
+      start_stream(3, plain_frame(32, 4));
+      wait_stream();
+      wait_quiet();
+      reg_expect(REG_ACT_DEPTH, 16'd32);
+
+      // ring reset after the apply edge
+      commit(narrow, 3'b100);
+      start_stream(4, plain_frame(16, 8));
+      wait_applied();
+      wait_cycles(3);
+      ring_reset_pulse(4);
+      settle();
+      reg_expect(REG_COMMIT, 16'h0000);
+      reg_expect(REG_CTRL, 16'h0001);
+      reg_expect(REG_RECIP, 16'h1000);
+      status_expect(16'h0000);
+      reg_expect(REG_ACT_DEPTH, 16'd16);
+      reg_expect(REG_ACT_LINES, 16'd8);
+      reg_expect(REG_ACT_RECIP, 16'h0A00);
+      reg_expect(REG_ACT_GAIN, 16'h001A);
+      wait_stream();
+      wait_quiet();
+
+      // ring reset before the copy
+      write_config(wide);
+      ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
+      wait_taken();
+      wait_ring(1);
+      ring_reset_pulse(4);
+      settle();
+      reg_expect(REG_COMMIT, 16'h0000);
+      reg_expect(REG_DEPTH, 16'd64);
+      reg_expect(REG_ACT_DEPTH, 16'd16);
+      reg_expect(REG_ACT_RECIP, 16'h0A00);
+      start_stream(2, plain_frame(16, 8));
+      wait_stream();
+      wait_quiet();
+      reg_expect(REG_ACT_DEPTH, 16'd16);
+      reg_expect(REG_ACT_RECIP, 16'h0A00);
+    endfunction
+
+    function void plan_sessions();
+      bring_up();
+
+      // first session, then a restart in mid-stream
+      start_stream(8, plain_frame(64, 8));
+      wait_frames(2);
+      write_config(CONFIG_DEFAULT, 3'b010);
+      wait_frames(2);
+      wait_cycles(8);
+      send_commit();
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_CTRL, 16'h0001);
+
+      // disabled frames are ignored, and enabling starts a session
+      write_config(CONFIG_DEFAULT, 3'b000);
+      reg_write(REG_CTRL, 16'h0000);
+      send_commit();
+      wait_copy_window();
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_GAIN, 16'h0008);
+      reg_write(REG_CTRL, 16'h0001);
+      send_commit();
+      wait_copy_window();
+      start_stream(3, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_GAIN, 16'h0018);
+    endfunction
+
+    // Round r gives lanes 1, 2 and 3 the faults r, r + 1 and r + 2 of the
+    // four kinds, so that over four rounds each lane's channel alone raises
+    // each status bit once.
+    function void plan_lane_faults(input config_t region);
+      frame_options_t options;
+      logic [15:0]    expected;
+      int             kind;
+
+      for (int round = 0; round < 4; round++) begin
+        options           = plain_frame(16, 4);
+        options.frame_gap = 2;
+        expected          = 16'h0001 << ST_LOCKSTEP;
+        for (int lane = 1; lane < 4; lane++) begin
+          kind = (round + lane - 1) % 4;
+          case (kind)
+            0: begin
+              options.long_lane  = lane;
+              expected[ST_LONG]  = 1'b1;
+            end
+            1: begin
+              options.gap_lane   = lane;
+              expected[ST_GAP]   = 1'b1;
+            end
+            2: begin
+              options.marker_lane = lane;
+              expected[ST_MARKER] = 1'b1;
+            end
+            default: begin
+              options.short_lane = lane;
+              expected[ST_SHORT] = 1'b1;
+            end
+          endcase
+        end
+
+        queue_frame(options);
+        start_stream(1, plain_frame(16, 4));
+        wait_stream();
+        wait_quiet();
+        wait_commit_done();
+        status_expect(expected);
+        reg_expect(REG_DROPPED, 16'd0);
+        reg_expect(REG_GAPS, 16'd0);
+        commit(region, 3'b110);
+        wait_copy_window();
+      end
+
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      status_expect(16'h0000);
+    endfunction
+
+    function void plan_errors();
+      config_t        region;
+      frame_options_t options;
+      logic [15:0]    expected;
+      logic [4:0]     unmapped [4];
+      bring_up();
+
+      // reads of unmapped addresses
+      unmapped = '{5'h06, 5'h07, 5'h10, 5'h1F};
+      foreach (unmapped[i])
+        ring_frame(ring_word(4'd0, 1'b0, 1'b0, unmapped[i], 16'hA5A5), 28'h060_0000, 28'h060_FFFF);
+
+      region = make_config(16, 4);
+      commit(region);
+      wait_copy_window();
+      start_stream(3, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      status_expect(16'h0000);
+      expected = 16'h0000;
+
+      // short frame
+      options       = plain_frame(16, 4);
+      options.count = 40;
+      queue_frame(options);
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      expected[ST_SHORT] = 1'b1;
+      status_expect(expected);
+
+      // long frame
+      options       = plain_frame(16, 4);
+      options.count = 64 + 5;
+      queue_frame(options);
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      expected[ST_LONG] = 1'b1;
+      status_expect(expected);
+      reg_expect(REG_DROPPED, 16'd5);
+
+      // gaps inside lines
+      options            = plain_frame(16, 4);
+      options.gap_at     = 20;
+      options.gap_length = 3;
+      queue_frame(options);
+      options            = plain_frame(16, 4);
+      options.gap_at     = 40;
+      options.gap_length = 1;
+      options.line_gap   = 2;
+      queue_frame(options);
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      expected[ST_GAP] = 1'b1;
+      status_expect(expected);
+      reg_expect(REG_GAPS, 16'd2);
+
+      // marker error
+      options           = plain_frame(16, 4);
+      options.marker_at = 16;
+      queue_frame(options);
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      expected[ST_MARKER] = 1'b1;
+      status_expect(expected);
+
+      // rejected commits
+      commit(make_config(27, 1));
+      wait_commit_done();
+      commit(make_config(7, 4));
+      wait_commit_done();
+      commit(make_config(57, 9));
+      wait_commit_done();
+      expected[ST_REJECTED] = 1'b1;
+      status_expect(expected);
+      reg_expect(REG_ACT_DEPTH, 16'd16);
+      reg_expect(REG_ACT_LINES, 16'd4);
+
+      // rejected commit with CLEAR and RESTART
+      start_stream(-1, plain_frame(16, 4));
+      wait_frames(2);
+      commit(make_config(7, 4), 3'b110);
+      wait_commit_done();
+      reg_expect(REG_CTRL, 16'h0001);
+      expected = 16'h0001 << ST_REJECTED;
+      status_expect(expected);
+      reg_expect(REG_DROPPED, 16'd0);
+      reg_expect(REG_GAPS, 16'd0);
+
+      // next commit keeps status and session
+      options            = plain_frame(16, 4);
+      options.gap_at     = 30;
+      options.gap_length = 2;
+      stop_stream();
+      queue_frame(options);
+      start_stream(-1, plain_frame(16, 4));
+      wait_frames(4);
+      region.recip = 16'h1100;
+      commit(region);
+      wait_commit_done();
+      reg_expect(REG_ACT_RECIP, 16'h1100);
+      stop_stream();
+      wait_quiet();
+      expected[ST_GAP] = 1'b1;
+      status_expect(expected);
+      reg_expect(REG_GAPS, 16'd1);
+
+      // FIFO overflow
+      start_stream(2, plain_frame(16, 4));
+      wait_cycles(60);
+      sink_hold(2, 40);
+      wait_stream();
+      wait_quiet();
+      expected[ST_OVERFLOW] = 1'b1;
+      status_expect(expected);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // displacement held at its range end
+      region.gain = 4'd15;
+      commit(region);
+      wait_copy_window();
+      start_stream(4, plain_frame(16, 4, MODE_SPIN));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_saturated();
+      expected[ST_SAT] = 1'b1;
+      status_expect(expected);
+
+      // Lane 3 out of step: its own channel also sees a long frame, a marker
+      // error and, at the next frame start, a short frame.
+      options           = plain_frame(16, 4);
+      options.skew_lane = 3;
+      queue_frame(options);
+      start_stream(3, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      expected[ST_LOCKSTEP] = 1'b1;
+      expected[ST_LONG]     = 1'b1;
+      expected[ST_MARKER]   = 1'b1;
+      expected[ST_SHORT]    = 1'b1;
+      status_expect(expected);
+      reg_expect_model(REG_DROPPED);
+      reg_expect_model(REG_GAPS);
+
+      // CLEAR with RESTART
+      region.gain = 4'd8;
+      commit(region, 3'b110);
+      wait_copy_window();
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      status_expect(16'h0000);
+      reg_expect(REG_DROPPED, 16'd0);
+      reg_expect(REG_GAPS, 16'd0);
+      reg_expect(REG_FIFO, 16'h0000);
+      reg_expect(REG_CTRL, 16'h0001);
+
+      // COMMIT_DROPPED, cleared by the next CLEAR
+      send_commit();
+      reg_expect(REG_COMMIT, 16'h0001);
+      core_reset_pulse(16);
+      wait_commit_done();
+      status_expect(16'h0001 << ST_DROPPED);
+      commit(region, 3'b100);
+      wait_copy_window();
+      start_stream(2, plain_frame(16, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      status_expect(16'h0000);
+
+      // faults of one lane alone
+      plan_lane_faults(region);
+    endfunction
+
+    function void plan_fullscale();
+      config_t        c;
+      frame_options_t sweep;
+      logic [15:0]    recip [8];
+      logic [3:0]     gain [8];
+      bring_up();
+
+      c = make_config(64, 1);
+      commit(c);
+      wait_copy_window();
+      start_stream(3, plain_frame(64, 1, MODE_NEG));
+      wait_stream();
+      start_stream(3, plain_frame(64, 1, MODE_POS));
+      wait_stream();
+      start_stream(4, plain_frame(64, 1, MODE_CORNERS));
+      wait_stream();
+      start_stream(3, plain_frame(64, 1, MODE_RANDOM));
+      wait_stream();
+      start_stream(2, plain_frame(64, 1, MODE_NEG));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+
+      // largest gain
+      c.gain = 4'd15;
+      commit(c);
+      wait_copy_window();
+      start_stream(4, plain_frame(64, 1, MODE_SPIN));
+      wait_stream();
+      start_stream(3, plain_frame(64, 1, MODE_CORNERS));
+      wait_stream();
+      start_stream(2, plain_frame(64, 1, MODE_NEG));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_saturated();
+      status_expect(16'h0001 << ST_SAT);
+
+      // Extreme RECIP and GAIN over lines of large and small axial phase of
+      // either sign. Every fourth frame is cut short, so that the frame after
+      // it starts a session and the one after that gives the increment alone.
+      recip = '{16'hFFFF, 16'h8000, 16'h0000, 16'hC000, 16'h7FFF, 16'hFFFF, 16'hE000, 16'h0001};
+      gain  = '{4'd15, 4'd12, 4'd15, 4'd10, 4'd0, 4'd6, 4'd15, 4'd15};
+      sweep             = plain_frame(16, 8, MODE_SWEEP);
+      sweep.short_every = 4;
+      commit(make_config(16, 8, recip[0], gain[0]));
+      wait_copy_window();
+      start_stream(-1, sweep);
+      wait_commit_done();
+      for (int i = 1; i < 11; i++) begin
+        if (i < 8)
+          c = make_config(16, 8, recip[i], gain[i]);
+        else
+          c = make_config(16, 8, 16'(random_range(32768, 65535)), 4'(random_range(8, 15)));
+        wait_frames(4);
+        commit(c);
+        wait_commit_done();
+      end
+      wait_frames(4);
+      stop_stream();
+      wait_quiet();
+      status_expect((16'h0001 << ST_SAT) | (16'h0001 << ST_SHORT));
+    endfunction
+
+    function void plan_core_reset();
+      frame_options_t options;
+      bring_up();
+
+      // core copy differs from the defaults
+      commit(make_config(64, 8, 16'h1000, 4'd10));
+      wait_copy_window();
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_GAIN, 16'h001A);
+
+      // status copy held through a core reset
+      options       = plain_frame(64, 8);
+      options.count = 100;
+      queue_frame(options);
+      start_stream(1, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      status_expect(16'h0001 << ST_SHORT);
+      core_reset_assert();
+      reg_expect(REG_STATUS, 16'h0001 << ST_SHORT);
+      reg_expect(REG_ACT_GAIN, 16'h001A);
+      core_reset_release();
+      settle();
+      status_expect(16'h0000);
+      reg_expect(REG_ACT_GAIN, 16'h0018);
+      commit(make_config(64, 8, 16'h1000, 4'd10));
+      start_stream(1, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_ACT_GAIN, 16'h001A);
+
+      // Reset in mid-traffic, frame start at the first edge after it. No lane
+      // may give a result for a sample from before the reset, which the
+      // lockstep check of the results would report. The random sink lets the
+      // FIFO overflow, so that bit is left to the register model.
+      sink(READY_RANDOM, 1, 85);
+      start_stream(-1, plain_frame(64, 8));
+      wait_frames(2);
+      wait_cycles(505);
+      core_reset_assert();
+      wait_cycles(16);
+      drop_stimulus();
+      queue_loose(2);
+      queue_frame(plain_frame(64, 8));
+      start_stream(2, plain_frame(64, 8));
+      core_reset_release();
+      wait_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+      settle();
+      reg_expect(REG_ACT_GAIN, 16'h0018);
+      reg_expect(REG_STATUS, 16'h0000, ~(16'h0001 << ST_OVERFLOW));
+
+      // frame start one edge too early is ignored with its frame
+      sink(READY_RANDOM, 1, 85);
+      start_stream(-1, plain_frame(64, 8));
+      wait_frames(1);
+      wait_cycles(100);
+      core_reset_assert();
+      wait_cycles(10);
+      drop_stimulus();
+      queue_idle(1);
+      queue_frame(plain_frame(64, 8));
+      start_stream(2, plain_frame(64, 8));
+      core_reset_release();
+      wait_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+      settle();
+      reg_expect(REG_STATUS, 16'h0000, ~(16'h0001 << ST_OVERFLOW));
+
+      // rst_n pulse of 3 ns in the middle of a frame
+      sink(READY_RANDOM, 1, 85);
+      start_stream(-1, plain_frame(64, 8));
+      wait_frames(1);
+      wait_cycles(300);
+      core_reset_glitch(3.0);
+      wait_frames(2);
+      stop_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+      settle();
+      reg_expect(REG_STATUS, 16'h0000, ~(16'h0001 << ST_OVERFLOW));
+    endfunction
+
+    function void plan_ring_reset();
+      frame_options_t options;
+      logic [27:0]    word;
+      bring_up();
+
+      // core copy apart from the reset values
+      commit(make_config(64, 8, 16'h1000, 4'd9));
+      sink(READY_PERIODIC, 50, 100, -1);
+      options          = plain_frame(64, 8);
+      options.line_gap = 2;
+      start_stream(14, options);
+      wait_frames(1);
+      wait_commit_done();
+
+      // frames for another node and frames already answered
+      ring_frame(ring_word(4'd1, 1'b1, 1'b0, REG_RECIP, 16'h4321), ring_word(4'd0, 1'b1, 1'b0, REG_RECIP, 16'h4321));
+      ring_frame(ring_word(4'd3, 1'b0, 1'b0, REG_DEPTH, 16'h0000), ring_word(4'd2, 1'b0, 1'b0, REG_DEPTH, 16'h0000));
+      word = ring_word(4'd0, 1'b0, 1'b1, REG_GAIN, 16'h5555);
+      ring_frame(word, word);
+      word = ring_word(4'd0, 1'b1, 1'b1, REG_RECIP, 16'hAAAA) | 28'h020_0000;
+      ring_frame(word, word);
+      reg_expect(REG_RECIP, 16'h1000);
+
+      // refused accesses
+      ring_frame(ring_word(4'd0, 1'b0, 1'b0, 5'h06, 16'h1234), 28'h060_0000, 28'h060_FFFF);
+      ring_frame(ring_word(4'd0, 1'b1, 1'b0, 5'h13, 16'h00FF), 28'h060_0000, 28'h060_0000);
+      ring_frame(ring_word(4'd0, 1'b0, 1'b0, 5'h1F, 16'hFFFF), 28'h060_0000, 28'h060_FFFF);
+      reg_write(REG_STATUS, 16'hFFFF, 1'b1);
+      reg_write(REG_ACT_RECIP, 16'h0001, 1'b1);
+      reg_write(REG_CTRL, 16'hFFF9);
+      reg_expect(REG_CTRL, 16'h0001);
+
+      // short and long markers, and frames one cycle apart
+      ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_GAIN, 16'h0003), '0, '0, 20);
+      ring_wait_all();
+      wait_ring(30);
+      ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_GAIN, 16'h0007), '0, '0, 31);
+      ring_wait_all();
+      reg_expect(REG_GAIN, 16'h0007);
+      ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_GAIN, 16'h0000));
+      ring_send(ring_word(4'd0, 1'b1, 1'b0, REG_DEPTH, 16'hFC20));
+      ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_DEPTH, 16'h0000), 28'h000_0020, 28'h000_FFFF);
+      ring_wait_all();
+
+      // ring reset while a frame comes in, and a frame at the first edge after it
+      ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_RECIP, 16'h0000));
+      wait_ring(12);
+      ring_reset_assert();
+      wait_ring(3);
+      ring_reset_release(1'b0);
+      ring_idle(2);
+      ring_frame(ring_word(4'd0, 1'b1, 1'b0, REG_RECIP, 16'h1234), 28'h040_0000, 28'h060_0000);
+      reg_expect(REG_ACT_GAIN, 16'h0019);
+      reg_expect(REG_RECIP, 16'h1234);
+      reg_expect(REG_GAIN, 16'h0008);
+
+      // ring reset while a reply goes out
+      ring_send(ring_word(4'd0, 1'b0, 1'b0, REG_ACT_RECIP, 16'h0000));
+      wait_reply();
+      wait_ring(10);
+      ring_reset_pulse(2);
+      expect_lost();
+      ring_wait_all();
+      reg_expect(REG_RECIP, 16'h1000);
+      settle();
+      reg_expect(REG_ACT_RECIP, 16'h1000);
+      reg_expect(REG_ACT_GAIN, 16'h0019);
+      status_expect(16'h0000);
+
+      wait_stream();
+      sink(READY_ALWAYS);
+      wait_quiet();
+    endfunction
+
+    function void plan_silent();
+      config_t c;
+      bring_up();
+
+      c = make_config(32, 4, 16'h1000, 4'd12);
+      commit(c);
+      start_stream(3, plain_frame(32, 4));
+      wait_stream();
+
+      // silent frames in a running session
+      start_stream(3, plain_frame(32, 4, MODE_ZERO));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+
+      // silent session, then faint input
+      commit(c, 3'b010);
+      start_stream(4, plain_frame(32, 4, MODE_ZERO));
+      wait_stream();
+      start_stream(3, plain_frame(32, 4, MODE_FAINT));
+      wait_stream();
+      start_stream(3, plain_frame(32, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      reg_expect(REG_CTRL, 16'h0001);
+    endfunction
+  endclass
 
   // ==========================================================================
   // Register value history
