@@ -8,12 +8,14 @@ FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 OPENROAD    ?= openroad
 PYTHON      ?= python3
+PYTHON_EXE  ?= python3
 ROOT        := $(CURDIR)
 BUILD       := build/flow
 STAMPS      := $(BUILD)/stamps
-STAGE       := scripts/stage.sh
+STAGE_RUN   := scripts/stage.sh
 KIT_KEY     := build/kit/sram/.key
-LIB_FLOW    := -i flow/lib/floorplan.tcl -i flow/lib/scan.tcl -i flow/lib/tracks.tcl -i flow/lib/fastroute.tcl
+LIB_FLOW    := -i flow/lib/floorplan.tcl -i flow/lib/scan.tcl -i flow/lib/tracks.tcl -i flow/lib/fastroute.tcl \
+               -i flow/lib/connect_supplies.tcl
 
 LANE_CORES    := 8
 TOP_CORES     := 6
@@ -22,7 +24,7 @@ SIGNOFF_CORES := 8
 .PHONY: all kit ci ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
         check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-abstract lane-early \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
-        top-early-synth top-function
+        top-early-synth top-function pictures
 
 all: lane-place
 
@@ -45,11 +47,11 @@ LANE_FLOW    = $(LANE_SYNTH) -i constraints/swt_lane.sdc -i flow/swt_lane/setup.
 
 lane-synth: kit
 	rtl=$$(scripts/rtl_files.py swt_lane); \
-	$(STAGE) $(STAMPS)/lane-synth -i $(KIT_KEY) -i scripts/rtl_files.py $(LANE_SYNTH) \
+	$(STAGE_RUN) $(STAMPS)/lane-synth -i $(KIT_KEY) -i scripts/rtl_files.py $(LANE_SYNTH) \
 	    $$(printf -- '-i %s ' $$rtl) \
 	    -o $(LANE_RESULTS)/1_synth.odb -- \
 	    $(LANE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	$(STAGE) $(STAMPS)/lane-count -i $(STAMPS)/lane-synth -i flow/lib/cell_count.tcl \
+	$(STAGE_RUN) $(STAMPS)/lane-count -i $(STAMPS)/lane-synth -i flow/lib/cell_count.tcl \
 	    -o $(LANE_REPORTS)/cell_count.txt -- \
 	    env DESIGN_ODB=$(LANE_RESULTS)/1_synth.odb REPORT=$(LANE_REPORTS)/cell_count.txt \
 	    $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/lib/cell_count.tcl
@@ -59,21 +61,21 @@ lane-outline: lane-synth
 	$(PYTHON) scripts/lane_outline.py $(LANE_REPORTS)/cell_count.txt flow/swt_lane/outline.mk
 
 lane-floorplan: lane-outline
-	$(STAGE) $(STAMPS)/lane-floorplan -i $(STAMPS)/lane-synth $(LANE_FLOW) -i flow/swt_lane/outline.mk \
+	$(STAGE_RUN) $(STAMPS)/lane-floorplan -i $(STAMPS)/lane-synth $(LANE_FLOW) -i flow/swt_lane/outline.mk \
 	    -i flow/swt_lane/floorplan.tcl -i flow/swt_lane/pdn.tcl \
 	    -o $(LANE_RESULTS)/2_floorplan.odb -- \
 	    bash -c 'cp constraints/swt_lane.sdc $(LANE_RESULTS)/1_synth.sdc && $(LANE_ORFS) do-floorplan'
 
 lane-gpl: lane-floorplan
-	$(STAGE) $(STAMPS)/lane-gpl -i $(STAMPS)/lane-floorplan $(LANE_FLOW) -i flow/swt_lane/scan.tcl \
+	$(STAGE_RUN) $(STAMPS)/lane-gpl -i $(STAMPS)/lane-floorplan $(LANE_FLOW) -i flow/swt_lane/scan.tcl \
 	    -o $(LANE_RESULTS)/3_3_place_gp.odb -- \
 	    $(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 lane-place: lane-gpl
-	$(STAGE) $(STAMPS)/lane-place -i $(STAMPS)/lane-gpl $(LANE_FLOW) \
+	$(STAGE_RUN) $(STAMPS)/lane-place -i $(STAMPS)/lane-gpl $(LANE_FLOW) \
 	    -o $(LANE_RESULTS)/3_place.odb -- \
 	    $(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(STAGE) $(STAMPS)/lane-place-timing -i $(STAMPS)/lane-place -i flow/lib/timing_report.tcl \
+	$(STAGE_RUN) $(STAMPS)/lane-place-timing -i $(STAMPS)/lane-place -i flow/lib/timing_report.tcl \
 	    -o $(LANE_REPORTS)/place_timing.txt -- \
 	    env DESIGN_ODB=$(LANE_RESULTS)/3_place.odb SWT_SDC=constraints/swt_lane.sdc \
 	    LIBS="$$($(LANE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
@@ -82,7 +84,7 @@ lane-place: lane-gpl
 	head -20 $(LANE_REPORTS)/place_timing.txt
 
 lane-abstract: lane-place
-	$(STAGE) $(STAMPS)/lane-abstract -i $(STAMPS)/lane-place -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
+	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/lane-place -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
 	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
 	    $(MAKE) --no-print-directory lane-views
 
@@ -113,15 +115,15 @@ TOP_SYNTH   = -i flow/swt_top/config.mk -i $(LANE_REPORTS)/views
 TOP_FLOW    = $(TOP_SYNTH) -i constraints/swt_top.sdc -i flow/swt_top/setup.tcl $(LIB_FLOW) -i flow/swt_lane/outline.mk
 
 top-synth: kit lane-abstract
-	$(STAGE) $(STAMPS)/top-stub -i scripts/lane_stub.py $$(printf -- '-i %s ' $$(scripts/rtl_files.py swt_lane)) \
+	$(STAGE_RUN) $(STAMPS)/top-stub -i scripts/lane_stub.py $$(printf -- '-i %s ' $$(scripts/rtl_files.py swt_lane)) \
 	    -o $(TOP_REPORTS)/swt_lane_stub.sv -- \
 	    scripts/lane_stub.py $(TOP_REPORTS)/swt_lane_stub.sv
 	rtl=$$(scripts/rtl_files.py swt_top rtl/swt_lane.sv=$(TOP_REPORTS)/swt_lane_stub.sv); \
-	$(STAGE) $(STAMPS)/top-synth -i $(KIT_KEY) -i scripts/rtl_files.py $(TOP_SYNTH) \
+	$(STAGE_RUN) $(STAMPS)/top-synth -i $(KIT_KEY) -i scripts/rtl_files.py $(TOP_SYNTH) \
 	    $$(printf -- '-i %s ' $$rtl) \
 	    -o $(TOP_RESULTS)/1_synth.odb -- \
 	    $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	$(STAGE) $(STAMPS)/top-count -i $(STAMPS)/top-synth -i flow/lib/cell_count.tcl \
+	$(STAGE_RUN) $(STAMPS)/top-count -i $(STAMPS)/top-synth -i flow/lib/cell_count.tcl \
 	    -o $(TOP_REPORTS)/cell_count.txt -- \
 	    env DESIGN_ODB=$(TOP_RESULTS)/1_synth.odb REPORT=$(TOP_REPORTS)/cell_count.txt \
 	    GROUPS="u_merge* u_ring* u_config* u_reset_*" \
@@ -132,21 +134,21 @@ top-outline: top-synth
 	$(PYTHON) scripts/top_outline.py flow/swt_lane/outline.mk $(TOP_REPORTS)/cell_count.txt flow/swt_top/outline.mk
 
 top-floorplan: top-outline
-	$(STAGE) $(STAMPS)/top-floorplan -i $(STAMPS)/top-synth $(TOP_FLOW) -i flow/swt_top/outline.mk \
+	$(STAGE_RUN) $(STAMPS)/top-floorplan -i $(STAMPS)/top-synth $(TOP_FLOW) -i flow/swt_top/outline.mk \
 	    -i flow/swt_top/floorplan.tcl -i flow/swt_top/pdn.tcl \
 	    -o $(TOP_RESULTS)/2_floorplan.odb -- \
 	    bash -c 'cp constraints/swt_top.sdc $(TOP_RESULTS)/1_synth.sdc && $(TOP_ORFS) do-floorplan'
 
 top-gpl: top-floorplan
-	$(STAGE) $(STAMPS)/top-gpl -i $(STAMPS)/top-floorplan $(TOP_FLOW) -i flow/swt_top/scan.tcl \
+	$(STAGE_RUN) $(STAMPS)/top-gpl -i $(STAMPS)/top-floorplan $(TOP_FLOW) -i flow/swt_top/scan.tcl \
 	    -o $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 top-place: top-gpl
-	$(STAGE) $(STAMPS)/top-place -i $(STAMPS)/top-gpl $(TOP_FLOW) \
+	$(STAGE_RUN) $(STAMPS)/top-place -i $(STAMPS)/top-gpl $(TOP_FLOW) \
 	    -o $(TOP_RESULTS)/3_place.odb -- \
 	    $(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(STAGE) $(STAMPS)/top-place-timing -i $(STAMPS)/top-place -i flow/lib/timing_report.tcl \
+	$(STAGE_RUN) $(STAMPS)/top-place-timing -i $(STAMPS)/top-place -i flow/lib/timing_report.tcl \
 	    -o $(TOP_REPORTS)/place_timing.txt -- \
 	    env DESIGN_ODB=$(TOP_RESULTS)/3_place.odb SWT_SDC=constraints/swt_top.sdc \
 	    LIBS="$$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
@@ -156,6 +158,20 @@ top-place: top-gpl
 
 top-early: top-place
 	signoff run -j $(TOP_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top.early
+
+# ----------------------------------------------------------------------------
+# Pictures of the placed levels
+# ----------------------------------------------------------------------------
+PICTURES := $(BUILD)/pictures
+
+pictures: lane-place top-place
+	mkdir -p $(PICTURES) runs/img
+	for level in swt_lane swt_top; do \
+	    env DESIGN_ODB=$(BUILD)/results/ihp-sg13g2/$$level/base/3_place.odb SHAPES=$(PICTURES)/$$level.txt \
+	        $(OPENROAD) -no_init -exit -threads 1 flow/lib/picture.tcl; \
+	    $(PYTHON_EXE) scripts/picture.py $(PICTURES)/$$level.txt runs/img/$${level}_place.png; \
+	done
+	ls -l runs/img
 
 # ----------------------------------------------------------------------------
 # Checks

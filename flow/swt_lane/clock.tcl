@@ -9,3 +9,4 @@ source $::env(SWT_SDC)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect

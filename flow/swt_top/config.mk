@@ -77,6 +77,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(SWT_BLOCK)/scan.tcl
 
+# Connect supply pins after each placement stage, since the flow leaves the
+# buffers of timing-driven placement and repair unconnected until its end.
+export POST_GLOBAL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
+export POST_RESIZE_TCL        = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
