@@ -48,7 +48,7 @@ The findings of the plan's review are listed below.
        the new line's first three products at its first pixel, and the kernel
        stages advance every cycle. ``D`` is at least 8 (Spec. 3, 4.3, 5.3).
      - lane ``lines8``, ``lines64``, ``region28``; top ``region28``
-     - fix in specification; run pending
+     - closed: the listed lane and top runs pass
    * - DR-2
      - serious
      - Back-to-back 512-pixel frames with ``axis_tready`` low for one cycle
@@ -60,7 +60,7 @@ The findings of the plan's review are listed below.
        and the occupancy and its high-water mark can be read (Spec. 7.2, 7.3,
        Intf. 4.1).
      - top ``stalls``
-     - fix in specification; run pending
+     - closed: top stalls passes
    * - DR-3
      - serious
      - Back-to-back 512-pixel frames and a commit that changes ``RECIP`` at
@@ -70,7 +70,7 @@ The findings of the plan's review are listed below.
        new value with the frame-start flag that travels with the data
        (Spec. 5.4, 8.1).
      - lane ``config``; top ``commit``
-     - fix in specification; run pending
+     - closed: lane config and top commit pass
    * - DR-4
      - serious
      - A change from ``D`` = 28, ``L`` = 1 to ``D`` = 14, ``L`` = 2 by two
@@ -83,7 +83,7 @@ The findings of the plan's review are listed below.
        handshake completes drops the commit and sets ``COMMIT_DROPPED``
        (Spec. 2.2, 8.1).
      - top ``resets``
-     - fix in specification; run pending
+     - closed: top resets passes
    * - DR-5
      - serious
      - Frame 0 after a tracking start stored only I/Q, so frame 1 added its
@@ -93,7 +93,7 @@ The findings of the plan's review are listed below.
        displacement fields at zero (Spec. 4.7).
      - lane ``sessions``; top ``sessions``; the four-state simulation from
        uninitialised banks
-     - fix in specification; run pending
+     - bench runs pass; the four-state simulation is not written yet
    * - DR-6
      - serious
      - The merge needs about 184,000 um² (FIFO and output bits as scan flops,
@@ -106,7 +106,7 @@ The findings of the plan's review are listed below.
        (Floorplan 2.2, 2.4).
      - top placement run in runs/, merge-region density from the floorplan
        check
-     - fix in specification; run pending
+     - closed: 0.587 placed, limit 0.60 (top placement record)
    * - DR-7
      - minor
      - ``D`` = 28, ``L`` = 1 and a frame of 22 samples. A next frame that
@@ -116,7 +116,7 @@ The findings of the plan's review are listed below.
        ``N`` are dropped and counted, and a commit with ``D`` below 8 or
        ``N`` outside 28 to 512 is rejected (Spec. 3, 5.2, 6.3, 8.1).
      - lane ``region28``; top ``region28``, ``errors``
-     - fix in specification; run pending
+     - closed: the listed runs pass
    * - DR-8
      - minor
      - A static reflector at I = Q = -2048 in two frames. The slow-time real
@@ -125,7 +125,7 @@ The findings of the plan's review are listed below.
      - The products saturate to 17 bits and the stored sum to 12 bits
        (Spec. 4.2, 4.4).
      - lane ``fullscale``; top ``fullscale``
-     - fix in specification; run pending
+     - closed: lane and top fullscale pass
    * - DR-9
      - minor
      - Bank ``DIN`` and ``BM`` hold is 1.04 ns at the slow corner plus 50 ps
@@ -161,7 +161,7 @@ The findings of the plan's review are listed below.
        (Floorplan 1.3).
      - trial synthesis cell count and the lane outline derived from it (lane
        placement run in runs/)
-     - fix in specification; run pending
+     - closed: ties and scan flops counted in the lane outline (trial synthesis record)
 
 1.2 Items found sound
 ---------------------
@@ -201,7 +201,7 @@ and ten are minor.
        product delay holds eight products (Spec. 5.3).
      - lane ``lines8``, ``lines64``, ``region28`` against a model that sums
        each window directly
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-2
      - serious
      - ``D`` = 28, ``L`` = 1 frames back to back. Frame starts are 28 cycles
@@ -210,7 +210,7 @@ and ten are minor.
      - The lane takes ``cfg_`` with the frame-start sample at its input, and
        the 32-cycle rule is removed (Spec. 5.4, 8.1).
      - top ``region28`` (commit during 28-pixel frames); lane ``config``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-3
      - serious
      - A commit applied at a frame start, then a ring reset 15 ns later,
@@ -219,7 +219,7 @@ and ten are minor.
      - The apply edge is the commit point, and a ring reset after it leaves
        the commit standing (Spec. 8.1, 8.2).
      - top ``resets``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-4
      - serious
      - A 5 ns ``rst_n`` pulse between ring edges while ``PENDING`` is set.
@@ -228,7 +228,7 @@ and ten are minor.
        reset clears asynchronously, so a pulse of any width is seen (Spec.
        8.2).
      - top ``resets``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-5
      - serious
      - Continuous beats, ``axis_tready`` low at one edge. The stated latency
@@ -237,7 +237,7 @@ and ten are minor.
      - ``m`` is the FIFO occupancy before the arrival edge, and the general
        transfer rule is stated (Spec. 7.3).
      - top ``stalls``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-6
      - minor
      - Samples of amplitude 3 give products that round to zero, and
@@ -245,21 +245,21 @@ and ten are minor.
        increment every frame.
      - A zero CORDIC input gives 0 (Spec. 4.5).
      - lane and top runs with silent input
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-7
      - minor
      - A commit that sets ``ENABLE`` while it is 0 waits for a frame start
        that is never detected.
      - Frame starts are detected with ``ENABLE`` at 0 (Spec. 6.3, 8.1).
      - top ``errors``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-8
      - minor
      - Which frame is the tracking start after a commit with ``RESTART`` or a
        change of ``D``.
      - The frame that applies the commit (Spec. 3).
      - top ``sessions``, ``region28``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-9
      - minor
      - A rejected commit carrying ``CLEAR`` left ``CLEAR`` set, so the next
@@ -267,7 +267,7 @@ and ten are minor.
      - ``RESTART`` and ``CLEAR`` return to 0 when a commit is applied,
        rejected or dropped (Spec. 8.1).
      - top ``errors``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-10
      - minor
      - ``CLEAR`` and a status event at one edge, the high-water mark after
@@ -276,7 +276,7 @@ and ten are minor.
        ``COMMIT_DROPPED`` may read either value after overlapping resets
        (Spec. 8.2, 8.3).
      - top ``errors``, ``stalls``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-11
      - minor
      - What the status registers read during a core reset and right after a
@@ -284,13 +284,13 @@ and ten are minor.
      - The copy keeps its last value in a core reset and arrives within 16
        ring cycles after a ring reset (Spec. 8.3).
      - top ``core_reset``, ``ring_reset``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-12
      - minor
      - The data of a refused read was not stated.
      - A refused read returns 0 (Intf. 3.2).
      - top ``errors``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-13
      - minor
      - A ring reset within a few ``clk`` cycles of a ``COMMIT`` write clears
@@ -298,7 +298,7 @@ and ten are minor.
        ``COMMIT_DROPPED``.
      - Such a commit is lost with no status bit (Spec. 8.2).
      - top ``resets``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-14
      - minor
      - ``cfg_`` was read only with ``in_valid`` high by the interface, but
@@ -306,7 +306,7 @@ and ten are minor.
      - The lane's input registers take ``cfg_`` with the frame-start sample
        (Spec. 5.4, Intf. 2).
      - lane ``config``
-     - fix in specification; run pending
+     - closed: the covering runs pass
    * - S-15
      - minor
      - A long frame on all four lanes counted three or twelve drops, and a
@@ -315,5 +315,5 @@ and ten are minor.
        specified after ``LOCKSTEP`` until the next tracking start (Spec.
        6.3).
      - top ``errors``
-     - fix in specification; run pending
+     - closed: the covering runs pass
 

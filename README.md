@@ -20,7 +20,7 @@ the next phase.
 
 ## Targets and measured results
 
-The figures below come from commit FIGURES_COMMIT unless a row names another.
+The figures below come from commit 03b0e15 (RTL, benches and flow as placed), unless a row names another source.
 Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks and
 placement parasitics.
 
