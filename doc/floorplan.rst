@@ -78,8 +78,9 @@ Quantity       Value           Source
 site, row      0.48, 3.78 um   platform
 ``W``          1,465.92 um     2 x 702.83 + 60 = 1,465.66, on the site grid
 ``A_blocked``  419,059 um²     4 x 712.83 x 146.97
-``H``          1,030 um        2 x 136.97 + 756 (est.)
-``A_cells``    567,000 um²     0.52 x (1,465.92 x 1,030 - 419,059) (est.)
+``A_cells``    538,104 um²     trial synthesis at ``CORDIC_ITER`` = 8
+``H``          990.36 um       (538,104 / 0.52 + 419,059) / 1,465.92, 262 rows
+``h_band``     716.42 um       990.36 - 2 x 136.97 - 2 x 10 keep-out
 =============  ==============  ==================================================
 
 The flow's lane-outline step (``make lane-outline``) prints this derivation
@@ -98,9 +99,12 @@ state path and delay lines           2,500
 integrator and control               700
 ===================================  =============
 
-Trial synthesis sets ``CORDIC_ITER`` within 8 to 12 so that a lane comes
-nearest to 18,000 cells and the block to 83,000 cells. ``H`` and ``h_band``
-are then derived again from its ``A_cells``.
+Trial synthesis set ``CORDIC_ITER`` to 8, which comes nearest to 18,000 cells
+per lane, although every setting gives about twice the estimate (run record
+"Trial synthesis and ``CORDIC_ITER``"). The core derived from it is
+1,465.92 x 990.36 um at a utilization of 52.1 %, and the die, with the row
+inset, is 1,466.88 x 997.92 um. The plan's 1,030 um height was an estimate
+and is replaced by this figure.
 
 2. Top level
 ============
@@ -191,6 +195,18 @@ at 60 % or less (DR-6):
 With the merge and ring alone at about 230,000 um² (est.) this gives 160 um.
 The plan's 200 um (est.) places them at 48 % and leaves room for the ``iq0``
 and ``iq3`` input registers and sequencer channels that share the region.
+
+The figures derived from trial synthesis (``make top-outline``) replace the
+estimates above. The merge, ring, configuration and reset logic take
+230,808 um², which gives a strip of 43 rows plus one clear row and a margin,
+170.10 um. With the lane die of 1,466.88 x 997.92 um the top is as follows.
+
+.. code-block:: text
+
+   X          = 100 + 3 x 1,466.88 + 2 x 40 + 20 = 4,600.64 um
+   Y          = 170.10 + 2 x 997.92 + 40 + 20    = 2,225.94 um
+   keep-out   x 1,586.88 to 4,600.64, y 1,188.02 to 2,225.94 um
+   merge region density 0.587 placed (limit 0.60)
 
 3. Clock trees
 ==============
@@ -326,3 +342,17 @@ CORDIC stage                           7.275                                    
 
 The read path leaves about 1.4 ns with balanced clocks and about 2.2 ns with
 the bank clock lead of Section 3.1. The bank mux follows in the next cycle.
+
+6.1 Lane port budgets
+---------------------
+
+Every lane port is register to port or port to register, and the register at
+the other end is a transport register of the top. A port path therefore
+shares one cycle between the two levels, 7.5 - 0.225 = 7.275 ns. The lane's
+SDC gives the top 4.0 ns of it on every input and output in ``func``, which
+covers the top register's clock-to-output and a buffered route of up to
+about 2 mm, and leaves the lane 3.275 ns from the port to its first register
+or from its last register to the port. In ``shift`` the lane's budget is
+16 ns each way of the 40 ns period. The top's timing views of the lane carry
+the lane's share, so the top's own paths to and from a lane are timed with
+it.
