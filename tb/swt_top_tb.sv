@@ -116,7 +116,7 @@ module swt_top_tb;
   real            lane_line [4];
   real            lane_slow [4];
   int             stream_serial;
-  bit             sweep_drawn;
+  int             sweep_mode;
   real            sweep_slope [4][64];
   real            sweep_step [4][64];
 
@@ -487,7 +487,7 @@ module swt_top_tb;
         return 24'h000000;
       MODE_FAINT:
         return {12'(random_range(-3, 3)), 12'(random_range(-3, 3))};
-      MODE_SWEEP: begin
+      MODE_SWEEP, MODE_EDGE: begin
         amplitude = 1900.0;
         phase     = lane_phase[lane] + sweep_slope[lane][line_index % 64] * depth_index +
                     sweep_step[lane][line_index % 64] * serial;
@@ -530,14 +530,20 @@ module swt_top_tb;
 
   // Small axial slopes of either sign stand beside large ones, so that the
   // axial phase reaches both saturations of u and the narrow band in which m
-  // clamps at 65535 for a large RECIP. One flat loop over lanes and lines
-  // keeps the simulator from unrolling it.
-  function automatic void sweep_draw();
+  // clamps at 65535 for a large RECIP. The edge set has steep negative slopes
+  // and the slow-time steps of the rounding-edge test of v. One flat loop over
+  // lanes and lines keeps the simulator from unrolling it.
+  function automatic void sweep_draw(input int mode);
     int lane;
     int line;
     for (int i = 0; i < 4 * 64; i++) begin
       lane = i / 64;
       line = i % 64;
+      if (mode == MODE_EDGE) begin
+        sweep_slope[lane][line] = -0.001 * random_range(200, 1200);
+        sweep_step[lane][line]  = -0.3275 + 1.5708 * random_range(0, 3);
+        continue;
+      end
       case (random_range(0, 4))
         0, 1:    sweep_slope[lane][line] = -0.0005 * random_range(1, 60);
         2:       sweep_slope[lane][line] = 0.0005 * random_range(1, 60);
@@ -545,7 +551,7 @@ module swt_top_tb;
       endcase
       sweep_step[lane][line] = 0.001 * random_range(-3000, 3000);
     end
-    sweep_drawn = 1'b1;
+    sweep_mode = mode;
   endfunction
 
   function automatic void push_frame(input frame_options_t options);
@@ -558,8 +564,9 @@ module swt_top_tb;
     word_t w;
 
     pixels = options.depth * options.lines;
-    if (options.mode == MODE_SWEEP && (!sweep_drawn || options.count < pixels))
-      sweep_draw();
+    if ((options.mode == MODE_SWEEP || options.mode == MODE_EDGE) &&
+        (options.mode != sweep_mode || options.count < pixels))
+      sweep_draw(options.mode);
 
     for (int p = 0; p < options.count; p++) begin
       position   = p % options.depth;
@@ -1923,7 +1930,7 @@ module swt_top_tb;
 
     stream_left       = 0;
     stream_serial     = 0;
-    sweep_drawn       = 1'b0;
+    sweep_mode        = MODE_WAVE;
     frame_serial      = 0;
     sof_count         = 0;
     ready_mode        = READY_ALWAYS;

@@ -105,6 +105,7 @@ package swt_top_tb_pkg;
   localparam int MODE_ZERO    = 6;
   localparam int MODE_FAINT   = 7;
   localparam int MODE_SWEEP   = 8;
+  localparam int MODE_EDGE    = 9;
 
   typedef struct packed {
     int depth;
@@ -322,9 +323,9 @@ package swt_top_tb_pkg;
       steps.push_back(s);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Stimulus and waits
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void bring_up();
       add(STEP_BRING_UP);
@@ -389,9 +390,9 @@ package swt_top_tb_pkg;
       add(STEP_WAIT_QUIET);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // AXI sink
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void sink(input int mode, input int period = 1, input int percent = 100, input int stalls = 0);
       step_t s;
@@ -420,12 +421,12 @@ package swt_top_tb_pkg;
       add(STEP_WAIT_STALLS);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Registers and commits
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void register_step(input int mode, input logic [4:0] addr, input logic [15:0] value,
-                                          input logic [15:0] mask, input bit refused);
+                                input logic [15:0] mask, input bit refused);
       step_t s;
       s         = blank_step(STEP_REGISTER);
       s.mode    = mode;
@@ -445,7 +446,7 @@ package swt_top_tb_pkg;
     endfunction
 
     function void reg_expect(input logic [4:0] addr, input logic [15:0] value,
-                                       input logic [15:0] mask = 16'hFFFF);
+                             input logic [15:0] mask = 16'hFFFF);
       register_step(ACCESS_EXPECT, addr, value, mask, 1'b0);
     endfunction
 
@@ -492,14 +493,14 @@ package swt_top_tb_pkg;
       add(STEP_WAIT_DONE);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Ring frames of the run's own making
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     // A frame with a reply mask must be taken and come back as the reply under
     // that mask when ring_wait_all() collects it.
     function void ring_send(input logic [27:0] word, input logic [27:0] reply = '0,
-                                      input logic [27:0] mask = '0, input int bits = 28);
+                            input logic [27:0] mask = '0, input int bits = 28);
       step_t s;
       s            = blank_step(STEP_RING_SEND);
       s.mode       = (mask != '0) ? REPLY_CHECK : REPLY_ANY;
@@ -515,7 +516,7 @@ package swt_top_tb_pkg;
     endfunction
 
     function void ring_frame(input logic [27:0] word, input logic [27:0] reply,
-                                       input logic [27:0] mask = '1);
+                             input logic [27:0] mask = '1);
       ring_send(word, reply, mask);
       ring_wait_all();
     endfunction
@@ -536,9 +537,9 @@ package swt_top_tb_pkg;
       add(STEP_EXPECT_LOST);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Resets
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void core_reset_assert();
       add(STEP_CORE_ASSERT);
@@ -578,9 +579,9 @@ package swt_top_tb_pkg;
       wait_ring(2);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Checks of the bench's own state
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void check_high_water(input int least);
       add(STEP_CHECK_HIGH_WATER, least);
@@ -954,7 +955,7 @@ package swt_top_tb_pkg;
 
     // Round r gives lanes 1, 2 and 3 the faults r, r + 1 and r + 2 of the
     // four kinds, so that over four rounds each lane's channel alone raises
-    // each status bit once.
+    // each status bit once. DROPPED and GAPS follow lane 0 and stay at zero.
     function void plan_lane_faults(input config_t region);
       frame_options_t options;
       logic [15:0]    expected;
@@ -1189,8 +1190,8 @@ package swt_top_tb_pkg;
     function void plan_fullscale();
       config_t        c;
       frame_options_t sweep;
-      logic [15:0]    recip [8];
-      logic [3:0]     gain [8];
+      logic [15:0]    recip [9];
+      logic [3:0]     gain [9];
       bring_up();
 
       c = make_config(64, 1);
@@ -1227,8 +1228,11 @@ package swt_top_tb_pkg;
       // Extreme RECIP and GAIN over lines of large and small axial phase of
       // either sign. Every fourth frame is cut short, so that the frame after
       // it starts a session and the one after that gives the increment alone.
-      recip = '{16'hFFFF, 16'h8000, 16'h0000, 16'hC000, 16'h7FFF, 16'hFFFF, 16'hE000, 16'h0001};
-      gain  = '{4'd15, 4'd12, 4'd15, 4'd10, 4'd0, 4'd6, 4'd15, 4'd15};
+      // RECIP 0x1A94 puts phi_a RECIP four below a multiple of 256 for
+      // phi_a = -237, the angle of a small negative axial phase, where the
+      // floor of u decides m.
+      recip = '{16'hFFFF, 16'h8000, 16'h0000, 16'hC000, 16'h7FFF, 16'hFFFF, 16'hE000, 16'h0001, 16'h1A94};
+      gain  = '{4'd15, 4'd12, 4'd15, 4'd10, 4'd0, 4'd6, 4'd15, 4'd15, 4'd11};
       sweep             = plain_frame(16, 8, MODE_SWEEP);
       sweep.short_every = 4;
       commit(make_config(16, 8, recip[0], gain[0]));
@@ -1236,16 +1240,26 @@ package swt_top_tb_pkg;
       start_stream(-1, sweep);
       wait_commit_done();
       for (int i = 1; i < 11; i++) begin
-        if (i < 8)
+        if (i < 9)
           c = make_config(16, 8, recip[i], gain[i]);
         else
           c = make_config(16, 8, 16'(random_range(32768, 65535)), 4'(random_range(8, 15)));
-        wait_frames(4);
+        wait_frames(i == 9 ? 12 : 4);
         commit(c);
         wait_commit_done();
       end
       wait_frames(4);
-      stop_stream();
+
+      // Steep negative axial phases hold u at its low end, so that m is
+      // 2 RECIP. Slow-time steps of -0.3275 rad and quarter turns from it give
+      // phi_s = -3393 + k 16384, which puts phi_s m two below a multiple of
+      // 2^15 for RECIP 0x42C1. With GAIN 9, v is then one step short of
+      // rounding up.
+      commit(make_config(16, 8, 16'h42C1, 4'd9));
+      wait_commit_done();
+      sweep.mode = MODE_EDGE;
+      start_stream(12, sweep);
+      wait_stream();
       wait_quiet();
       status_expect((16'h0001 << ST_SAT) | (16'h0001 << ST_SHORT));
     endfunction
