@@ -39,7 +39,7 @@ placement parasitics.
 | Setup/hold in `shift`, fast corner, SI | sign-off timing | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 | Line and branch coverage | 90 % | lane 100 % lines, 100 % branches | lane bench |
-| Mutants | 26 of 30, 14 of 20 control | lane 29 of 30 and 17 of 20; top 28 of 30 and 19 of 20 | signoff runs |
+| Mutants | 26 of 30, 14 of 20 control | lane 29 of 30 and 17 of 20; top 30 of 30 and 19 of 20 | signoff runs |
 
 ## What is closed and what is open
 
