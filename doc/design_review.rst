@@ -317,3 +317,49 @@ and ten are minor.
      - top ``errors``
      - closed: the covering runs pass
 
+
+3. Second review of the plan
+============================
+
+A second review of the architecture plan against the statement of work found
+the two cases below. Each was worked through the design as it stood, with a
+directed test that would show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R-1
+     - serious
+     - The plan starts a tracking session only after a short frame. A commit
+       from ``D`` = 64, ``L`` = 8 to ``D`` = 128, ``L`` = 4 keeps ``N`` = 512,
+       so address 64 (line 1, depth 0) becomes line 0, depth 64, and the
+       first new frame would multiply by another pixel's I/Q, add its sum and
+       continue its displacement, with no status bit. The first frame after
+       a core reset would read old or unknown bank contents.
+     - Already in the specification (Spec. 3): a core reset, and a commit
+       that changes ``D`` or ``L``, make the next frame a tracking start. The
+       reference model and the RTL follow it.
+     - top ``commit`` (a continuous 64 x 8 stream committed to 128 x 4,
+       every beat against the model); top ``core_reset``
+     - already handled: the covering runs pass
+   * - R-2
+     - serious
+     - ``axis_tlast`` marked only pixel ``N - 1``. A frame cut short after
+       300 samples never closed its packet, and the DMA received one packet
+       of 812 beats with a frame start inside. Under continuous input, 40
+       cycles of ``axis_tready`` low dropped beats: losing pixel 511 merged
+       two frames, and losing a mid-frame beat moved every later pixel of the
+       frame. ``FIFO_OVERFLOW`` did not say which frame was damaged.
+     - Each packet holds one frame or ends with a closing beat that has
+       ``axis_tuser`` and ``axis_tlast`` high. After a drop the rest of the
+       frame is discarded (Spec. 7.4, 8.4; Intf. 1).
+     - top ``packets`` (seven cases at ``N`` = 512), ``errors``,
+       ``stalls``; a packet checker on every run
+     - fixed: the covering runs pass

@@ -27,8 +27,8 @@ Port                        Dir   Width  Function                               
 ``iqK_sol``                 in    1      first sample of a line                      input 3.0 ns on ``clk``
 ``axis_tdata``              out   64     lane K displacement in bits 16K+15:16K      output 3.75 ns on ``clk``
 ``axis_tvalid``             out   1      beat valid                                  output 3.75 ns on ``clk``
-``axis_tuser``              out   1      beat of pixel 0                             output 3.75 ns on ``clk``
-``axis_tlast``              out   1      beat of pixel ``N - 1``                     output 3.75 ns on ``clk``
+``axis_tuser``              out   1      beat of pixel 0, or closing beat            output 3.75 ns on ``clk``
+``axis_tlast``              out   1      beat of pixel ``N - 1``, or closing beat    output 3.75 ns on ``clk``
 ``axis_tready``             in    1      sink ready                                  input 3.75 ns on ``clk``
 ``ring_in_data``            in    1      ring frame bit                              input 18 ns on ``ring_clk``
 ``ring_in_frame``           in    1      ring frame marker                           input 18 ns on ``ring_clk``
@@ -43,6 +43,13 @@ Port                        Dir   Width  Function                               
 K is 0 to 3. The four I/Q buses have no back-pressure. Scan chains sit on
 ``scan_in`` and ``scan_out`` as follows: lane K on bits 4K+3 to 4K, the top
 core domain on bits 18 to 16 and the ring domain on bit 19.
+
+Each frame leaves on the AXI4-Stream as one packet of ``N`` beats, from the
+beat with ``axis_tuser`` to the beat with ``axis_tlast``. A packet whose frame
+was cut short or lost a beat at the full output FIFO ends instead with a
+closing beat, which has ``axis_tuser`` and ``axis_tlast`` both high and
+``axis_tdata`` at zero. The rules are given in Section 7.4 of the
+specification.
 
 2. Lane ports
 =============

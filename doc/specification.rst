@@ -480,8 +480,8 @@ Each output beat carries pixel ``p`` of all four lanes.
 Field                    Content
 =======================  ====================================================
 ``axis_tdata[16k+15:16k]``  ``out_disp`` of lane ``k``
-``axis_tuser``           pixel 0 of a frame
-``axis_tlast``           pixel ``N - 1`` of a frame
+``axis_tuser``           pixel 0 of a frame, or a closing beat
+``axis_tlast``           pixel ``N - 1`` of a frame, or a closing beat
 =======================  ====================================================
 
 The lanes' results reach the merge through two transport stages, and the
@@ -499,10 +499,13 @@ edge of ``clk`` the following happens in this order:
 1. If the output register holds a beat and ``axis_tready`` is high, the beat is
    transferred and the output register is empty.
 2. If the output register is empty, it takes the FIFO's oldest beat, or, when
-   the FIFO is empty, the beat that arrives at this edge.
+   the FIFO is empty, the beat that arrives at this edge. When that beat is
+   marked for a closing beat (Section 7.4), the output register takes a closing
+   beat instead, and the marked beat stays where it is without its mark.
 3. An arriving beat that the output register did not take is written to the
-   FIFO if the FIFO holds fewer than 32 beats. Otherwise it is dropped and
-   ``FIFO_OVERFLOW`` is set.
+   FIFO if the FIFO holds fewer than 32 beats and the packet rules of
+   Section 7.4 admit it. A beat that is admitted but finds 32 beats in the FIFO
+   is dropped, and ``FIFO_OVERFLOW`` is set.
 
 ``axis_tvalid`` is high while the output register holds a beat.
 ``axis_tdata``, ``axis_tuser`` and ``axis_tlast`` keep the last beat's values
@@ -519,13 +522,58 @@ empty FIFO and ``axis_tready`` high, it is transferred at the next edge,
 ``a(b)`` is its arrival edge and ``t(b - 1)`` the transfer edge of the beat
 before it. With ``axis_tready`` held high from the arrival on, this is
 ``a(b) + 1 + m``, where ``m`` is the FIFO occupancy just before the arrival
-edge. The occupancy counts the beats in the FIFO and not the one in the output
+edge plus the closing beats that are still to go out ahead of ``b``. The
+occupancy counts the beats in the FIFO and not the one in the output
 register.
 
 Under continuous input the FIFO drains only during input gaps, because input
 and output both run at one beat per cycle. Each cycle with ``axis_tready`` low
 adds one beat of backlog, and the 33rd beat of backlog is dropped. The
-occupancy and its high-water mark can be read over the ring.
+occupancy and its high-water mark can be read over the ring. A closing beat
+counts as a beat in these rules. One that goes ahead of a marked beat takes
+an output cycle but no FIFO entry.
+
+7.4 Packets
+-----------
+
+Each frame reaches the DMA as one packet, which starts with the beat of
+pixel 0 (``axis_tuser``) and ends with the beat of pixel ``N - 1``
+(``axis_tlast``). A packet that cannot be completed, because its frame was cut
+short or lost a beat at the full FIFO, is ended by a closing beat instead. A
+closing beat has ``axis_tuser`` and ``axis_tlast`` both high and
+``axis_tdata`` at zero. No pixel beat has both, because ``N >= 28``.
+
+A packet is open from the edge at which its first beat is admitted until its
+last beat or a closing beat is admitted. A frame whose first beat is dropped is
+discarded as a whole, and after a drop the rest of the frame is discarded. The
+merge treats each arriving beat as follows.
+
+============================================  ===================================================
+Arriving beat                                 Action
+============================================  ===================================================
+pixel 0, while a packet is open               marked for a closing beat, then as in the next two
+                                              rows
+pixel 0, FIFO has room                        admitted, a packet opens
+pixel 0, FIFO full                            dropped, ``FIFO_OVERFLOW``, the frame is discarded
+other pixel of an admitted frame, FIFO has    admitted, pixel ``N - 1`` ends the packet
+room
+other pixel of an admitted frame, FIFO full   dropped, ``FIFO_OVERFLOW``, the rest of the frame
+                                              is discarded and the packet stays open
+pixel ``N - 1`` of a discarded frame, while   replaced by a closing beat, which is admitted if
+a packet is open                              the FIFO has room and ends the packet
+any other beat of a discarded frame, or a     discarded, no status
+beat while no frame is admitted
+============================================  ===================================================
+
+The FIFO has room when the output register takes the beat or the FIFO holds
+fewer than 32 beats. A marked beat at the head of the FIFO is not taken
+while its closing beat goes out, so that edge leaves no room in a full FIFO.
+A closing beat that replaces pixel ``N - 1`` and finds the FIFO full is not
+written and sets no status. The packet stays open and is ended by the closing
+beat ahead of the next pixel-0 beat that is admitted. A short frame is ended in
+the same way, ahead of the first beat of the frame that cut it short. Note that
+a frame cut short by a frame start with ``ENABLE`` at 0 leaves its packet open
+until the first beat of the next processed frame.
 
 8. Configuration and status
 ===========================
@@ -610,8 +658,12 @@ two commits                                            the second is refused wit
                                                        completes
 commit applied at a frame start                        the frame that starts uses the new configuration
 FIFO full and a beat arrives while the output          the output register takes the oldest beat first, so
-register transfers                                     the FIFO has room and the arriving beat is written
-FIFO full and a beat arrives with ``axis_tready`` low  the arriving beat is dropped, ``FIFO_OVERFLOW``
+register transfers                                     the FIFO has room and the arriving beat is written;
+                                                       if the oldest beat is marked, a closing beat goes out
+                                                       instead and the arriving beat is dropped
+FIFO full and a beat arrives with ``axis_tready`` low  the arriving beat is dropped, ``FIFO_OVERFLOW``,
+                                                       and its packet is ended by a closing beat (Section 7.4)
+pixel-0 beat arrives while a packet is open            a closing beat goes out ahead of it (Section 7.4)
 core reset during a transfer on any port               the transfer is lost; ``axis_tvalid`` falls at once
 ring reset during a ring frame                         the frame is lost; ``ring_out_frame`` falls at once
 =====================================================  =====================================================

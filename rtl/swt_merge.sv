@@ -31,24 +31,50 @@ module swt_merge (
 
     logic             beat_valid;
     logic [65:0]      beat;
-    logic [65:0]      entry [DEPTH];
+    logic             packet_open;
+    logic             frame_admitted;
+    logic             beat_first;
+    logic             beat_other;
+    logic             beat_last;
+    logic             beat_close;
+    logic             arrival_valid;
+    logic [66:0]      arrival;
+    logic [66:0]      entry [DEPTH];
     logic [4:0]       write_index;
     logic [4:0]       read_index;
     logic             fifo_empty;
     logic             fifo_full;
     logic             waiting;
+    logic             room_hold;
+    logic             room_pass;
     logic             push_hold;
     logic             push_pass;
     logic             pop_hold;
     logic             pop_pass;
+    logic             load_hold;
+    logic             load_pass;
+    logic             grow_hold;
+    logic             grow_pass;
+    logic             shrink_hold;
+    logic             shrink_pass;
     logic             empty_hold;
     logic             empty_pass;
     logic             full_hold;
     logic             full_pass;
     logic             valid_hold;
+    logic             open_hold;
+    logic             open_pass;
+    logic             admitted_hold;
+    logic             admitted_pass;
+    logic             overflow_hold;
+    logic             overflow_pass;
     logic             push;
     logic             pop;
-    logic [65:0]      head;
+    logic             load;
+    logic [66:0]      head;
+    logic             head_mark;
+    logic             closing;
+    logic             closing_sent;
     logic [DEPTH-1:0] entry_hold;
     logic [DEPTH-1:0] entry_pass;
     logic [DEPTH-1:0] entry_write;
@@ -94,31 +120,76 @@ module swt_merge (
     end
 
     // ------------------------------------------------------------------------
+    // Packet rules
+    // ------------------------------------------------------------------------
+
+    // Arriving beat
+    assign beat_first    = beat_valid & beat[65];
+    assign beat_other    = beat_valid & !beat[65] & frame_admitted;
+    assign beat_last     = beat_valid & !beat[65] & beat[64];
+    assign beat_close    = beat_last & !frame_admitted & packet_open;
+    assign arrival_valid = beat_first | beat_other | beat_close;
+
+    // Entry word. A pixel-0 beat that finds a packet open carries the mark in
+    // bit 66, and pixel N-1 of a discarded frame becomes a closing beat.
+    assign arrival = {beat_first & packet_open, beat[65] | beat_close, beat[64] | beat_close, beat[63:0]};
+
+    // Packet and frame state
+    assign open_hold     = beat_first ? packet_open | room_hold : packet_open & !(beat_last & room_hold);
+    assign open_pass     = beat_first ? packet_open | room_pass : packet_open & !(beat_last & room_pass);
+    assign admitted_hold = beat_first ? room_hold : frame_admitted & !(beat_valid & (beat[64] | !room_hold));
+    assign admitted_pass = beat_first ? room_pass : frame_admitted & !(beat_valid & (beat[64] | !room_pass));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_open    <= 1'b0;
+            frame_admitted <= 1'b0;
+        end else begin
+            packet_open    <= axis_tready ? open_pass : open_hold;
+            frame_admitted <= axis_tready ? admitted_pass : admitted_hold;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // FIFO control
     // ------------------------------------------------------------------------
 
-    // Every beat is pushed, and a beat that goes straight to the output
-    // register is popped at the same edge. axis_tready comes late in the
-    // cycle, so each decision is formed for it low (hold) and high (pass) and
-    // it only selects. The pointers step through clock gates and the
+    // Every admitted beat is pushed, and a beat that goes straight to the
+    // output register is popped at the same edge. axis_tready comes late in
+    // the cycle, so each decision is formed for it low (hold) and high (pass)
+    // and it only selects. The pointers step through clock gates and the
     // occupancy is derived from them, which keeps carry chains off its path.
+    // A marked head stays in place while its closing beat goes out, so a
+    // full FIFO has no room at that edge.
     assign fifo_level = {fifo_full, write_index - read_index};
-    assign waiting    = !fifo_empty | beat_valid;
+    assign waiting    = !fifo_empty | arrival_valid;
 
-    assign push_hold  = beat_valid & !fifo_full;
-    assign push_pass  = beat_valid;
-    assign pop_hold   = !axis_tvalid & waiting;
-    assign pop_pass   = waiting;
-    assign empty_hold = (fifo_empty & !(beat_valid & axis_tvalid)) | (!axis_tvalid & !beat_valid & (fifo_level == 6'd1));
-    assign empty_pass = fifo_empty | (!beat_valid & (fifo_level == 6'd1));
-    assign full_hold  = axis_tvalid & (fifo_full | (beat_valid & (fifo_level == 6'd31)));
-    assign full_pass  = fifo_full & beat_valid;
-    assign valid_hold = axis_tvalid | waiting;
+    assign room_hold   = !fifo_full;
+    assign room_pass   = !fifo_full | !head_mark;
+    assign push_hold   = arrival_valid & room_hold;
+    assign push_pass   = arrival_valid & room_pass;
+    assign pop_hold    = !axis_tvalid & waiting & !head_mark;
+    assign pop_pass    = waiting & !head_mark;
+    assign load_hold   = !axis_tvalid & waiting;
+    assign load_pass   = waiting;
+    assign grow_hold   = push_hold & !pop_hold;
+    assign grow_pass   = push_pass & !pop_pass;
+    assign shrink_hold = pop_hold & !push_hold;
+    assign shrink_pass = pop_pass & !push_pass;
+
+    assign empty_hold    = (fifo_empty & !grow_hold) | (shrink_hold & (fifo_level == 6'd1));
+    assign empty_pass    = (fifo_empty & !grow_pass) | (shrink_pass & (fifo_level == 6'd1));
+    assign full_hold     = (fifo_full & !shrink_hold) | (grow_hold & (fifo_level == 6'd31));
+    assign full_pass     = (fifo_full & !shrink_pass) | (grow_pass & (fifo_level == 6'd31));
+    assign valid_hold    = axis_tvalid | waiting;
+    assign overflow_hold = (beat_first | beat_other) & !room_hold;
+    assign overflow_pass = (beat_first | beat_other) & !room_pass;
 
     // Ready selects
     assign push          = axis_tready ? push_pass : push_hold;
     assign pop           = axis_tready ? pop_pass : pop_hold;
-    assign fifo_overflow = axis_tready ? 1'b0 : beat_valid & fifo_full;
+    assign load          = axis_tready ? load_pass : load_hold;
+    assign fifo_overflow = axis_tready ? overflow_pass : overflow_hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -181,19 +252,24 @@ module swt_merge (
             .clk_gated (clk_entry[slot])
         );
 
-        logic [65:0] stored;
+        logic [66:0] stored;
 
         always_ff @(posedge clk_entry[slot] or negedge rst_n) begin
             if (!rst_n)
                 stored <= '0;
             else
-                stored <= beat;
+                stored <= arrival;
         end
 
         assign entry[slot] = stored;
     end
 
-    assign head = fifo_empty ? beat : entry[read_index];
+    // The mark is never cleared in its entry. closing_sent masks it at the
+    // head once its closing beat has gone out, which avoids a second write
+    // path into the entries.
+    assign head      = fifo_empty ? arrival : entry[read_index];
+    assign head_mark = head[66] & !closing_sent;
+    assign closing   = head_mark | (head[65] & head[64]);
 
     // ------------------------------------------------------------------------
     // Output register
@@ -203,25 +279,27 @@ module swt_merge (
         if (!rst_n)
             axis_tvalid <= 1'b0;
         else
-            axis_tvalid <= axis_tready ? pop_pass : valid_hold;
+            axis_tvalid <= axis_tready ? load_pass : valid_hold;
     end
 
     swt_clock_gate u_output_gate (
         .clk       (clk),
-        .enable    (pop | !rst_n),
+        .enable    (load | !rst_n),
         .scan_en   (scan_en),
         .clk_gated (clk_output)
     );
 
     always_ff @(posedge clk_output or negedge rst_n) begin
         if (!rst_n) begin
-            axis_tuser <= 1'b0;
-            axis_tlast <= 1'b0;
-            axis_tdata <= '0;
+            closing_sent <= 1'b0;
+            axis_tuser   <= 1'b0;
+            axis_tlast   <= 1'b0;
+            axis_tdata   <= '0;
         end else begin
-            axis_tuser <= head[65];
-            axis_tlast <= head[64];
-            axis_tdata <= head[63:0];
+            closing_sent <= head_mark;
+            axis_tuser   <= head[65] | head_mark;
+            axis_tlast   <= head[64] | head_mark;
+            axis_tdata   <= closing ? '0 : head[63:0];
         end
     end
 

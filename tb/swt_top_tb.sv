@@ -27,6 +27,12 @@ module swt_top_tb;
   localparam int  PENDING_SET      = 1;
   localparam int  PENDING_CLEARING = 2;
 
+  localparam int  MERGE_IDLE      = 0;
+  localparam int  MERGE_ADMITTED  = 1;
+  localparam int  MERGE_DISCARDED = 2;
+
+  localparam int  PACKET_LIMIT = 512;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -107,6 +113,8 @@ module swt_top_tb;
 
   // stimulus queue
   word_t          stim_q [$];
+  int             stim_taken;
+  int             marked_word;
   frame_options_t stream_options;
   int             stream_left;
   int             frame_serial;
@@ -178,11 +186,26 @@ module swt_top_tb;
   beat_t          fifo_q [$];
   beat_t          out_beat;
   bit             out_full;
+  bit             packet_open;
+  int             merge_frame;
+  bit             mark_held;
   bit             axis_checking;
   int             transfers;
   int             first_transfer;
   int             last_transfer;
   int             drops;
+  int             drops_checked;
+  int             dropped_pixel;
+
+  // packet checker
+  int             frame_sizes [$];
+  bit             sink_open;
+  int             sink_beats;
+  int             packets_complete;
+  int             packets_closed;
+  int             closed_beats;
+  int             complete_checked;
+  int             closed_checked;
 
   // status model
   logic [15:0]    sticky;
@@ -626,6 +649,8 @@ module swt_top_tb;
       words.push_back(w);
     end
 
+    if (options.mark != 0)
+      marked_word = stim_taken + stim_q.size();
     foreach (words[i])
       stim_q.push_back(words[i]);
     repeat (options.frame_gap) stim_q.push_back(idle_word());
@@ -657,6 +682,7 @@ module swt_top_tb;
       if (options.short_every > 0 && stream_serial % options.short_every == 0)
         options.count = options.count / 2;
       push_frame(options);
+      stream_options.mark = 0;
       stream_serial++;
       if (stream_left > 0)
         stream_left--;
@@ -872,6 +898,9 @@ module swt_top_tb;
     frame_open   = 1'b1;
     frame_cfg    = core_cfg;
     frame_pixels = int'(core_cfg.depth) * int'(core_cfg.lines);
+    frame_sizes.push_back(frame_pixels);
+    if (frame_sizes.size() > 64)
+      void'(frame_sizes.pop_front());
     pixel_next   = 0;
     next_start   = 1'b0;
     in_gap       = 1'b0;
@@ -975,6 +1004,36 @@ module swt_top_tb;
   // Merge model
   // ==========================================================================
 
+  function automatic string beat_name(input beat_t b);
+    if (b.user && b.last)
+      return $sformatf("closing beat of frame %0d", b.frame);
+    return $sformatf("frame %0d pixel %0d", b.frame, b.pixel);
+  endfunction
+
+  function automatic beat_t closing_beat(input beat_t b, input int backlog);
+    beat_t c;
+    c         = '0;
+    c.care    = 4'hF;
+    c.user    = 1'b1;
+    c.last    = 1'b1;
+    c.arrival = b.arrival;
+    c.backlog = backlog;
+    c.frame   = b.frame;
+    c.pixel   = -1;
+    return c;
+  endfunction
+
+  // A mark still in the FIFO will cost an output cycle, so it counts in the
+  // backlog of every beat behind it.
+  function automatic int marks_waiting();
+    int count;
+    count = 0;
+    foreach (fifo_q[i])
+      if (fifo_q[i].mark)
+        count++;
+    return count;
+  endfunction
+
   function automatic void note_transfer(input int e);
     int from;
     bit ready_held;
@@ -985,7 +1044,7 @@ module swt_top_tb;
       from = last_transfer + 1;
     for (int x = from; x < e; x++)
       if (ready_log[x % 4096])
-        bench_fault($sformatf("beat of pixel %0d could have left at %0d, not %0d", out_beat.pixel, x, e));
+        bench_fault($sformatf("%s could have left at %0d, not %0d", beat_name(out_beat), x, e));
 
     // closed form with axis_tready held high from the arrival on
     ready_held = 1'b1;
@@ -993,7 +1052,7 @@ module swt_top_tb;
       if (!ready_log[x % 4096])
         ready_held = 1'b0;
     if (ready_held && e != out_beat.arrival + 1 + out_beat.backlog)
-      bench_fault($sformatf("beat of pixel %0d arrived at %0d behind %0d beats and left at %0d", out_beat.pixel,
+      bench_fault($sformatf("%s arrived at %0d behind %0d beats and left at %0d", beat_name(out_beat),
                             out_beat.arrival, out_beat.backlog, e));
     if (transfers == 0)
       first_transfer = e;
@@ -1003,17 +1062,40 @@ module swt_top_tb;
 
   function automatic void merge_step(input int e, input realtime t, input bit ready);
     beat_t b;
+    beat_t head;
     bit    arriving;
+    bit    closing;
+    bit    marked;
+    bit    taken;
+    bit    admitted;
 
     arriving = arrivals.exists(e);
+    closing  = 1'b0;
+    marked   = 1'b0;
     if (arriving) begin
       b         = arrivals[e];
-      b.backlog = fifo_q.size();
+      b.backlog = fifo_q.size() + marks_waiting();
+      b.mark    = 1'b0;
       arrivals.delete(e);
       if (b.sat)
         raise(ST_SAT, t);
       else if (b.sat_maybe && !sticky[ST_SAT])
         status_care[ST_SAT] = 1'b0;
+
+      // packet rules
+      if (b.user) begin
+        marked = packet_open;
+        b.mark = marked;
+        if (marked)
+          b.backlog++;
+      end else if (merge_frame == MERGE_DISCARDED && b.last && packet_open) begin
+        b       = closing_beat(b, b.backlog);
+        closing = 1'b1;
+      end else if (merge_frame != MERGE_ADMITTED) begin
+        arriving = 1'b0;
+        if (b.last)
+          merge_frame = MERGE_IDLE;
+      end
     end
 
     // output register, FIFO, arriving beat
@@ -1021,22 +1103,68 @@ module swt_top_tb;
       out_full = 1'b0;
       note_transfer(e);
     end
+    taken = 1'b0;
     if (!out_full) begin
       if (fifo_q.size() > 0) begin
-        out_beat = fifo_q.pop_front();
+        head = fifo_q[0];
+        if (head.mark) begin
+          out_beat  = closing_beat(head, head.backlog - 1);
+          head.mark = 1'b0;
+          fifo_q[0] = head;
+        end else begin
+          out_beat = fifo_q.pop_front();
+        end
         out_full = 1'b1;
       end else if (arriving) begin
-        out_beat = b;
         out_full = 1'b1;
-        arriving = 1'b0;
+        if (b.mark) begin
+          out_beat = closing_beat(b, b.backlog - 1);
+          b.mark   = 1'b0;
+        end else begin
+          out_beat = b;
+          taken    = 1'b1;
+        end
       end
     end
-    if (arriving) begin
+    admitted = taken;
+    if (arriving && !taken) begin
       if (fifo_q.size() < FIFO_DEPTH) begin
         fifo_q.push_back(b);
-      end else begin
+        admitted = 1'b1;
+      end else if (!closing) begin
         drops++;
+        dropped_pixel = b.pixel;
         raise(ST_OVERFLOW, t);
+      end
+    end
+
+    // Section 7.4 does not say whether the mark of a dropped pixel-0 beat still
+    // applies once a closing beat in place of pixel N - 1 has ended the
+    // packet. The bench takes the mark as spent, so that no closing beat
+    // stands outside a packet, and prints a note where this happens.
+    if (arriving) begin
+      if (closing) begin
+        if (admitted) begin
+          packet_open = 1'b0;
+          if (mark_held)
+            $display("NOTE clk %0d: a closing beat in place of pixel N - 1 ends a packet whose mark was dropped",
+                     e);
+          mark_held = 1'b0;
+        end
+        merge_frame = MERGE_IDLE;
+      end else if (b.user) begin
+        merge_frame = admitted ? MERGE_ADMITTED : MERGE_DISCARDED;
+        mark_held   = !admitted && (marked || mark_held);
+        if (admitted)
+          packet_open = 1'b1;
+      end else begin
+        if (!admitted)
+          merge_frame = MERGE_DISCARDED;
+        if (b.last) begin
+          merge_frame = MERGE_IDLE;
+          if (admitted)
+            packet_open = 1'b0;
+        end
       end
     end
 
@@ -1053,7 +1181,7 @@ module swt_top_tb;
     string where;
     if (!axis_checking)
       return;
-    where = $sformatf("frame %0d pixel %0d", out_beat.frame, out_beat.pixel);
+    where = beat_name(out_beat);
     if (axis_tvalid !== out_full)
       fail($sformatf("axis_tvalid %b, expected %b (%s)", axis_tvalid, out_full, where));
     if (axis_tuser !== out_beat.user || axis_tlast !== out_beat.last)
@@ -1068,6 +1196,62 @@ module swt_top_tb;
       if (out_full && out_beat.zero[k] && axis_tdata[16*k +: 16] !== 16'h0000)
         fail($sformatf("lane %0d displacement 0x%04h after silent input (%s)", k, axis_tdata[16*k +: 16], where));
     end
+  endfunction
+
+  // ==========================================================================
+  // Packet checker
+  // ==========================================================================
+
+  // Reads the AXI pins alone. Each packet must hold one frame, pixel 0 to
+  // N - 1, or end with a closing beat.
+  function automatic void packet_beat(input logic user, input logic last, input logic [63:0] data);
+    int found;
+
+    // closing beat
+    if (user === 1'b1 && last === 1'b1) begin
+      if (data !== 64'h0)
+        fail($sformatf("closing beat carries data 0x%016h", data));
+      if (!sink_open) begin
+        fail("closing beat outside a packet");
+        return;
+      end
+      packets_closed++;
+      closed_beats = sink_beats;
+      sink_open    = 1'b0;
+      return;
+    end
+
+    // pixel 0
+    if (user === 1'b1) begin
+      if (sink_open)
+        fail($sformatf("packet of %0d beats has no end before the next pixel-0 beat", sink_beats));
+      sink_open  = 1'b1;
+      sink_beats = 1;
+      return;
+    end
+
+    if (!sink_open) begin
+      fail($sformatf("beat with tlast %b outside a packet", last));
+      return;
+    end
+    sink_beats++;
+    if (sink_beats == PACKET_LIMIT + 1)
+      fail($sformatf("packet runs past %0d beats", PACKET_LIMIT));
+    if (last !== 1'b1)
+      return;
+
+    // last pixel, against the frame sizes in order
+    sink_open = 1'b0;
+    packets_complete++;
+    found = -1;
+    foreach (frame_sizes[i])
+      if (found < 0 && frame_sizes[i] == sink_beats)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("packet of %0d beats ends with tlast, no frame has that size", sink_beats));
+      return;
+    end
+    repeat (found + 1) void'(frame_sizes.pop_front());
   endfunction
 
   // ==========================================================================
@@ -1088,8 +1272,12 @@ module swt_top_tb;
     out_full       = 1'b0;
     out_beat       = '0;
     out_beat.care  = 4'hF;
+    packet_open    = 1'b0;
+    merge_frame    = MERGE_IDLE;
+    mark_held      = 1'b0;
     last_transfer  = -1;
     fifo_before    = 0;
+    frame_sizes.delete();
 
     // sequencer state
     frame_open     = 1'b0;
@@ -1224,17 +1412,27 @@ module swt_top_tb;
   // All core pins change at the falling edge of clk, and the outputs are
   // compared there, half a cycle clear of the rising edge.
   task automatic core_step();
-    int      e;
-    realtime t;
-    real     pulse;
-    word_t   w;
-    bit      ready;
+    int          e;
+    realtime     t;
+    real         pulse;
+    word_t       w;
+    bit          ready;
+    bit          reset_now;
+    logic        sink_valid;
+    logic        sink_user;
+    logic        sink_last;
+    logic [63:0] sink_data;
 
     e = cycle + 1;
     t = $realtime + period_ns / 2.0;
     check_axis();
+    sink_valid = axis_tvalid;
+    sink_user  = axis_tuser;
+    sink_last  = axis_tlast;
+    sink_data  = axis_tdata;
 
     // reset requests
+    reset_now = req_core_assert || req_core_pulse > 0.0;
     if (req_core_assert) begin
       req_core_assert = 1'b0;
       rst_n           = 1'b0;
@@ -1264,8 +1462,10 @@ module swt_top_tb;
 
     // pins for edge e
     w = idle_word();
-    if (stim_q.size() > 0)
+    if (stim_q.size() > 0) begin
       w = stim_q.pop_front();
+      stim_taken++;
+    end
     for (int k = 0; k < 4; k++) begin
       iq_data[k]  = w.lane[k].data;
       iq_valid[k] = w.lane[k].valid;
@@ -1277,6 +1477,14 @@ module swt_top_tb;
     ready                 = ready_for(e);
     axis_tready           = ready;
     ready_log[e % 4096]   = ready;
+
+    // A core reset loses the beat on the pins and the packet it belongs to.
+    if (axis_checking) begin
+      if (reset_now)
+        sink_open = 1'b0;
+      else if (sink_valid === 1'b1 && ready)
+        packet_beat(sink_user, sink_last, sink_data);
+    end
 
     // model of edge e
     if (!core_down && e >= accept_from) begin
@@ -1619,10 +1827,11 @@ module swt_top_tb;
   // frame start falls between 8 and 12 cycles after the write takes effect,
   // where the outcome depends on the copy. With low at 0 or above, a frame
   // start must also fall between low and high cycles after it.
-  task automatic commit_write(input real low, input real high);
+  task automatic commit_write(input real low, input real high, input int mode);
     ring_transfer x;
     realtime      effect;
     real          offsets [$];
+    real          target;
     bit           clear;
     bit           hit;
     int           guard;
@@ -1646,6 +1855,19 @@ module swt_top_tb;
           clear = 1'b0;
         if (offsets[i] >= low && offsets[i] < high)
           hit = 1'b1;
+      end
+
+      // the marked frame must be the first to start after the copy
+      if (mode == COMMIT_AT_MARK) begin
+        if (marked_word < stim_taken) begin
+          bench_fault("the marked frame has gone by before the commit");
+          break;
+        end
+        target = (next_pin_time + clk_time(marked_word - stim_taken + 1) - effect) / period_ns;
+        hit    = target >= real'(COPY_BOUND + APPLY_DELAY) && target < real'(COPY_BOUND + APPLY_DELAY + 256);
+        foreach (offsets[i])
+          if (offsets[i] >= real'(COPY_BOUND + APPLY_DELAY) && offsets[i] < target)
+            hit = 1'b0;
       end
       if (clear && hit)
         break;
@@ -1725,9 +1947,15 @@ module swt_top_tb;
 
         // stimulus
         STEP_STREAM: begin
+          // A marked stream follows at least 400 queued words of the one
+          // before, so that the commit can still be placed ahead of the mark.
+          if (s.frame.mark != 0)
+            top_up(400);
           stream_options = s.frame;
           stream_left    = s.count;
           stream_serial  = 0;
+          if (s.frame.mark != 0)
+            top_up(stim_q.size() + 1);
         end
         STEP_PUSH_FRAME:
           push_frame(s.frame);
@@ -1739,6 +1967,7 @@ module swt_top_tb;
           stream_left = 0;
         STEP_DROP_STIMULUS: begin
           stream_left = 0;
+          stim_taken += stim_q.size();
           stim_q.delete();
         end
 
@@ -1785,7 +2014,7 @@ module swt_top_tb;
         STEP_CONFIG:
           expand_config(s);
         STEP_COMMIT:
-          commit_write(s.low, s.high);
+          commit_write(s.low, s.high, s.mode);
         STEP_WAIT_COPY:
           while ($realtime < commit_time + clk_time(COPY_BOUND + APPLY_DELAY + 2))
             @(core_tick);
@@ -1863,6 +2092,10 @@ module swt_top_tb;
           req_ring_release = 1'b1;
           repeat (s.count) @(ring_tick);
         end
+        STEP_SCAN_MODE: begin
+          scan_mode = s.count[0];
+          @(core_tick);
+        end
 
         // bench state
         STEP_CHECK_HIGH_WATER:
@@ -1871,9 +2104,24 @@ module swt_top_tb;
         STEP_CHECK_BACKLOG:
           if (fifo_q.size() != s.count)
             bench_fault($sformatf("the sink held %0d beats in the FIFO, not %0d", fifo_q.size(), s.count));
-        STEP_CHECK_DROPS:
-          if (drops != s.count)
-            fail($sformatf("%0d beats dropped, %0d expected", drops, s.count));
+        STEP_CHECK_DROPS: begin
+          if (drops - drops_checked != s.count)
+            fail($sformatf("%0d beats dropped, %0d expected", drops - drops_checked, s.count));
+          else if (s.length >= 0 && dropped_pixel != s.length)
+            fail($sformatf("the beat of pixel %0d was dropped, pixel %0d expected", dropped_pixel, s.length));
+          drops_checked = drops;
+        end
+        STEP_CHECK_PACKETS: begin
+          if (s.count >= 0 && packets_complete - complete_checked != s.count)
+            fail($sformatf("%0d complete packets, %0d expected", packets_complete - complete_checked, s.count));
+          if (packets_closed - closed_checked != s.length)
+            fail($sformatf("%0d packets ended by a closing beat, %0d expected", packets_closed - closed_checked,
+                           s.length));
+          else if (s.length > 0 && s.mode >= 0 && closed_beats != s.mode)
+            fail($sformatf("closing beat after %0d beats of its packet, %0d expected", closed_beats, s.mode));
+          complete_checked = packets_complete;
+          closed_checked   = packets_closed;
+        end
         STEP_CHECK_SATURATED:
           if (!sticky[ST_SAT])
             bench_fault("the frames did not saturate the displacement");
@@ -1930,6 +2178,8 @@ module swt_top_tb;
 
     stream_left       = 0;
     stream_serial     = 0;
+    stim_taken        = 0;
+    marked_word       = -1;
     sweep_mode        = MODE_WAVE;
     frame_serial      = 0;
     sof_count         = 0;
@@ -1975,11 +2225,24 @@ module swt_top_tb;
     out_full       = 1'b0;
     out_beat       = '0;
     out_beat.care  = 4'hF;
+    packet_open    = 1'b0;
+    merge_frame    = MERGE_IDLE;
+    mark_held      = 1'b0;
     axis_checking  = 1'b0;
     transfers      = 0;
     first_transfer = 0;
     last_transfer  = -1;
     drops          = 0;
+    drops_checked  = 0;
+    dropped_pixel  = -1;
+
+    sink_open        = 1'b0;
+    sink_beats       = 0;
+    packets_complete = 0;
+    packets_closed   = 0;
+    closed_beats     = -1;
+    complete_checked = 0;
+    closed_checked   = 0;
 
     sticky             = '0;
     held_sticky        = '0;
@@ -2049,7 +2312,7 @@ module swt_top_tb;
 
     case (test_name)
       "workload", "stalls", "region28", "commit", "resets", "sessions", "errors", "fullscale", "core_reset",
-      "ring_reset", "silent": ;
+      "ring_reset", "silent", "packets": ;
       default:
         fail({"unknown test ", test_name});
     endcase
@@ -2067,6 +2330,7 @@ module swt_top_tb;
       fail("no beat was checked");
     $display("test %s seed %0d: %0d beats checked, %0d dropped, %0d frames, %0d clk cycles", test_name, seed,
              transfers, drops, frame_id, cycle);
+    $display("packets: %0d complete, %0d ended by a closing beat", packets_complete, packets_closed);
     if (errors == 0)
       $display("BENCH PASS");
     else

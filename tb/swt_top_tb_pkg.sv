@@ -86,6 +86,7 @@ package swt_top_tb_pkg;
     logic        last;
     logic        sat;
     logic        sat_maybe;
+    logic        mark;
     int          arrival;
     int          backlog;
     int          frame;
@@ -123,6 +124,7 @@ package swt_top_tb_pkg;
     int short_lane;
     int short_every;
     int mode;
+    int mark;
   } frame_options_t;
 
   function automatic frame_options_t plain_frame(input int depth, input int lines, input int mode = MODE_WAVE);
@@ -142,6 +144,7 @@ package swt_top_tb_pkg;
     options.short_lane  = -1;
     options.short_every = 0;
     options.mode        = mode;
+    options.mark        = 0;
     return options;
   endfunction
 
@@ -184,10 +187,12 @@ package swt_top_tb_pkg;
     STEP_CORE_GLITCH,
     STEP_RING_ASSERT,
     STEP_RING_RELEASE,
+    STEP_SCAN_MODE,
     STEP_CHECK_HIGH_WATER,
     STEP_CHECK_BACKLOG,
     STEP_CHECK_DROPS,
     STEP_CHECK_SATURATED,
+    STEP_CHECK_PACKETS,
     STEP_FIGURE
   } step_kind_t;
 
@@ -197,6 +202,10 @@ package swt_top_tb_pkg;
   localparam int ACCESS_EXPECT = 2;
   localparam int ACCESS_MODEL  = 3;
   localparam int ACCESS_STATUS = 4;
+
+  // modes of a STEP_COMMIT step
+  localparam int COMMIT_WINDOW  = 0;
+  localparam int COMMIT_AT_MARK = 1;
 
   // modes of a STEP_RING_SEND step
   localparam int REPLY_ANY   = 0;
@@ -307,6 +316,7 @@ package swt_top_tb_pkg;
         "core_reset": plan_core_reset();
         "ring_reset": plan_ring_reset();
         "silent":     plan_silent();
+        "packets":    plan_packets();
         default:      ;
       endcase
 
@@ -413,6 +423,12 @@ package swt_top_tb_pkg;
       steps.push_back(s);
     endfunction
 
+    // axis_tready low from the arrival of a pixel of the frame whose start
+    // wait_frames() has just seen on the pins
+    function void stall_at_pixel(input int pixel, input int length);
+      sink_hold(1 + ARRIVAL + pixel, length);
+    endfunction
+
     function void sink_free();
       add(STEP_SINK_FREE);
     endfunction
@@ -476,9 +492,23 @@ package swt_top_tb_pkg;
       steps.push_back(s);
     endfunction
 
+    // applied at the first stream frame that carries a mark
+    function void commit_at_mark();
+      step_t s;
+      s      = blank_step(STEP_COMMIT);
+      s.mode = COMMIT_AT_MARK;
+      steps.push_back(s);
+    endfunction
+
     function void commit(input config_t c, input logic [2:0] flags = 3'b000);
       write_config(c, flags);
       send_commit();
+    endfunction
+
+    // CLEAR, applied at the next frame start
+    function void clear_status();
+      commit(CONFIG_DEFAULT, 3'b100);
+      wait_copy_window();
     endfunction
 
     function void wait_copy_window();
@@ -572,6 +602,10 @@ package swt_top_tb_pkg;
       add(STEP_RING_RELEASE, hold);
     endfunction
 
+    function void set_scan_mode(input bit level);
+      add(STEP_SCAN_MODE, level);
+    endfunction
+
     function void ring_reset_pulse(input int length);
       ring_reset_assert();
       wait_ring(length);
@@ -591,8 +625,24 @@ package swt_top_tb_pkg;
       add(STEP_CHECK_BACKLOG, beats);
     endfunction
 
-    function void check_drops(input int beats);
-      add(STEP_CHECK_DROPS, beats);
+    // beats dropped since the last check, and the pixel of the last one
+    function void check_drops(input int beats, input int pixel = -1);
+      step_t s;
+      s        = blank_step(STEP_CHECK_DROPS);
+      s.count  = beats;
+      s.length = pixel;
+      steps.push_back(s);
+    endfunction
+
+    // packets seen by the sink since the last check, and the pixel beats
+    // ahead of the last closing beat
+    function void check_packets(input int complete, input int closed, input int closed_beats = -1);
+      step_t s;
+      s        = blank_step(STEP_CHECK_PACKETS);
+      s.count  = complete;
+      s.length = closed;
+      s.mode   = closed_beats;
+      steps.push_back(s);
     endfunction
 
     function void check_saturated();
@@ -629,21 +679,24 @@ package swt_top_tb_pkg;
       sink(READY_ALWAYS);
       wait_quiet();
       check_high_water(8);
+      check_packets(3, 0);
       settle();
       reg_expect_model(REG_FIFO);
       status_expect(16'h0000);
 
-      // 33 stalls under continuous input
+      // The 33rd stall under continuous input drops a beat. The rest of that
+      // frame is discarded, so the FIFO has drained by the first read.
       start_stream(2, plain_frame(64, 8));
       wait_cycles(64);
       sink(READY_PERIODIC, 7, 100, 33);
       wait_stalls();
       wait_cycles(8);
-      reg_expect(REG_FIFO, 16'h2020);
+      reg_expect(REG_FIFO, 16'h2000);
       wait_stream();
       sink(READY_ALWAYS);
       wait_quiet();
       check_drops(1);
+      check_packets(1, 1);
       status_expect(16'h0001 << ST_OVERFLOW);
       reg_expect(REG_FIFO, 16'h2000);
 
@@ -744,6 +797,7 @@ package swt_top_tb_pkg;
     endfunction
 
     function void plan_commit();
+      frame_options_t options;
       bring_up();
 
       // new RECIP and GAIN from the next frame of a continuous stream
@@ -783,6 +837,23 @@ package swt_top_tb_pkg;
       wait_quiet();
       wait_commit_done();
       status_expect(16'h0000);
+
+      // D and L change and N stays at 512, in a continuous stream
+      start_stream(-1, plain_frame(64, 8));
+      wait_frames(2);
+      write_config(make_config(128, 4, 16'h1800, 4'd5));
+      options      = plain_frame(128, 4);
+      options.mark = 1;
+      start_stream(-1, options);
+      commit_at_mark();
+      wait_commit_done();
+      wait_frames(3);
+      stop_stream();
+      wait_quiet();
+      check_packets(-1, 0);
+      status_expect(16'h0000);
+      reg_expect(REG_ACT_DEPTH, 16'd128);
+      reg_expect(REG_ACT_LINES, 16'd4);
     endfunction
 
     function void plan_resets();
@@ -1228,6 +1299,8 @@ package swt_top_tb_pkg;
       // Extreme RECIP and GAIN over lines of large and small axial phase of
       // either sign. Every fourth frame is cut short, so that the frame after
       // it starts a session and the one after that gives the increment alone.
+      // The stream has no gaps, so each closing beat adds a beat of backlog
+      // and the FIFO overflows once over the run.
       // RECIP 0x1A94 puts phi_a RECIP four below a multiple of 256 for
       // phi_a = -237, the angle of a small negative axial phase, where the
       // floor of u decides m.
@@ -1261,7 +1334,7 @@ package swt_top_tb_pkg;
       start_stream(12, sweep);
       wait_stream();
       wait_quiet();
-      status_expect((16'h0001 << ST_SAT) | (16'h0001 << ST_SHORT));
+      status_expect((16'h0001 << ST_SAT) | (16'h0001 << ST_SHORT) | (16'h0001 << ST_OVERFLOW));
     endfunction
 
     function void plan_core_reset();
@@ -1351,6 +1424,21 @@ package swt_top_tb_pkg;
       wait_quiet();
       settle();
       reg_expect(REG_STATUS, 16'h0000, ~(16'h0001 << ST_OVERFLOW));
+
+      // The same pulse with scan_mode high. The reset synchronizers are
+      // bypassed, so the core leaves reset before the next edge, and a valid
+      // bit that the reset missed would reach one lane alone as LOCKSTEP.
+      set_scan_mode(1'b1);
+      start_stream(-1, plain_frame(64, 8));
+      wait_frames(1);
+      wait_cycles(300);
+      core_reset_glitch(3.0);
+      wait_frames(2);
+      stop_stream();
+      wait_quiet();
+      set_scan_mode(1'b0);
+      settle();
+      status_expect(16'h0000);
     endfunction
 
     function void plan_ring_reset();
@@ -1425,6 +1513,110 @@ package swt_top_tb_pkg;
       wait_stream();
       sink(READY_ALWAYS);
       wait_quiet();
+    endfunction
+
+    function void plan_packets();
+      frame_options_t cut;
+      frame_options_t cut_again;
+      bring_up();
+
+      // frame cut short after 300 samples
+      cut       = plain_frame(64, 8);
+      cut.count = 300;
+      queue_frame(cut);
+      start_stream(1, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      check_packets(1, 1, 300);
+      status_expect(16'h0001 << ST_SHORT);
+      reg_expect(REG_FIFO, 16'h0100);
+
+      // axis_tready low for 40 cycles in mid-frame
+      clear_status();
+      start_stream(2, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(200, 40);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(1, 232);
+      check_packets(1, 1, 232);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // low window over pixel N - 1, drop early in the next frame
+      clear_status();
+      start_stream(3, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(492, 40);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(1, 12);
+      check_packets(2, 1, 12);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // Pixel N - 1 itself is dropped. The FIFO stays full under continuous
+      // input, so the closing beat ahead of the marked pixel-0 beat costs the
+      // next frame its pixel 32.
+      clear_status();
+      start_stream(3, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(479, 33);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(2, 32);
+      check_packets(1, 2, 32);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // pixel-0 beat dropped with no packet open, its frame lost whole
+      clear_status();
+      start_stream(3, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(480, 40);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(1, 0);
+      check_packets(2, 0);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // The closing beat in place of pixel N - 1 finds the FIFO full, and the
+      // next pixel-0 beat carries the mark, again at the cost of pixel 32.
+      clear_status();
+      start_stream(3, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(472, 40);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(2, 32);
+      check_packets(1, 2, 32);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
+      // A marked pixel-0 beat is dropped, and its mark moves to the next
+      // pixel-0 beat admitted.
+      clear_status();
+      cut_again       = plain_frame(64, 8);
+      cut_again.count = 200;
+      queue_frame(cut);
+      queue_frame(cut_again);
+      start_stream(1, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(268, 33);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(1, 0);
+      check_packets(1, 1, 300);
+      status_expect((16'h0001 << ST_OVERFLOW) | (16'h0001 << ST_SHORT));
+      reg_expect(REG_FIFO, 16'h2000);
+      reg_expect(REG_CTRL, 16'h0001);
     endfunction
 
     function void plan_silent();
