@@ -22,9 +22,12 @@ TOP_CORES     := 6
 SIGNOFF_CORES := 8
 
 .PHONY: all kit ci ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
-        check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-abstract lane-early \
+        check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route \
+        lane-final lane-abstract lane-early top-cts top-grt top-route top-final \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
-        top-early-synth top-function pictures
+        top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
+        signoff lane-signoff top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
+        fourstate-selftest
 
 all: lane-place
 
@@ -83,18 +86,48 @@ lane-place: lane-gpl
 	    $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/lib/timing_report.tcl
 	head -20 $(LANE_REPORTS)/place_timing.txt
 
-lane-abstract: lane-place
-	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/lane-place -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
+lane-cts: lane-place
+	$(STAGE_RUN) $(STAMPS)/lane-cts -i $(STAMPS)/lane-place $(LANE_FLOW) \
+	    -i flow/swt_lane/clock_banks.tcl -i flow/swt_lane/clock.tcl \
+	    -o $(LANE_RESULTS)/4_cts.odb -- \
+	    $(LANE_ORFS) do-cts
+
+lane-grt: lane-cts
+	$(STAGE_RUN) $(STAMPS)/lane-grt -i $(STAMPS)/lane-cts $(LANE_FLOW) \
+	    -o $(LANE_RESULTS)/5_1_grt.odb -- \
+	    $(LANE_ORFS) do-5_1_grt
+
+lane-route: lane-grt
+	$(STAGE_RUN) $(STAMPS)/lane-route -i $(STAMPS)/lane-grt $(LANE_FLOW) \
+	    -o $(LANE_RESULTS)/5_route.odb -- \
+	    $(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+lane-final: lane-route
+	$(STAGE_RUN) $(STAMPS)/lane-final -i $(STAMPS)/lane-route $(LANE_FLOW) \
+	    -o $(LANE_RESULTS)/6_final.odb -o $(LANE_RESULTS)/6_final.gds -o $(LANE_RESULTS)/6_final.v -- \
+	    $(LANE_ORFS) do-finish do-gds
+
+lane-abstract: lane-final
+	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/lane-final -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
 	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
-	    $(MAKE) --no-print-directory lane-views
+	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final
+
+# Views of the globally placed lane, enough for the top's synthesis in CI
+lane-abstract-placed: lane-gpl
+	$(STAGE_RUN) $(STAMPS)/lane-abstract-placed -i $(STAMPS)/lane-gpl -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
+	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
+	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_3_place_gp
 
 # One session for each corner, so that no view takes another corner's delays
 .PHONY: lane-views
+LANE_VIEW_SOURCE ?= 3_place
+
 lane-views:
 	mkdir -p $(LANE_REPORTS)/views
 	for corner in slow typ fast; do \
 	    libs=$$($(LANE_ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p"); \
-	    env DESIGN_ODB=$(LANE_RESULTS)/3_place.odb SWT_SDC=constraints/swt_lane.sdc SWT_CORNER=$$corner \
+	    env DESIGN_ODB=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb SWT_SDC=constraints/swt_lane.sdc SWT_CORNER=$$corner \
+	        $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),SPEF=$(LANE_RESULTS)/6_final.spef) \
 	        LIBS="$$libs" VIEWS=$(LANE_REPORTS)/views \
 	        $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/swt_lane/abstract.tcl \
 	        2>&1 | tee $(LANE_REPORTS)/views/abstract_$$corner.log; \
@@ -155,6 +188,26 @@ top-place: top-gpl
 	    REPORT=$(TOP_REPORTS)/place_timing.txt \
 	    $(OPENROAD) -no_init -exit -threads $(TOP_CORES) flow/lib/timing_report.tcl
 	head -20 $(TOP_REPORTS)/place_timing.txt
+
+top-cts: top-place
+	$(STAGE_RUN) $(STAMPS)/top-cts -i $(STAMPS)/top-place $(TOP_FLOW) -i flow/swt_top/clock.tcl \
+	    -o $(TOP_RESULTS)/4_cts.odb -- \
+	    $(TOP_ORFS) do-cts
+
+top-grt: top-cts
+	$(STAGE_RUN) $(STAMPS)/top-grt -i $(STAMPS)/top-cts $(TOP_FLOW) -i flow/swt_top/antenna.tcl \
+	    -o $(TOP_RESULTS)/5_1_grt.odb -- \
+	    $(TOP_ORFS) do-5_1_grt
+
+top-route: top-grt
+	$(STAGE_RUN) $(STAMPS)/top-route -i $(STAMPS)/top-grt $(TOP_FLOW) \
+	    -o $(TOP_RESULTS)/5_route.odb -- \
+	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route lane-final
+	$(STAGE_RUN) $(STAMPS)/top-final -i $(STAMPS)/top-route -i $(STAMPS)/lane-final $(TOP_FLOW) \
+	    -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.v -- \
+	    $(TOP_ORFS) do-finish do-gds
 
 top-early: top-place
 	signoff run -j $(TOP_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top.early
@@ -228,33 +281,59 @@ top-early-synth: top-synth
 # is counted as failed without being run.
 CI_LOGS  := build/ci
 CI_STEPS := lane-function top-function check-kit lane-gpl ci-floorplan:lane-gpl ci-placed:lane-gpl \
-            check-floorplan-selftest:lane-gpl lane-early-gpl:lane-gpl top-synth:lane-gpl top-early-synth:top-synth
+            check-floorplan-selftest:lane-gpl lane-early-gpl:lane-gpl ci-top-synth:lane-gpl \
+            ci-top-early-synth:ci-top-synth
+
+# The top's synthesis in CI takes the views of the globally placed lane
+ci-top-synth: lane-abstract-placed
+	$(MAKE) --no-print-directory -o lane-abstract top-synth
+
+ci-top-early-synth:
+	$(MAKE) --no-print-directory -o lane-abstract top-early-synth
 
 ci:
-	mkdir -p $(CI_LOGS)
-	@passed=0; failed=0; broken=; table=; \
-	for entry in $(CI_STEPS); do \
-	    step=$${entry%:*}; \
-	    needed=$${entry#*:}; \
-	    [ "$$needed" != "$$entry" ] || needed=; \
-	    start=$$(date +%s); \
-	    if [ -n "$$needed" ] && [[ " $$broken " == *" $$needed "* ]]; then \
-	        outcome="not run, $$needed failed"; \
-	    elif $(MAKE) --no-print-directory $$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
-	        outcome=; \
-	    else \
-	        outcome="log $(CI_LOGS)/$$step.log"; \
-	    fi; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    if [ -z "$$outcome" ]; then \
-	        passed=$$((passed + 1)); \
-	        table+=$$(printf '%-5s %-25s %5d s' PASS $$step $$seconds)$$'\n'; \
-	    else \
-	        failed=$$((failed + 1)); \
-	        broken+=" $$step"; \
-	        table+=$$(printf '%-5s %-25s %5d s  %s' FAIL $$step $$seconds "$$outcome")$$'\n'; \
-	    fi; \
-	done; \
-	printf '\n%s' "$$table"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed = 0 ]
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_LOGS) $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels from a clean checkout, with the project's own checks
+# ----------------------------------------------------------------------------
+SIGNOFF_LOGS  := build/signoff/logs
+SIGNOFF_STEPS := lane-signoff top-signoff flat-timing:top-signoff level-figures:top-signoff scan-shift \
+                 fourstate
+
+lane-signoff: lane-final
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --out build/signoff/swt_lane
+
+top-signoff: top-final
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --out build/signoff/swt_top
+
+flat-timing:
+	scripts/flat_timing.sh build/signoff/swt_lane build/signoff/swt_top build/signoff/flat
+
+level-figures:
+	$(PYTHON) scripts/level_figures.py build/signoff/swt_lane/report.json build/signoff/swt_top/report.json
+
+signoff:
+	MAKE="$(MAKE)" scripts/run_steps.sh $(SIGNOFF_LOGS) $(SIGNOFF_STEPS)
+
+# Scan flush through every chain of the final netlists, and the four-state
+# reset simulation of the RTL
+SIMS := build/sims
+
+scan-shift:
+	scripts/scan_shift.py $(LANE_RESULTS)/6_final.v --out $(SIMS)/scan_shift/swt_lane
+	scripts/scan_shift.py $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v --out $(SIMS)/scan_shift/swt_top
+
+fourstate: kit
+	scripts/fourstate.sh --out $(SIMS)/fourstate
+
+# Each of the project's own checks fails on its planted faults
+$(SIMS)/netlists/swt_lane_3_place.v: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	env DESIGN_ODB=$< NETLIST=$@ $(OPENROAD) -no_init -exit -threads 1 tests/scan_shift/write_netlist.tcl
+
+scan-shift-selftest: $(SIMS)/netlists/swt_lane_3_place.v
+	tests/scan_shift/faults.sh $<
+
+fourstate-selftest: kit
+	tests/fourstate/faults.sh

@@ -157,16 +157,23 @@ stay in lockstep.
 The top's ports lie on two edges, as follows. The I/Q pins are listed from
 west to east.
 
-=====  ==================================  ==================================================
-Edge   Ports                               Position
-=====  ==================================  ==================================================
-south  ``iq3_*``                           foot of the west column
-south  ``iq0_*``                           under the west end of ``u_lane0``
-south  ``clk``, ``rst_n``                  at the channel between ``u_lane0`` and ``u_lane1``
-south  ``iq1_*``                           under the west end of ``u_lane1``
-south  ``iq2_*``                           under the west end of ``u_lane2``
-west   ``axis_*``, ``ring_*``, ``scan_*``  south end, beside the output merge
-=====  ==================================  ==================================================
+=====  ==========================================  ==================================================
+Edge   Ports                                       Position
+=====  ==========================================  ==================================================
+south  ``iq3_*``                                   foot of the west column
+south  ``iq0_*``                                   under the west end of ``u_lane0``
+south  ``clk``, ``rst_n``                          at the channel between ``u_lane0`` and ``u_lane1``
+south  ``iq1_*``                                   under the west end of ``u_lane1``
+south  ``iq2_*``                                   under the west end of ``u_lane2``
+south  ``scan_in[11:0]``, ``scan_out[11:0]``       under the west end of lane K, east of ``iqK_*``
+west   ``scan_in[15:12]``, ``scan_out[15:12]``     beside the west end of ``u_lane3``
+west   ``axis_*``, ``ring_*``                      south end, beside the output merge
+west   ``scan_en``, ``scan_mode``                  south end, beside the output merge
+west   ``scan_in[19:16]``, ``scan_out[19:16]``     south end, beside the output merge
+=====  ==========================================  ==================================================
+
+Scan ports of lane K carry bits 4K to 4K + 3 and sit beside the lane's own
+pins, so that no chain input crosses an arm of the L.
 
 2.4 Size
 --------

@@ -7,7 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-MERGE_DENSITY = 0.60
+# The strip is sized for half the region, so that the clock tree, hold buffers
+# and repairs still place under the 0.60 of DR-6
+MERGE_DENSITY = 0.50
 ROW_HEIGHT = 3.78
 MARGIN_X, MARGIN_Y = 0.48, ROW_HEIGHT
 

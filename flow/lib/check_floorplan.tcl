@@ -322,11 +322,34 @@ if {$level eq "swt_top"} {
         }
         verdict [expr {![llength $wrong]}] pins_clock "clk and rst_n in the u_lane0 to u_lane1 channel, wrong: $wrong"
 
-        # Stream, ring and scan ports on the west edge beside the merge
+        # Each lane's scan ports beside its west edge: lanes 0 to 2 on the
+        # south edge within their foot, u_lane3 on the west edge beside it
         set wrong {}
         set count 0
         foreach bterm [signal_bterms] {
-            if {![regexp {^(axis_|ring_in|ring_out|scan_)} [$bterm getName]]} continue
+            if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction bit] || $bit >= 16} continue
+            incr count
+            set lane [expr {$bit / 4}]
+            lassign [dict get $::swt(lane_origin) u_lane$lane] x y
+            set box [pin_box $bterm]
+            if {$box eq {}} {
+                lappend wrong [$bterm getName]
+            } elseif {$lane < 3} {
+                if {[pin_edge $bterm] ne "south" || [lindex $box 0] < $x || [lindex $box 2] > $x + $::swt(lane_width) / 4} {
+                    lappend wrong [$bterm getName]
+                }
+            } elseif {[pin_edge $bterm] ne "west" || [lindex $box 1] < $y || [lindex $box 3] > $y + $::swt(lane_height)} {
+                lappend wrong [$bterm getName]
+            }
+        }
+        verdict [expr {$count == 32 && ![llength $wrong]}] pins_scan_lanes "$count lane scan pins, [llength $wrong] away from their lane [lrange $wrong 0 4]"
+
+        # Stream, ring and the top's own scan ports on the west edge beside the merge
+        set wrong {}
+        set count 0
+        foreach bterm [signal_bterms] {
+            set name [$bterm getName]
+            if {![regexp {^(axis_|ring_in|ring_out|scan_en|scan_mode|scan_in\[1[6-9]\]|scan_out\[1[6-9]\])} $name]} continue
             incr count
             set box [pin_box $bterm]
             if {$box eq {} || [pin_edge $bterm] ne "west" || [lindex $box 3] > $::swt(strip)} { lappend wrong [$bterm getName] }

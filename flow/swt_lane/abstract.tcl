@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl  Timing view and LEF of the placed lane, one corner a session
+# abstract.tcl  Timing view and LEF of the lane, one corner a session
 # ----------------------------------------------------------------------------
 set corner $::env(SWT_CORNER)
 set views  $::env(VIEWS)
@@ -8,9 +8,16 @@ foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DESIGN_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+# A routed lane is timed on its extracted parasitics and built tree
 set ::env(SWT_VIEW) 1
-read_sdc $::env(SWT_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SWT_SDC)
+    read_spef $::env(SPEF)
+} else {
+    read_sdc $::env(SWT_SDC)
+    estimate_parasitics -placement
+}
 
 # The view carries the lane's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]

@@ -74,14 +74,28 @@ export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The banks' clock pins leave the tree builder and get an early branch of
+# their own after it (DR-9), see clock.tcl.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
+export PRE_CTS_TCL            = $(SWT_BLOCK)/clock_banks.tcl
 export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER              = Metal2
+export MAX_ROUTING_LAYER              = Metal5
+export MAX_REPAIR_ANTENNAS_ITER_GRT   = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT   = 5
+export DETAILED_ROUTE_END_ITERATION   = 64
+export SKIP_REPORT_METRICS            = 1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Decap cells break rule M1.b of the kit's deck, so the rows take fill only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

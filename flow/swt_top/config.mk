@@ -86,14 +86,30 @@ export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The tree builder reads each lane's insertion delay from its timing view and
+# balances the top's registers to it.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.05
 export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+export MIN_ROUTING_LAYER            = Metal2
+export MAX_ROUTING_LAYER            = Metal5
+export PRE_GLOBAL_ROUTE_TCL         = $(SWT_BLOCK)/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+export SKIP_REPORT_METRICS          = 1
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Decap cells break rule M1.b of the kit's deck, so the rows take fill only.
+# The lane's GDS already holds its banks.
+export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/base/6_final.gds

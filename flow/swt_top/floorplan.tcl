@@ -66,8 +66,18 @@ foreach lane {0 1 2} {
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
     -region bottom:[expr {$lane1_x - $::swt(channel) + 5}]-[expr {$lane1_x - 5}]
 
-# Stream, ring and scan ports on the west edge beside the merge
-set_io_pin_constraint -pin_names [get_ports {axis_* ring_* scan_*}] -region left:5-[expr {$::swt(strip) - 5}]
+# Each lane's scan ports beside its own west edge, where the lane has its
+# pins, so that a chain input crosses no arm of the L
+foreach lane {0 1 2} {
+    set x [lindex [dict get $::swt(lane_origin) u_lane$lane] 0]
+    set_io_pin_constraint -pin_names [swt_scan_ports [swt_lane_scan_bits $lane]] -region bottom:[expr {$x + 230}]-[expr {$x + 330}]
+}
+set y [lindex [dict get $::swt(lane_origin) u_lane3] 1]
+set_io_pin_constraint -pin_names [swt_scan_ports [swt_lane_scan_bits 3]] -region left:[expr {$y + 10}]-[expr {$y + 110}]
+
+# Stream, ring and the top's own scan ports on the west edge beside the merge
+set west [concat [get_ports {axis_* ring_* scan_en scan_mode}] [swt_scan_ports {16 17 18 19}]]
+set_io_pin_constraint -pin_names $west -region left:5-[expr {$::swt(strip) - 5}]
 
 # Scan cells, before the power grid
 swt_scan_replace

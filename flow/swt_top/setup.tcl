@@ -30,3 +30,16 @@ set ::swt(keepout_y) [expr {$::swt(strip) + $::swt(lane_height) + $::swt(margin)
 # Scan chains by clock domain, one scan_in/scan_out index each
 set ::swt(chains)       {clk {16 17 18} ring_clk {19}}
 set ::swt(scan_enable)  scan_en
+
+# Scan ports of the given chain indices, inputs and outputs
+proc swt_scan_ports {bits} {
+    set names {}
+    foreach bit $bits {
+        lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+    return [get_ports $names]
+}
+
+proc swt_lane_scan_bits {lane} {
+    return [list [expr {4 * $lane}] [expr {4 * $lane + 1}] [expr {4 * $lane + 2}] [expr {4 * $lane + 3}]]
+}

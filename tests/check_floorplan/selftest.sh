@@ -9,8 +9,7 @@ results=build/flow/results/ihp-sg13g2/swt_lane/base
 work=build/flow/check_floorplan
 mkdir -p "$work"
 rm -f "$work"/clean_*.log
-passed=0
-failed=0
+source tests/verdict.sh
 
 for file in $results/2_floorplan.odb $results/3_3_place_gp.odb; do
     [ -f "$file" ] || { echo "FAIL  setup  $file is missing (make lane-gpl first)"; echo "0 passed, 1 failed"; exit 1; }
@@ -20,17 +19,6 @@ check() {
     local script=$1 odb=$2 stage=$3 config=$4 log=$5
     env DESIGN_ODB="$odb" LEVEL=swt_lane STAGE="$stage" CONFIG="$config" REPORTS="${log%.log}.grid" \
         openroad -no_init -exit -threads 1 flow/lib/check_$script.tcl > "$log" 2>&1
-}
-
-verdict() {
-    local ok=$1 name=$2 detail=$3
-    if [ "$ok" = 1 ]; then
-        passed=$((passed + 1))
-        echo "PASS  $name  $detail"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $name  $detail"
-    fi
 }
 
 # Each fault must fail its own check, with a line that the clean database does not give

@@ -17,7 +17,7 @@ elaborate() {
     shift 2
     make --no-print-directory -f "${FLOW_HOME:?}/Makefile" \
         DESIGN_CONFIG="$PWD/flow/swt_lane/config.mk" WORK_HOME="$work/$name" NUM_CORES=1 \
-        DESIGN_NAME=kit_probe VERILOG_FILES="$PWD/tests/check_kit/$rtl" YOSYS_FLAGS= "$@" \
+        DESIGN_NAME=kit_probe VERILOG_FILES="$PWD/tests/cases/check_kit/$rtl" YOSYS_FLAGS= "$@" \
         do-yosys-canonicalize > "$work/$name.log" 2>&1
 }
 
