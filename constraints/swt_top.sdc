@@ -2,8 +2,7 @@
 # swt_top.sdc  Timing constraints of the top level
 # ----------------------------------------------------------------------------
 # SIGNOFF_MODE selects func or shift. The implementation flow leaves it unset
-# and times func with scan_en and scan_mode free, so that shift paths get
-# hold repair too.
+# and times func.
 source /opt/signoff/sdc.tcl
 
 set top_mode flow
@@ -26,11 +25,15 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# scan_en and scan_mode are held in each sign-off mode and left free in the flow.
-if {$top_mode eq "func"} {
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
-} elseif {$shift} {
+# scan_en and scan_mode are held in each sign-off mode, and at 0 in the flow.
+# Both are static in either mode, and timed as data they would load every scan
+# and reset-bypass pin with paths that exist in no mode, some of them into
+# the ring domain. The scan cells' SCD checks carry no condition, so shift
+# paths still get hold repair.
+if {$shift} {
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
+} else {
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 # ----------------------------------------------------------------------------
@@ -51,7 +54,7 @@ for {set bit 0} {$bit < 19} {incr bit} {
     lappend core_scan_out "scan_out\[$bit\]"
 }
 set iq_inputs    [get_ports {iq0_* iq1_* iq2_* iq3_*}]
-set core_inputs  [get_ports [concat axis_tready $core_scan_in [expr {$top_mode eq "flow" ? {scan_en scan_mode} : {}}]]]
+set core_inputs  [get_ports [concat axis_tready $core_scan_in]]
 set core_outputs [get_ports [concat axis_tdata* axis_tvalid axis_tuser axis_tlast $core_scan_out]]
 
 set_input_delay  {*}$core -max [expr {$shift ? 16.0 : 3.0}]  $iq_inputs

@@ -192,28 +192,41 @@ the east and north edges and towards the keep-out, and the strip height
    y(u_lane3) = h_strip + H + c                 = 1,270 um
    keep-out   from x = w_col + W + m = 1,586 um and y = h_strip + H + m = 1,250 um
 
-The strip height is set from trial synthesis so that the merge region places
-at 60 % or less (DR-6):
+The strip height is set from synthesis so that the merge region starts at
+50 % or less, which leaves room for the clock tree, the hold buffers and the
+repairs under the 60 % of DR-6:
 
 .. code-block:: text
 
-   h_strip >= A_region / (0.60 x 2,400 um)
+   h_strip >= A_region / (0.50 x 2,400 um)
 
-With the merge and ring alone at about 230,000 um² (est.) this gives 160 um.
-The plan's 200 um (est.) places them at 48 % and leaves room for the ``iq0``
-and ``iq3`` input registers and sequencer channels that share the region.
-
-The figures derived from trial synthesis (``make top-outline``) replace the
+The figures derived from the frozen RTL (``make top-outline``) replace the
 estimates above. The merge, ring, configuration and reset logic take
-230,808 um², which gives a strip of 43 rows plus one clear row and a margin,
-170.10 um. With the lane die of 1,466.88 x 997.92 um the top is as follows.
+236,128 um², which gives a strip of 53 rows plus one clear row and a margin,
+207.90 um. With the lane die of 1,466.88 x 997.92 um the top is as follows.
 
 .. code-block:: text
 
    X          = 100 + 3 x 1,466.88 + 2 x 40 + 20 = 4,600.64 um
-   Y          = 170.10 + 2 x 997.92 + 40 + 20    = 2,225.94 um
-   keep-out   x 1,586.88 to 4,600.64, y 1,188.02 to 2,225.94 um
-   merge region density 0.587 placed (limit 0.60)
+   Y          = 207.90 + 2 x 997.92 + 40 + 20    = 2,263.74 um
+   keep-out   x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74 um
+   long arm   4,600.64 x 1,225.82 um (strip, three lanes, margin)
+   short arm  1,586.88 x 1,037.92 um (column, u_lane3, channel)
+   merge region density 0.491 at synthesis (limit 0.60)
+
+2.5 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen, and with it both outlines. Sign-off holds each level's die
+to them as goals.
+
+==========  =====================================  ==================================
+Level       Die (um)                               Core (um)
+==========  =====================================  ==================================
+swt_lane    1,466.88 x 997.92                      1,465.92 x 990.36, 52.1 % at start
+swt_top     4,600.64 x 2,263.74, L with the        4,599.68 x 2,256.18
+            keep-out above
+==========  =====================================  ==================================
 
 3. Clock trees
 ==============

@@ -60,3 +60,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# ------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 1466.88
+max    = 1466.88
+
+[[goal]]
+figure = "die_height_um"
+min    = 997.92
+max    = 997.92

@@ -87,12 +87,16 @@ export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # The tree builder reads each lane's insertion delay from its timing view and
-# balances the top's registers to it.
+# balances the top's registers to it. Buffers every 250 um keep the gated
+# trees of the merge's FIFO entries shallow, so that their clock gates see the
+# clock late enough for an enable that follows axis_tready (100 um gave
+# -0.58 ns at the gates after the tree, 250 um -0.28 ns).
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
+export PRE_CTS_TCL            = $(SWT_BLOCK)/clock_trunk.tcl
 export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 
 # ----------------------------------------------------------------------------
