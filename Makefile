@@ -27,7 +27,7 @@ SIGNOFF_CORES := 8
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
         signoff lane-signoff top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
-        fourstate-selftest
+        fourstate-selftest lane-eco top-eco eco
 
 all: lane-place
 
@@ -107,27 +107,30 @@ lane-final: lane-route
 	    -o $(LANE_RESULTS)/6_final.odb -o $(LANE_RESULTS)/6_final.gds -o $(LANE_RESULTS)/6_final.v -- \
 	    $(LANE_ORFS) do-finish do-gds
 
-lane-abstract: lane-final
-	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/lane-final -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
+lane-eco: lane-final
+	$(MAKE) --no-print-directory eco LEVEL=swt_lane
+
+lane-abstract: lane-eco
+	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/swt_lane-eco -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
 	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
-	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=6_final
+	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=eco/6_final
 
 # Views of the globally placed lane, enough for the top's synthesis in CI
 lane-abstract-placed: lane-gpl
 	$(STAGE_RUN) $(STAMPS)/lane-abstract-placed -i $(STAMPS)/lane-gpl -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
 	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
-	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=3_3_place_gp
+	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=base/3_3_place_gp
 
 # One session for each corner, so that no view takes another corner's delays
 .PHONY: lane-views
-LANE_VIEW_SOURCE ?= 3_place
+LANE_VIEW_SOURCE ?= base/3_place
 
 lane-views:
 	mkdir -p $(LANE_REPORTS)/views
 	for corner in slow typ fast; do \
 	    libs=$$($(LANE_ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p"); \
-	    env DESIGN_ODB=$(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb SWT_SDC=constraints/swt_lane.sdc SWT_CORNER=$$corner \
-	        $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),SPEF=$(LANE_RESULTS)/6_final.spef) \
+	    env DESIGN_ODB=$(LANE_RESULTS)/../$(LANE_VIEW_SOURCE).odb SWT_SDC=constraints/swt_lane.sdc SWT_CORNER=$$corner \
+	        $(if $(filter %6_final,$(LANE_VIEW_SOURCE)),SPEF=$(LANE_RESULTS)/../$(LANE_VIEW_SOURCE).spef) \
 	        LIBS="$$libs" VIEWS=$(LANE_REPORTS)/views \
 	        $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/swt_lane/abstract.tcl \
 	        2>&1 | tee $(LANE_REPORTS)/views/abstract_$$corner.log; \
@@ -174,6 +177,7 @@ top-floorplan: top-outline
 
 top-gpl: top-floorplan
 	$(STAGE_RUN) $(STAMPS)/top-gpl -i $(STAMPS)/top-floorplan $(TOP_FLOW) -i flow/swt_top/scan.tcl \
+	    -i flow/swt_top/broadcast.tcl -i flow/swt_top/place.tcl \
 	    -o $(TOP_RESULTS)/3_3_place_gp.odb -- \
 	    $(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -191,6 +195,7 @@ top-place: top-gpl
 
 top-cts: top-place
 	$(STAGE_RUN) $(STAMPS)/top-cts -i $(STAMPS)/top-place $(TOP_FLOW) -i flow/swt_top/clock.tcl \
+	    -i flow/swt_top/clock_trunk.tcl \
 	    -o $(TOP_RESULTS)/4_cts.odb -- \
 	    $(TOP_ORFS) do-cts
 
@@ -204,10 +209,38 @@ top-route: top-grt
 	    -o $(TOP_RESULTS)/5_route.odb -- \
 	    $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final: top-route lane-final
-	$(STAGE_RUN) $(STAMPS)/top-final -i $(STAMPS)/top-route -i $(STAMPS)/lane-final $(TOP_FLOW) \
+top-final: top-route lane-eco
+	$(STAGE_RUN) $(STAMPS)/top-final -i $(STAMPS)/top-route -i $(STAMPS)/swt_lane-eco $(TOP_FLOW) \
 	    -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.v -- \
 	    $(TOP_ORFS) do-finish do-gds
+
+top-eco: top-final
+	$(MAKE) --no-print-directory eco LEVEL=swt_top
+
+# ----------------------------------------------------------------------------
+# Timing ECO of a routed level, LEVEL = swt_lane or swt_top
+# ----------------------------------------------------------------------------
+# Sign-off's own parasitics of the routed database drive the repair, which
+# writes the flow variant eco; sign-off then reads that variant.
+ECO_ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(ROOT)/$(BUILD) \
+            NUM_CORES=$(LANE_CORES) FLOW_VARIANT=eco
+ECO_BASE  = $(BUILD)/results/ihp-sg13g2/$(LEVEL)/base
+ECO_OUT   = $(BUILD)/results/ihp-sg13g2/$(LEVEL)/eco
+ECO_SPEF  = build/signoff/$(LEVEL).base/parasitics
+
+eco:
+	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-parasitics -i $(ECO_BASE)/6_final.odb \
+	    -o $(ECO_SPEF)/slow_1p08V_125C.spef -o $(ECO_SPEF)/fast_1p32V_m40C.spef -- \
+	    signoff run -j $(SIGNOFF_CORES) signoff/$(LEVEL).toml -D variant=base --only parasitics \
+	        --out build/signoff/$(LEVEL).base
+	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-eco -i $(STAMPS)/$(LEVEL)-parasitics -i flow/lib/eco.tcl \
+	    -i flow/$(LEVEL)/config.mk -o $(ECO_OUT)/6_final.odb -o $(ECO_OUT)/6_final.gds -- \
+	    bash -c 'env ECO_ODB=$(ROOT)/$(ECO_BASE)/6_final.odb \
+	        ECO_SLOW_SPEF=$(ROOT)/$(ECO_SPEF)/slow_1p08V_125C.spef \
+	        ECO_FAST_SPEF=$(ROOT)/$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	        $(ECO_ORFS) RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
+	        $(ECO_ORFS) do-6_report do-gds && cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc'
 
 top-early: top-place
 	signoff run -j $(TOP_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top.early
@@ -301,10 +334,10 @@ SIGNOFF_LOGS  := build/signoff/logs
 SIGNOFF_STEPS := lane-signoff top-signoff flat-timing:top-signoff level-figures:top-signoff scan-shift \
                  fourstate
 
-lane-signoff: lane-final
+lane-signoff: lane-eco
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --out build/signoff/swt_lane
 
-top-signoff: top-final
+top-signoff: top-eco
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --out build/signoff/swt_top
 
 flat-timing:
@@ -321,8 +354,8 @@ signoff:
 SIMS := build/sims
 
 scan-shift:
-	scripts/scan_shift.py $(LANE_RESULTS)/6_final.v --out $(SIMS)/scan_shift/swt_lane
-	scripts/scan_shift.py $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v --out $(SIMS)/scan_shift/swt_top
+	scripts/scan_shift.py $(LANE_RESULTS)/../eco/6_final.v --out $(SIMS)/scan_shift/swt_lane
+	scripts/scan_shift.py $(TOP_RESULTS)/../eco/6_final.v $(LANE_RESULTS)/../eco/6_final.v --out $(SIMS)/scan_shift/swt_top
 
 fourstate: kit
 	scripts/fourstate.sh --out $(SIMS)/fourstate

@@ -25,15 +25,20 @@ set_timing_derate -late  -net_delay  1.05
 # ----------------------------------------------------------------------------
 # Test mode
 # ----------------------------------------------------------------------------
-# scan_en and scan_mode are held in each sign-off mode, and at 0 in the flow.
-# Both are static in either mode, and timed as data they would load every scan
-# and reset-bypass pin with paths that exist in no mode, some of them into
-# the ring domain. The scan cells' SCD checks carry no condition, so shift
-# paths still get hold repair.
+# scan_en and scan_mode are held in each sign-off mode. The flow holds
+# scan_mode at 0 and leaves scan_en free, since repair buffers no net that is
+# held: scan_en reaches about 3,750 pins. Both are static in either mode, so
+# the flow times scan_en from the clock's edge, without the port budget and
+# without hold, to avoid repair on paths that exist in no mode. The scan
+# cells' SCD checks carry no condition, so shift paths still get hold repair.
 if {$shift} {
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
-} else {
+} elseif {$top_mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} else {
+    set_case_analysis 0 [get_ports scan_mode]
+    set_input_delay 0.0 -clock clk [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

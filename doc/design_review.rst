@@ -138,7 +138,8 @@ The findings of the plan's review are listed below.
        buffers on write data and address (Floorplan 3.1).
      - lane clock-tree run, bank hold slack at both corners in sign-off
        timing
-     - fix in specification; open: run not yet made
+     - closed: bank lead 0.999 ns at the slow corner after the tree, and
+       sign-off hold passes at every corner (lane clock tree record)
    * - DR-10
      - minor
      - The platform's TopMetal2 straps (2.2 um wide, 75.6 um pitch) fed only

@@ -140,11 +140,17 @@ The keep-out is empty on every layer.
 ------------------------------
 
 The output merge and the register ring take the south strip from the west edge
-to about x = 2,400 um, with the AXI4-Stream registers at the west edge. The
+to x = 2,400 um, with the AXI4-Stream registers at the west edge. The merge
+is held to that region, because the column above the west pins carries
+``u_lane0``'s and ``u_lane3``'s nets and has no tracks to spare for it. The
 ``iq1`` input registers and sequencer channel 1 form a small region of their
 own at the foot of the channel between ``u_lane0`` and ``u_lane1``. Sequencer
 channels 0 and 2 sit under the west ends of their lanes, and channel 3 at the
 foot of the west column beside the ``iq3`` pins.
+
+A net that reaches several lanes, the configuration bus, gets a buffer of its
+own for each lane at the foot of that lane's column or channel, so that its
+routes run along the strip and never across a lane.
 
 ``u_lane3``'s samples and results travel about 1.3 mm through the west
 column. One transport stage in each direction stands at the middle of the
@@ -256,10 +262,19 @@ clusters and the root.
 3.2 Top
 -------
 
-``clk`` enters on the south edge between ``u_lane0`` and ``u_lane1``. The top's
-tree balances its own registers to the lanes' clock insertion delay, taken
-from their timing views. The ``ring_clk`` tree reaches only the ring domain's
-registers in the south strip.
+``clk`` enters on the south edge between ``u_lane0`` and ``u_lane1``. The top
+has rows only in the strip, the column and the channels, so its clock runs
+as a trunk through them. From a root at the ``clk`` pin, one branch runs
+along the strip, and up the column or a channel where needed, to a tap in
+each region of top logic (the west, middle and east strip and the column),
+and one to a tap beside each lane's clock pin. The branches have a repeater
+every 400 um. The tree builder makes the trees below the taps and the clock
+gates only. Delay cells ahead of the early taps then balance each region's
+mean register arrival against each lane's pin arrival plus the lane's own
+insertion delay from its timing view, to within 0.25 ns at the slow corner.
+
+The ``ring_clk`` tree reaches only the ring domain's registers in the south
+strip.
 
 4. Power grid
 =============

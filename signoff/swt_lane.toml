@@ -5,10 +5,15 @@
 include = "signoff/swt_lane.limits.toml"
 design  = "designs/swt_lane.json"
 
+# The routed database after the timing ECO; variant = "base" names the one
+# before it, whose parasitics the ECO reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/swt_lane/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/swt_lane/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/swt_lane/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/swt_lane/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/swt_lane/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------
 # Modes

@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl  Timing repair on a routed database
 # ----------------------------------------------------------------------------
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set results  $::env(RESULTS_DIR)
-set reports  [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : $results}]
-file mkdir $results $reports
-
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -28,8 +23,19 @@ proc report_slack {stage} {
 }
 
 # ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Decap cells break rule M1.b of the kit's deck. The list is checked here,
+# ahead of the long steps.
+set fill $::env(FILL_CELLS)
+if {[lsearch -glob $fill *decap*] >= 0} {
+    error "FILL_CELLS holds decap cells ($fill), which break rule M1.b"
+}
+
+# ----------------------------------------------------------------------------
 # Corners and libraries
 # ----------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -48,20 +54,6 @@ read_sdc $::env(SWT_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# Placement estimates of every net come first, to be compared with the
-# extracted values that replace them.
-estimate_parasitics -placement
-set nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
-    set sta_net [sta::find_net [$net getName]]
-    set estimate [$sta_net wire_capacitance [sta::find_scene slow] max]
-    if {$estimate >= 1e-15} { dict set nets $sta_net $estimate }
-}
-
 # A SPEF of another level would leave most nets bare without an error
 foreach corner {slow fast} {
     set spef $::env(ECO_[string toupper $corner]_SPEF)
@@ -72,22 +64,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
-# Changed nets lose their extracted values and are estimated again. Their
-# wire capacitance is scaled to the upper quartile of extracted over estimated
-# capacitance at the slow corner and to the lower quartile at the fast one, so
-# that most changed nets come out pessimistic for setup and for hold.
-foreach {corner quantile} {slow 0.75 fast 0.25} {
-    set scene [sta::find_scene $corner]
-    set ratios [lsort -real [dict values [dict map {sta_net estimate} $nets {
-        expr {[$sta_net wire_capacitance $scene max] / $estimate}
-    }]]]
-    set scale [lindex $ratios [expr {int($quantile * ([llength $ratios] - 1))}]]
-    set resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * [sta::distance_ui_sta 1.0]}]]
-    set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * [sta::distance_ui_sta 1.0]}]]
-    set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
-    puts [format "eco estimate %-4s wire capacitance x %.3f (%d nets)" $corner $scale [llength $ratios]]
-}
-
 report_slack before
 
 # ----------------------------------------------------------------------------
@@ -95,6 +71,7 @@ report_slack before
 # ----------------------------------------------------------------------------
 remove_fillers
 
+# Cells and nets before the repair
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
@@ -113,13 +90,57 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 global_route -start_incremental
 
+# Setup, then hold
 set footprint [expr {[env_or MATCH_CELL_FOOTPRINT 0] ? "-match_cell_footprint" : ""}]
 set setup_margin [env_or ECO_SETUP_MARGIN 0.03]
 set hold_margin  [env_or ECO_HOLD_MARGIN 0.03]
-# Buffering builds its trees from the global routes, which the guides of a
-# routed database restore only in part (RSZ-0074), so setup is mended by
-# sizing and pin swaps.
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning {*}$footprint -verbose
+# On a routed database the repair builds its buffer trees from routes that
+# reach only one pin (RSZ-0074), so setup is mended by sizing and pin swaps
+# alone. Sizing is judged on the extracted wires and goes first. A swapped pin
+# leaves its nets to estimates, which read up to 45 ps better than extraction
+# on the lane.
+set moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
+
+# Useful skew first, while every slack is still read from extracted wires: a
+# capture flop short of the margin whose own outputs and data-input hold have
+# room gets one buffer ahead of its clock pin. Sizing and swaps then judge
+# changed nets on estimates, which read up to 60 ps better than sign-off.
+set skew_cell [env_or ECO_SKEW_CELL sg13g2_buf_2]
+set skew_room [env_or ECO_SKEW_ROOM 0.25]
+set skewed 0
+# A later search frees the path ends of an earlier one, so only names are kept
+set short_pins {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_margin] {
+    lappend short_pins [get_full_name [get_property $path endpoint]]
+}
+foreach pin_name $short_pins {
+    set data_pin [get_pins $pin_name]
+    set flop [get_cells -of_objects $data_pin]
+    set clock_pin [get_pins -of_objects $flop -filter "direction == input && is_clock"]
+    if {[llength $clock_pin] != 1} {
+        continue
+    }
+    set onward [find_timing_paths -path_delay max -from $flop]
+    set onward_slack [expr {[llength $onward] ? [get_property [lindex $onward 0] slack] : 1e9}]
+    set held_by [find_timing_paths -path_delay min -to $data_pin]
+    set hold_slack [expr {[llength $held_by] ? [get_property [lindex $held_by 0] slack] : 1e9}]
+    if {$onward_slack < $skew_room || $hold_slack < $skew_room} {
+        puts [format "eco: no skew at %s, onward %.3f ns, hold %.3f ns" [get_full_name $clock_pin] $onward_slack $hold_slack]
+        continue
+    }
+    set db_pin [sta::sta_to_db_pin $clock_pin]
+    lassign [[$db_pin getInst] getLocation] x y
+    insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+    puts [format "eco: %s delayed by one %s, onward %.3f ns, hold %.3f ns" [get_full_name $clock_pin] $skew_cell $onward_slack $hold_slack]
+    incr skewed
+}
+puts "eco: $skewed clock pins skewed"
+
+repair_timing -setup -setup_margin $setup_margin {*}$moves -skip_pin_swap {*}$footprint -verbose
+repair_timing -setup -setup_margin $setup_margin {*}$moves {*}$footprint -verbose
+
+
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$footprint -verbose
 
 # ----------------------------------------------------------------------------
@@ -145,29 +166,21 @@ foreach inst $held {
 # ----------------------------------------------------------------------------
 set added {}
 set resized {}
-set moved {}
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name]} {
         lappend added $name
-        continue
-    }
-    lassign [dict get $cells $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
         lappend resized $name
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        lappend moved $name
-    } else {
-        continue
     }
-    dict set touched $name 1
 }
+
+# Removed cells, by count
 set kept [llength [$block getInsts]]
 set removed [expr {[dict size $cells] - $kept + [llength $added]}]
 
-# A net is rerouted when its pins changed or one of its cells moved or
-# took another master, whose pin shapes differ.
+# A net is rerouted when its pins changed or one of its cells took another
+# master, whose pin shapes differ.
 set rerouted {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -175,7 +188,7 @@ foreach net [$block getNets] {
     set terms [lsort [lmap term [$net getITerms] { $term getName }]]
     set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne $terms}]
     foreach term [$net getITerms] {
-        if {[dict exists $touched [[$term getInst] getName]]} { set changed 1 }
+        if {[[$term getInst] getName] in $resized} { set changed 1 }
     }
     if {!$changed} continue
     lappend rerouted $net
@@ -187,9 +200,9 @@ foreach net $rerouted {
     est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 
-puts "eco cells added [llength $added], resized [llength $resized], moved [llength $moved], removed $removed"
+puts "eco cells added [llength $added], resized [llength $resized], removed $removed"
 puts "eco nets rerouted [llength $rerouted]"
-foreach name [concat $added $resized $moved] {
+foreach name [concat $added $resized] {
     set inst [$block findInst $name]
     puts [format "eco cell %-40s %s" $name [[$inst getMaster] getName]]
 }
@@ -199,6 +212,9 @@ foreach name [concat $added $resized $moved] {
 # ----------------------------------------------------------------------------
 global_route -end_incremental
 
+# Detailed routing of the open nets
+set reports [env_or REPORTS_DIR $::env(RESULTS_DIR)]
+file mkdir $reports
 set route_args [list -output_drc $reports/6_0_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -231,10 +247,6 @@ dict for {net rule} $rules { $net setNonDefaultRule $rule }
 # ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
-set fill $::env(FILL_CELLS)
-if {[lsearch -glob $fill *decap*] >= 0} {
-    error "FILL_CELLS holds decap cells ($fill), which break rule M1.b"
-}
 filler_placement $fill
 global_connect
 check_placement
@@ -244,5 +256,7 @@ report_slack after
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+set results $::env(RESULTS_DIR)
+file mkdir $results
 write_db $results/6_1_fill.odb
 write_sdc -no_timestamp $results/6_1_fill.sdc

@@ -2,7 +2,7 @@
 # clock.tcl  Branch balance and timing repair of swt_top on the built tree
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
-set tolerance 0.15
+set tolerance 0.25
 
 # ----------------------------------------------------------------------------
 # Branch arrivals
@@ -28,24 +28,47 @@ proc ::swt_pin_arrival {pin} {
     return [expr {[$path arrival] * 1e9}]
 }
 
+# Tap above a register's clock pin, found by walking up through the clock
+# buffers, delay cells and gates to a tap's net
+proc ::swt_tap_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set name [$net getName]
+        if {[string match clk_tap_* $name]} {
+            return [string range $name 8 end]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+        set next [$inst findITerm $input]
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
 proc ::swt_branch_arrivals {lane_insertion} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set sums {}
     foreach pin [sta::all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {[$inst isBlock]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isBlock]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set region [swt_trunk_region [swt_um $x] [swt_um $y]]
-        dict lappend sums $region [swt_pin_arrival $pin]
+        set tap [swt_tap_of $iterm]
+        if {$tap ne ""} {
+            dict lappend sums $tap [swt_pin_arrival $pin]
+        }
     }
     set arrivals {}
-    dict for {region values} $sums {
-        if {[dict exists $::swt(trunk_taps) $region]} {
-            dict set arrivals $region [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        }
+    dict for {tap values} $sums {
+        dict set arrivals $tap [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
     foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
         dict set arrivals $lane [expr {[swt_pin_arrival [get_pins $lane/clk]] + $lane_insertion}]
@@ -56,8 +79,10 @@ proc ::swt_branch_arrivals {lane_insertion} {
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
-# Each step puts one delay cell ahead of every tap that is more than the
-# tolerance early against the latest branch.
+# Each step puts one delay cell (about 0.2 ns) ahead of every tap that is
+# more than the tolerance early against the latest branch. A tolerance above
+# one step keeps a delayed branch from overtaking the others, which then
+# chased it up in the first runs.
 set lane_insertion [swt_view_insertion]
 puts [format "clock: lane insertion %.3f ns from its slow view" $lane_insertion]
 

@@ -75,7 +75,7 @@ export IO_PLACER_V        = Metal2
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL   = $(SWT_BLOCK)/scan.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(SWT_BLOCK)/place.tcl
 
 # Connect supply pins after each placement stage, since the flow leaves the
 # buffers of timing-driven placement and repair unconnected until its end.
@@ -116,4 +116,4 @@ export SKIP_REPORT_METRICS          = 1
 # Decap cells break rule M1.b of the kit's deck, so the rows take fill only.
 # The lane's GDS already holds its banks.
 export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/base/6_final.gds
+export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/eco/6_final.gds
