@@ -257,6 +257,8 @@ pictures: lane-place top-place
 	        $(OPENROAD) -no_init -exit -threads 1 flow/lib/picture.tcl; \
 	    $(PYTHON_EXE) scripts/picture.py $(PICTURES)/$$level.txt runs/img/$${level}_place.png; \
 	done
+	convert $(BUILD)/reports/ihp-sg13g2/swt_lane/eco/final_routing.webp.png -resize 800x -colors 64 \
+	    runs/img/swt_lane_route.png
 	ls -l runs/img
 
 # ----------------------------------------------------------------------------

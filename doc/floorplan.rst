@@ -140,9 +140,10 @@ The keep-out is empty on every layer.
 ------------------------------
 
 The output merge and the register ring take the south strip from the west edge
-to x = 2,400 um, with the AXI4-Stream registers at the west edge. The merge
-is held to that region, because the column above the west pins carries
-``u_lane0``'s and ``u_lane3``'s nets and has no tracks to spare for it. The
+to x = 2,400 um, with the AXI4-Stream registers at the west edge. The column
+above the west pins is held to 30 % of placement density, because it carries
+``u_lane0``'s and ``u_lane3``'s nets and has no tracks to spare for the
+merge. The
 ``iq1`` input registers and sequencer channel 1 form a small region of their
 own at the foot of the channel between ``u_lane0`` and ``u_lane1``. Sequencer
 channels 0 and 2 sit under the west ends of their lanes, and channel 3 at the

@@ -71,3 +71,39 @@ DRC, LVS, antenna, routing               pass
 
 Mutants drew the same four survivors as in the trial-netlist phase (29, 90,
 106, 109), and the bars passed (``mutants`` 2 of 2). Coverage passed.
+
+4. ECO stage
+============
+
+``make eco LEVEL=swt_lane`` reads sign-off's parasitics of the routed lane
+(``signoff run ... -D variant=base --only parasitics``) and runs
+``flow/lib/eco.tcl`` on it, which writes the flow variant ``eco``. The first
+version sized four cells and swapped one pin. The flow read +0.044 ns after
+it, but sign-off read -0.017 ns: an upsized NAND doubled the load on the gate
+ahead of it, a parallel branch became the worst path, and a swapped pin left
+its nets to estimates. Buffering on the routed database stopped at RSZ-0074.
+
+The stage now first gives a capture flop that is short of the margin, and
+whose own outputs and data-input hold have room, one buffer ahead of its
+clock pin, while every slack is still read from extracted wires:
+
+.. code-block:: text
+
+   eco: u_cordic_a.g_stage[3].g_vector.vector[14]$_DFF_PN0_/CLK delayed by one sg13g2_buf_2,
+        onward 5.708 ns, hold 0.308 ns
+   eco: 1 clock pins skewed
+
+Detailed routing of the changed nets ended at 0 violations. The full run of
+``signoff run signoff/swt_lane.toml --record`` on the ECO variant then gave
+``SIGNOFF PASS swt_lane: 29 passed`` (DRC 22 minutes).
+
+=======================================  ==============  ==============
+Figure                                   Before the ECO  After the ECO
+=======================================  ==============  ==============
+setup, func, slow                        -0.014 ns       +0.069 ns
+hold, worst corner                       +0.018 ns       +0.035 ns
+placed cells (no fill)                   42,645          42,648
+utilization (cells and macros)           71.24 %         71.24 %
+clock latency, skew                      2.14, 0.32 ns   2.14, 0.32 ns
+static IR drop                           0.23 %          0.23 %
+=======================================  ==============  ==============

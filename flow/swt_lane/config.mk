@@ -89,6 +89,7 @@ export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER              = Metal2
 export MAX_ROUTING_LAYER              = Metal5
+export GRT_LAYER_ADJUST               = 0.65 0.50 0.15 0.15
 export MAX_REPAIR_ANTENNAS_ITER_GRT   = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT   = 5
 export DETAILED_ROUTE_END_ITERATION   = 64

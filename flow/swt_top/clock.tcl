@@ -34,8 +34,9 @@ proc ::swt_tap_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set name [$net getName]
-        if {[string match clk_tap_* $name]} {
-            return [string range $name 8 end]
+        set tap [string range $name 8 end]
+        if {[string match clk_tap_* $name] && [dict exists $::swt(trunk_taps) $tap]} {
+            return $tap
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {

@@ -152,7 +152,10 @@ foreach inst [$block getInsts] {
     }
 }
 lappend tree_nets ring_clk
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# No non-default rule on the trees: double spacing on every clock net took the
+# channels' and the column's last tracks, and global routing then gave the
+# rules up net by net over many rounds.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -clk_nets [join $tree_nets " "]]
 puts "clock_trunk: [llength $tree_nets] nets for the tree builder"

@@ -104,6 +104,7 @@ export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER            = Metal2
 export MAX_ROUTING_LAYER            = Metal5
+export GRT_LAYER_ADJUST             = 0.35 0.35 0.10 0.10
 export PRE_GLOBAL_ROUTE_TCL         = $(SWT_BLOCK)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

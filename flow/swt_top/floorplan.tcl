@@ -55,21 +55,14 @@ foreach channel [lrange $channels 0 1] {
     swt_rows $site [list [expr {$x0 + $step}] [expr {$y0 - $row}] [expr {$x1 - $step}] $y1]
 }
 
-# Merge region: the output merge stays in the strip beside the west pins.
-# Left free, the placer spilled 1,132 of its cells up the column, and 420
-# nets then crossed into a column that carries about 250 tracks upward.
-set merge_region [odb::dbRegion_create $block merge_region]
-$merge_region setRegionType INCLUSIVE
-odb::dbBox_create $merge_region 0 0 [swt_dbu $::swt(merge_width)] [swt_dbu [expr {$::swt(strip) - $row}]]
-set merge_group [odb::dbGroup_create $merge_region merge_group]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match u_merge/* [$inst getName]]} {
-        $merge_group addInst $inst
-        incr members
-    }
-}
-utl::info FLW 931 "$members cells of u_merge held to the merge region"
+# Column at 30 % at most. Left free, the placer spilled 1,132 of the merge's
+# cells up the column beside the west pins, and 420 nets then crossed from
+# the strip into a column that carries about 250 tracks upward. The column's
+# own logic, the transport stages of u_lane0 and u_lane3, needs under 10 %.
+# The limit is soft, since the legalizer takes a hard one as no sites at all.
+set column_limit [odb::dbBlockage_create $block 0 [swt_dbu $::swt(strip)] [swt_dbu $::swt(column)] [$die yMax]]
+$column_limit setMaxDensity 30
+$column_limit setSoft
 
 # I/Q pins on the south edge, each under the west end of its lane
 set_io_pin_constraint -pin_names [get_ports {iq3_*}] -region bottom:5-[expr {$::swt(column) - 5}]

@@ -12,49 +12,67 @@ L-shaped top (`swt_top`), which holds the input distribution, the
 tracking-region sequencer, the AXI4-Stream output merge and the register
 ring.
 
-![Placed top level](runs/img/swt_top_place.png)
+![Routed lane](runs/img/swt_lane_route.png)
 
-The design is **not signed off**. Both levels are placed at 7.5 ns with scan
-and clock gates in; clock trees, routing, GDS and the full sign-off run are
-the next phase.
+The design is **not signed off**. The lane partition is: its full run gave
+`SIGNOFF PASS swt_lane` (29 checks passed, DRC and LVS among them). The top
+is open; each of its misses stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-The figures below come from commit 03b0e15 (RTL, benches and flow as placed), unless a row names another source.
-Placed timing is at the slow corner (1.08 V, 125 C) with ideal clocks and
-placement parasitics.
+Lane figures come from `signoff run signoff/swt_lane.toml --record` on the
+routed lane after the ECO stage (flow of commit 4fe3657, recorded in
+runs/signoff.csv), top figures from the run named in the row. Timing is sign-off's: extracted parasitics, 5 % OCV, slow corner
+1.08 V 125 C for setup and every corner for hold.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 7.5 ns (133.33 MHz) | lane WNS +0.236 ns; top WNS -0.460 ns on one scan input path, +0.021 ns on functional paths (placed, ideal clocks) | runs/lane_placement.rst, runs/top_placement.rst |
-| Hold, slow and fast corner | 50 ps uncertainty | not measured: no clock tree yet; lane bank inputs at -0.66 ns before the tree (DR-9) | runs/lane_placement.rst |
+| Core clock, lane | 7.5 ns, 225 ps setup uncertainty | setup slack +0.069 ns (slow, func), every mode and corner met | lane sign-off, runs/lane_route.rst |
+| Hold, lane | 50 ps uncertainty, slow and fast | +0.035 ns worst (fast corner) | lane sign-off |
+| Core clock and hold, top | as above | see runs/top_route.rst | top sign-off |
+| Bank clock lead (DR-9) | 0.8 to 1.0 ns ahead of the registers | 0.999 ns (slow, after the tree) | runs/lane_route.rst |
 | Throughput | 4 pixels per cycle | 4.000 (`FIGURE pixels_per_cycle`, top bench workload run) | top bench |
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
-| Lane utilization at start | 52 % | 52.1 % at the floorplan, 55.1 % placed | flow/swt_lane/outline.mk |
+| Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.2 % routed (cells and macros) | flow/swt_lane/outline.mk, lane sign-off |
+| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74 | flow/swt_top/outline.mk |
 | Channels between partitions | 40 um at most | 40 um | flow/swt_top/outline.mk |
-| Merge region density | 60 % at most (DR-6) | 58.7 % placed | runs/top_placement.rst |
-| Cells per lane | about 18,000 (estimate) | 35,157 logic cells, 9,276 ABC buffers (`CORDIC_ITER` = 8) | runs/trial_synthesis.rst |
-| Top cells of its own | about 11,000 (estimate) | 9,617 logic cells, 502 ABC buffers | runs/top_placement.rst |
-| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | not run | open |
-| Setup/hold in `shift`, fast corner, SI | sign-off timing | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| Line and branch coverage | 90 % | lane 100 % lines, 100 % branches | lane bench |
-| Mutants | 26 of 30, 14 of 20 control | lane 29 of 30 and 17 of 20; top 30 of 30 and 19 of 20 | signoff runs |
+| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.23 %; top and the sum: see runs/top_route.rst | sign-off, `make level-figures` |
+| DRC, LVS, antennas | clean | lane clean | lane sign-off |
+| Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,645 placed with scan, tree and repair) | lane sign-off |
+| Top cells of its own | about 11,000 (estimate) | 9,743 logic cells | flow cell count |
+| Line and branch coverage | 90 % | lane passes (100 % in the trial phase) | lane sign-off |
+| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top 30 of 30 and 20 of 20 | sign-off `mutants` |
+| Scan chains | every chain shifts | lane 4 chains of 946 flops, 3,784 of 3,784 chained | `make scan-shift` |
+| Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
 ## What is closed and what is open
 
-Closed in this phase: the specification with its review (doc/), the
+Closed: the specification with both reviews (doc/design_review.rst), the
 reference model and both self-checking benches, the full-size RTL of both
-levels, the constraints by mode, the kit set-up script that removes the
-withdrawn 512x32 macro, and the flow through placement of both levels with a
-designed floorplan, scan chains and clock gates.
+levels, constraints by mode, the kit set-up script that removes the withdrawn
+512x32 macro, and the lane from RTL to GDS through clock tree (with the early
+bank branch of DR-9), routing, the scripted ECO stage and its full sign-off.
 
-Open: clock trees (DR-9 bank clock lead), routing, GDS, the full `signoff`
-run of both levels in both modes, IR drop (DR-10), the project's own scripts
-for flat timing, scan shift simulation, four-state simulation and the IR sum,
-and RTL freeze. The cell counts are about twice the estimate, as recorded in
-runs/trial_synthesis.rst. Weaknesses found so far are listed in
-doc/design_review.rst and the run records.
+Open:
+
+- Top sign-off. The top's clock trunk, its broadcast buffers and the column
+  limit are new in this phase (runs/top_clock.rst, runs/top_route.rst). Its
+  FIFO entry clock gates miss setup at their enables, which follow
+  `axis_tready`: each gate drives 67 flip-flops spread across the bit-sliced
+  merge, so it sees the clock early. The planned fix is a clock gate per
+  entry and bit group in the merge RTL.
+- RTL freeze. Both outlines are fixed and stand as goals in the sign-off
+  configurations, but the RTL is not frozen while the merge change above is
+  pending.
+- `record` needs the committed rows of runs/signoff.csv from the final runs.
+- `make signoff` (every level from a clean checkout to GDS, with the
+  project's own checks) has not yet been run end to end.
+- Cell counts are about twice the estimate (runs/trial_synthesis.rst).
+
+Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
+change the result), 90 and 109 (bank write enable stuck or without reset:
+rewrites of the last written word, which a tracking start overwrites), 106
+(GAIN reload in frames whose results are not specified).
 
 ## Running
 
@@ -65,21 +83,31 @@ make ci
 ```
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants) on both levels, the lane's flow through global placement with the
-kit and floorplan checks, the early sign-off of both levels and the
-placed-design checks, and ends with a line `N passed, N failed`.
+mutants, and coverage on the lane) on both levels, the lane's flow through
+global placement with the kit and floorplan checks, the early sign-off of
+both levels and the placed-design checks, and ends with a line
+`N passed, N failed`.
 
-Other targets: `make lane-place`, `make lane-abstract`, `make top-place`,
-`make lane-early`, `make top-early`, `make check-kit`, `make check-floorplan`,
-`make check-placed`, `make pictures`.
+`make signoff` builds both levels from the RTL to GDS, runs the ECO stage,
+`signoff run` on both levels and the project's own checks: flat timing
+across the hierarchy (`scripts/flat_timing.sh`), the IR sum and level figures
+(`scripts/level_figures.py`), the scan flush of every chain
+(`scripts/scan_shift.py`) and the four-state reset simulation
+(`scripts/fourstate.sh`). It takes several hours. Each own check has a
+planted-fault test (`make scan-shift-selftest`, `make fourstate-selftest`,
+`tests/check_floorplan/selftest.sh`).
+
+Stage targets: `lane-synth` to `lane-place`, `lane-cts`, `lane-grt`,
+`lane-route`, `lane-final`, `lane-eco`, `lane-abstract`, and the same for
+`top-`; `check-kit`, `check-floorplan`, `check-placed`, `pictures`.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with the slang front end, Verilator 5, Python 3 and the
-IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. `build/` holds every generated file
-and may be a link to a cache folder.
+(`$FLOW_HOME`), Yosys with the slang front end, Verilator 5, Icarus Verilog
+13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+`build/` holds every generated file and may be a link to a cache folder.
 
 ## Layout
 
@@ -90,8 +118,8 @@ and may be a link to a cache folder.
 | model/ | bit-exact reference model |
 | tb/ | lane and top testbenches |
 | constraints/ | SDC of both levels, by mode |
-| flow/ | kit set-up, Tcl flow library and per-block setup, floorplan, power, scan and clock files |
-| scripts/ | stage runner, outline derivations, file lists |
-| signoff/ | sign-off configurations and locked limits |
-| tests/ | checks of the kit set-up and the floorplan scripts, with planted faults |
+| flow/ | kit set-up, Tcl flow library and per-block setup, floorplan, power, scan, clock and ECO files |
+| scripts/ | stage runner, outline derivations, own checks |
+| signoff/ | sign-off configurations, locked limits and pending items |
+| tests/ | fault tests of the own checks, test inputs in tests/cases/ |
 | runs/ | run table, run records and layout pictures |
