@@ -299,7 +299,7 @@ check: check-kit check-floorplan-selftest
 # Continuous integration
 # ----------------------------------------------------------------------------
 lane-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --only lock,design,bench,mutants --out build/signoff/lane.function
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/lane.function
 
 top-function:
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --only lock,design,bench,mutants --out build/signoff/top.function
