@@ -200,7 +200,7 @@ top-cts: top-place
 	    $(TOP_ORFS) do-cts
 
 top-grt: top-cts
-	$(STAGE_RUN) $(STAMPS)/top-grt -i $(STAMPS)/top-cts $(TOP_FLOW) -i flow/swt_top/antenna.tcl \
+	$(STAGE_RUN) $(STAMPS)/top-grt -i $(STAMPS)/top-cts $(TOP_FLOW) -i flow/swt_top/antenna.tcl -i flow/swt_top/route.tcl \
 	    -o $(TOP_RESULTS)/5_1_grt.odb -- \
 	    $(TOP_ORFS) do-5_1_grt
 

@@ -6,11 +6,14 @@
 Runs
 ==========
 
-Each row is one run of the flow. Timing is at the slow corner (1.08 V,
-125 C) in the flow's own timing of mode ``func``, with ideal clocks and
-placement parasitics. Overflow, DRC count and routed area are given once
-routing runs. Area is ORFS's design area (standard cells and macros) and its
-utilization of the core.
+Each row is one run of the flow. Placement rows give the flow's own timing of
+mode ``func`` at the slow corner (1.08 V, 125 C) with ideal clocks and
+placement parasitics; clock-tree rows the flow's timing after the tree's
+repair (hold at the fast corner); sign-off rows sign-off's worst setup at the
+slow corner and worst hold over all corners, with extracted parasitics.
+Overflow is global routing's, DRC the count of routing and deck violations.
+Area is the standard cells' area (sign-off rows) or ORFS's design area, with
+its utilization of the core.
 
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 Run                 Commit    Stage         WNS (ns)   TNS (ns)   Hold WNS  Overflow  DRC    Area (um2)
@@ -19,7 +22,14 @@ lane placement 1    9676108   detail place  -0.633     -37.409    -0.660    n/a 
 lane placement 2    ded7492   detail place  +0.105     0.000      -0.653    n/a       n/a    not kept
 lane placement 3    ca7c0e0   detail place  +0.175     0.000      -0.657    n/a       n/a    953,895 (66 %)
 top placement 1     34cfe71   detail place  -8.478     -35.837    +0.287    n/a       n/a    not kept
-top placement 2     this      detail place  -0.460     -0.460     +0.284    n/a       n/a    6,167,028 (61 %)
+top placement 2     03b0e15   detail place  -0.460     -0.460     +0.284    n/a       n/a    6,167,028 (61 %)
+lane route 1        ccbebb6   sign-off      -0.014     -0.014     +0.018    0         0      649,152 (71 %)
+lane ECO 1          4fe3657   sign-off      -0.017     -0.017     +0.035    0         0      not kept
+lane ECO 2          4fe3657   sign-off      +0.069     0.000      +0.035    0         0      649,194 (71 %)
+top clock 1         ccbebb6   clock tree    -9.344     n/a        -6.015    n/a       n/a    not kept
+top clock 2         ccbebb6   clock tree    -0.209     -0.4       -1.256    n/a       n/a    not kept
+top clock 3         cf04c07   clock tree    -0.207     -0.2       +0.050    n/a       n/a    not kept
+top route 1         4fe3657   global route  n/a        n/a        n/a       825       n/a    not kept
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -30,6 +40,12 @@ Records of the runs that decided something:
   and the restructured stages that met.
 * "Top placement at 7.5 ns": the commit check and the TREADY path, and the
   scan input that still misses in the flow's timing.
+* "Lane clock tree, routing and first full sign-off": the early bank branch,
+  the first routed lane, its one setup miss and the ECO stage that closed it.
+* "Top clock tree: stock tree against the trunk": the detours of the stock
+  tree in the L and the trunk that replaced it.
+* "Top global routing and first sign-off": the four causes of the routes that
+  did not converge.
 
 Lane hold at the banks' inputs is the bank input hold of DR-9, which the clock
 tree's early bank clocks address. The top's hold rows have ideal clocks and

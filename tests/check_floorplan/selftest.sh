@@ -52,7 +52,9 @@ grid_gap       placed     global     3_3_place_gp  grid_VDD
 FAULTS
 
 # Signals above Metal5 in the settings
-sed 's/^export MAX_ROUTING_LAYER = Metal5/export MAX_ROUTING_LAYER = TopMetal1/' flow/swt_lane/config.mk > "$work/config.mk"
+sed -E 's/^(export MAX_ROUTING_LAYER[[:space:]]*=[[:space:]]*)Metal5/\1TopMetal1/' flow/swt_lane/config.mk > "$work/config.mk"
+grep -Eq '^export MAX_ROUTING_LAYER[[:space:]]*=[[:space:]]*TopMetal1' "$work/config.mk" \
+    || verdict 0 layers "the fault could not be planted in $work/config.mk"
 check floorplan "$results/3_3_place_gp.odb" global "$work/config.mk" "$work/layers.log"
 status=$?
 grep -q "^FAIL  routing_layers " "$work/layers.log"
