@@ -364,3 +364,54 @@ directed test that would show it.
      - top ``packets`` (seven cases at ``N`` = 512), ``errors``,
        ``stalls``; a packet checker on every run
      - fixed: the covering runs pass
+
+4. Findings of the implementation runs
+======================================
+
+The layout runs of both levels found the faults below in the plan as
+implemented. Each is recorded in the run record named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - I-1
+     - serious
+     - The FIFO entries' clock gates take enables that follow
+       ``axis_tready`` (3.75 ns into the cycle), and each gate drives 67
+       flip-flops across the bit-sliced merge, so it sees the clock about
+       1.3 ns early. Sign-off setup at the gates is -2.43 ns.
+     - Planned: one physical entry more than the 32 of capacity, so that the
+       arriving beat is written under the write pointer whatever
+       ``axis_tready`` does, and only the pointer's step waits for it.
+     - top sign-off ``slack``
+     - open (top global routing record)
+   * - I-2
+     - serious
+     - The configuration bus reaches all four lanes, whose pins stand level
+       in the column and the channels, so its Steiner trees crossed the
+       lanes, where the top has no routing. Global routing did not converge.
+     - A fixed buffer for each lane at the foot of its column or channel.
+     - top global route
+     - closed: no overflow
+   * - I-3
+     - serious
+     - 1,132 merge cells spilled into the west column, so 420 nets crossed
+       from the strip into a column of about 250 upward tracks.
+     - The column holds a soft limit of 30 % placement density.
+     - top global route
+     - closed: no overflow
+   * - I-4
+     - minor
+     - A clock tree built over the L's bounding box put branch points inside
+       the lanes, and legalization drew millimetre detours (2.2 ns of skew,
+       an unmendable -1.256 ns hold miss).
+     - A trunk through the rows with balanced taps (Floorplan 3.2).
+     - top clock-tree runs
+     - closed: branches within 0.4 ns

@@ -49,3 +49,26 @@ track reserves of 0.35, 0.35, 0.10 and 0.10 on Metal2 to Metal5 (0.65, 0.50,
    Metal4    338446    28342    8.37 %   0 / 0 / 0
    Metal5    406781    69188   17.01 %   0 / 0 / 0
    Total    1282851   240830   18.77 %   0 / 0 / 0
+
+2. Routing
+==========
+
+With those fixes, global routing of the top ended with no overflow after 4
+extra iterations (Metal2 24 %, Metal3 28 %, Metal4 8 %, Metal5 16 % of its
+reduced capacity). The repair there left 32 setup misses, all at the FIFO
+entries' clock gates (worst -0.469 ns at ``u_merge/g_entry[21].u_gate``), and
+inserted 98 hold buffers. The 362 diodes at the lanes' pins and loads were
+placed before the route, and antenna repair added 12 more; the check found no
+violation after it. Detailed routing went from 8,044 violations after its
+first pass to 0 after its sixth; the detailed-route step took 11.7 minutes on 8 threads.
+
+The FIFO entries' clock gates miss because their enables follow
+``axis_tready``, which comes 3.75 ns into the cycle, while each gate drives 67
+flip-flops spread across the bit-sliced merge and so sees the clock about
+1.3 ns before its registers. No repair on the routed database can recover
+that: sizing has nothing left on the enable path, and a later gate clock
+would take the same time from the read path behind the entries. The fix is in
+the merge RTL: one more physical entry than the 32 of capacity, so that the
+slot under the write pointer is always free, an arriving beat is written
+there whatever ``axis_tready`` does, and only the pointer's step waits for
+it. The FIFO's behaviour at the ports stays as specified.

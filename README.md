@@ -12,37 +12,43 @@ L-shaped top (`swt_top`), which holds the input distribution, the
 tracking-region sequencer, the AXI4-Stream output merge and the register
 ring.
 
-![Routed lane](runs/img/swt_lane_route.png)
+![Routed top level: three lanes in the long arm, one in the short arm, the memory controller's keep-out to the north-east](runs/img/swt_top_route.png)
+
+The routed lane is in runs/img/swt_lane_route.png.
 
 The design is **not signed off**. The lane partition is: its full run gave
 `SIGNOFF PASS swt_lane` (29 checks passed, DRC and LVS among them). The top
-is open; each of its misses stands in `signoff/pending` with its figure.
+is routed to GDS and its first full run passes LVS, IR drop, the bench on
+RTL and netlists, equivalence and mutants, but misses timing, electrical and
+clock checks; each miss stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
 Lane figures come from `signoff run signoff/swt_lane.toml --record` on the
 routed lane after the ECO stage (flow of commit 4fe3657, recorded in
-runs/signoff.csv), top figures from the run named in the row. Timing is sign-off's: extracted parasitics, 5 % OCV, slow corner
+runs/signoff.csv). Top figures come from `signoff run signoff/swt_top.toml
+-D variant=base` on the routed top before any ECO (flow of commit de14d82). Timing is sign-off's: extracted parasitics, 5 % OCV, slow corner
 1.08 V 125 C for setup and every corner for hold.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane | 7.5 ns, 225 ps setup uncertainty | setup slack +0.069 ns (slow, func), every mode and corner met | lane sign-off, runs/lane_route.rst |
 | Hold, lane | 50 ps uncertainty, slow and fast | +0.035 ns worst (fast corner) | lane sign-off |
-| Core clock and hold, top | as above | see runs/top_route.rst | top sign-off |
+| Core clock and hold, top | as above | setup -2.432 ns at the FIFO entry clock gates (101 endpoints, I-1); hold -0.098 ns on 6 `iq2` input registers; shift setup -0.865 ns on a reset-bypass path | top sign-off, runs/top_route.rst |
+| Flat timing across the hierarchy | as above | func slow: setup -2.432 ns, hold -0.126 ns (hierarchical -2.432 and -0.098) | `make flat-timing` |
 | Bank clock lead (DR-9) | 0.8 to 1.0 ns ahead of the registers | 0.999 ns (slow, after the tree) | runs/lane_route.rst |
 | Throughput | 4 pixels per cycle | 4.000 (`FIGURE pixels_per_cycle`, top bench workload run) | top bench |
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
 | Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.2 % routed (cells and macros) | flow/swt_lane/outline.mk, lane sign-off |
 | Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74 | flow/swt_top/outline.mk |
 | Channels between partitions | 40 um at most | 40 um | flow/swt_top/outline.mk |
-| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.23 %; top and the sum: see runs/top_route.rst | sign-off, `make level-figures` |
-| DRC, LVS, antennas | clean | lane clean | lane sign-off |
+| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.98 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % on each rail | sign-off, `make level-figures` |
+| DRC, LVS, antennas | clean | lane clean; top LVS and antenna clean, DRC see runs/top_route.rst | sign-off |
 | Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,645 placed with scan, tree and repair) | lane sign-off |
 | Top cells of its own | about 11,000 (estimate) | 9,743 logic cells | flow cell count |
 | Line and branch coverage | 90 % | lane passes (100 % in the trial phase) | lane sign-off |
-| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top 30 of 30 and 20 of 20 | sign-off `mutants` |
-| Scan chains | every chain shifts | lane 4 chains of 946 flops, 3,784 of 3,784 chained | `make scan-shift` |
+| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes (30 of 30 and 20 of 20 in the bench runs) | sign-off `mutants` |
+| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,814 of 18,814 flops chained, every chain shifts in its length | `make scan-shift` |
 | Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
 ## What is closed and what is open
@@ -53,20 +59,29 @@ levels, constraints by mode, the kit set-up script that removes the withdrawn
 512x32 macro, and the lane from RTL to GDS through clock tree (with the early
 bank branch of DR-9), routing, the scripted ECO stage and its full sign-off.
 
-Open:
+Open (all listed in `signoff/pending` with their figures):
 
-- Top sign-off. The top's clock trunk, its broadcast buffers and the column
-  limit are new in this phase (runs/top_clock.rst, runs/top_route.rst). Its
-  FIFO entry clock gates miss setup at their enables, which follow
-  `axis_tready`: each gate drives 67 flip-flops spread across the bit-sliced
-  merge, so it sees the clock early. The planned fix is a clock gate per
-  entry and bit group in the merge RTL.
+- Top timing. The FIFO entries' clock gates miss setup by up to 2.43 ns
+  (I-1 in doc/design_review.rst): their enables follow `axis_tready`, and
+  each gate drives 67 flip-flops spread across the bit-sliced merge, so it
+  sees the clock early. The planned fix is in the merge RTL, one physical
+  entry more than the 32 of capacity, so that the arriving beat is written
+  whatever `axis_tready` does. Six `iq2` input registers miss hold by up to
+  0.098 ns, and one reset-bypass path misses shift-mode setup by 0.865 ns.
+- Top electrical and clock checks: slew on the same gate enables (up to
+  3.91 ns), one 304.5 fF load, two clock roots with a fanout of 16, port
+  register skew of 0.82 ns (limit 0.5 ns) and clock-pin slew of 256 ps on
+  three pins at the typical corner.
+- The top's ECO stage exists (`make top-eco`) but was not run on this
+  database: its fixes of hold and electrical misses wait for the merge
+  change, which rebuilds the top.
 - RTL freeze. Both outlines are fixed and stand as goals in the sign-off
-  configurations, but the RTL is not frozen while the merge change above is
+  configurations, but the RTL is not frozen while the merge change is
   pending.
-- `record` needs the committed rows of runs/signoff.csv from the final runs.
 - `make signoff` (every level from a clean checkout to GDS, with the
-  project's own checks) has not yet been run end to end.
+  project's own checks) has not yet been run end to end; the figures above
+  come from the stage targets and direct flow calls of this phase, whose
+  scripts are all committed.
 - Cell counts are about twice the estimate (runs/trial_synthesis.rst).
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
