@@ -27,7 +27,7 @@ SIGNOFF_CORES := 8
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
         signoff lane-signoff top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
-        fourstate-selftest lane-eco top-eco eco
+        fourstate-selftest lane-eco top-eco eco handoff
 
 all: lane-place
 
@@ -216,6 +216,39 @@ top-final: top-route lane-eco
 
 top-eco: top-final
 	$(MAKE) --no-print-directory eco LEVEL=swt_top
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed block
+# ----------------------------------------------------------------------------
+# TOP_VARIANT names the routed top: eco after the ECO stage, base before it.
+# Parasitics are sign-off's, one SPEF a corner for each level.
+HANDOFF     := build/handoff
+TOP_VARIANT ?= eco
+TOP_FINAL    = $(BUILD)/results/ihp-sg13g2/swt_top/$(TOP_VARIANT)
+LANE_FINAL   = $(BUILD)/results/ihp-sg13g2/swt_lane/eco
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/gds/swt_top.gds
+	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/gds/swt_lane.gds
+	cp build/signoff/swt_top/layout/final.v $(HANDOFF)/netlist/swt_top.v
+	cp build/signoff/swt_lane/layout/final.v $(HANDOFF)/netlist/swt_lane.v
+	for level in swt_top swt_lane; do \
+	    for spef in build/signoff/$$level/parasitics/*.spef; do \
+	        cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef); \
+	    done; \
+	done
+	for corner in slow typ fast; do \
+	    libs=$$($(TOP_ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p"); \
+	    spef=$$(ls build/signoff/swt_top/parasitics/$${corner}_*.spef); \
+	    env DESIGN_ODB=$(TOP_FINAL)/6_final.odb SPEF=$$spef SWT_SDC=constraints/swt_top.sdc SWT_CORNER=$$corner \
+	        LIBS="$$libs" VIEWS=$(HANDOFF) \
+	        $(OPENROAD) -no_init -exit -threads $(TOP_CORES) flow/lib/handoff.tcl \
+	        > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp constraints/swt_top.sdc $(HANDOFF)/sdc/swt_top.sdc
+	find $(HANDOFF) -type f | sort
 
 # ----------------------------------------------------------------------------
 # Timing ECO of a routed level, LEVEL = swt_lane or swt_top

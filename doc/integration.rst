@@ -175,8 +175,10 @@ test access. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
 10. Hand-off views
 ==================
 
-The views below are built by ``make handoff``, which is provided with the
-sign-off flow. None has been built yet.
+The views below are built by ``make handoff`` from the routed levels and
+their sign-off runs. The timing views are written one corner per session from
+sign-off's parasitics. The first set was built from the routed top before its
+ECO (``TOP_VARIANT=base``), which is not signed off.
 
 ===========  ==========================  ==========================================
 View         Level                       Content

@@ -1515,6 +1515,18 @@ package swt_top_tb_pkg;
       wait_quiet();
     endfunction
 
+    // A continuous stream of 64 x 8 frames with axis_tready low for the given
+    // cycles from the given pixel of its second frame, run to its end
+    function void stalled_stream(input int frames, input int pixel, input int cycles);
+      clear_status();
+      start_stream(frames, plain_frame(64, 8));
+      wait_frames(1);
+      stall_at_pixel(pixel, cycles);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+    endfunction
+
     function void plan_packets();
       frame_options_t cut;
       frame_options_t cut_again;
@@ -1532,26 +1544,14 @@ package swt_top_tb_pkg;
       reg_expect(REG_FIFO, 16'h0100);
 
       // axis_tready low for 40 cycles in mid-frame
-      clear_status();
-      start_stream(2, plain_frame(64, 8));
-      wait_frames(1);
-      stall_at_pixel(200, 40);
-      wait_stream();
-      wait_quiet();
-      wait_commit_done();
+      stalled_stream(2, 200, 40);
       check_drops(1, 232);
       check_packets(1, 1, 232);
       status_expect(16'h0001 << ST_OVERFLOW);
       reg_expect(REG_FIFO, 16'h2000);
 
       // low window over pixel N - 1, drop early in the next frame
-      clear_status();
-      start_stream(3, plain_frame(64, 8));
-      wait_frames(1);
-      stall_at_pixel(492, 40);
-      wait_stream();
-      wait_quiet();
-      wait_commit_done();
+      stalled_stream(3, 492, 40);
       check_drops(1, 12);
       check_packets(2, 1, 12);
       status_expect(16'h0001 << ST_OVERFLOW);
@@ -1560,26 +1560,14 @@ package swt_top_tb_pkg;
       // Pixel N - 1 itself is dropped. The FIFO stays full under continuous
       // input, so the closing beat ahead of the marked pixel-0 beat costs the
       // next frame its pixel 32.
-      clear_status();
-      start_stream(3, plain_frame(64, 8));
-      wait_frames(1);
-      stall_at_pixel(479, 33);
-      wait_stream();
-      wait_quiet();
-      wait_commit_done();
+      stalled_stream(3, 479, 33);
       check_drops(2, 32);
       check_packets(1, 2, 32);
       status_expect(16'h0001 << ST_OVERFLOW);
       reg_expect(REG_FIFO, 16'h2000);
 
       // pixel-0 beat dropped with no packet open, its frame lost whole
-      clear_status();
-      start_stream(3, plain_frame(64, 8));
-      wait_frames(1);
-      stall_at_pixel(480, 40);
-      wait_stream();
-      wait_quiet();
-      wait_commit_done();
+      stalled_stream(3, 480, 40);
       check_drops(1, 0);
       check_packets(2, 0);
       status_expect(16'h0001 << ST_OVERFLOW);
@@ -1587,13 +1575,7 @@ package swt_top_tb_pkg;
 
       // The closing beat in place of pixel N - 1 finds the FIFO full, and the
       // next pixel-0 beat carries the mark, again at the cost of pixel 32.
-      clear_status();
-      start_stream(3, plain_frame(64, 8));
-      wait_frames(1);
-      stall_at_pixel(472, 40);
-      wait_stream();
-      wait_quiet();
-      wait_commit_done();
+      stalled_stream(3, 472, 40);
       check_drops(2, 32);
       check_packets(1, 2, 32);
       status_expect(16'h0001 << ST_OVERFLOW);
