@@ -27,7 +27,7 @@ SIGNOFF_CORES := 8
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
         signoff lane-signoff top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
-        fourstate-selftest lane-eco top-eco eco handoff
+        fourstate-selftest level-figures-selftest lane-eco top-eco eco handoff
 
 all: lane-place
 
@@ -405,3 +405,6 @@ scan-shift-selftest: $(SIMS)/netlists/swt_lane_3_place.v
 
 fourstate-selftest: kit
 	tests/fourstate/faults.sh
+
+level-figures-selftest:
+	tests/level_figures/faults.sh build/signoff/swt_lane build/signoff/swt_top

@@ -151,7 +151,9 @@ The findings of the plan's review are listed below.
        TopMetal2 straps are several times wider than the platform's
        (Floorplan 4.3).
      - sign-off IR drop of both levels and the script that adds them
-     - fix in specification; open: run not yet made
+     - closed: lane 0.20 % (VDD) and 0.23 % (VSS), top 1.01 % and 0.98 % fed
+       only at the strap ends, sum 1.21 % on each rail (top global routing
+       record)
    * - DR-11
      - minor
      - The kit has no flip-flop without a reset pin. About 3,600 reset-less

@@ -14,8 +14,8 @@ edge and one along the south edge, and a datapath band between them. Banks of
 the same width half stand one above the other and face each other across the
 band, so each state bit's two read registers and its bank mux lie on one
 vertical line. Sizes marked (est.) are the architecture plan's estimates.
-They are replaced by the figures of trial synthesis, and the outline is
-frozen at RTL freeze.
+They are replaced by the figures of trial synthesis, and the outlines are
+now fixed (Section 2.5).
 
 1.1 Banks
 ---------
@@ -207,7 +207,7 @@ repairs under the 60 % of DR-6:
 
    h_strip >= A_region / (0.50 x 2,400 um)
 
-The figures derived from the frozen RTL (``make top-outline``) replace the
+The figures derived from synthesis (``make top-outline``) replace the
 estimates above. The merge, ring, configuration and reset logic take
 236,128 um², which gives a strip of 53 rows plus one clear row and a margin,
 207.90 um. With the lane die of 1,466.88 x 997.92 um the top is as follows.
@@ -221,11 +221,12 @@ estimates above. The merge, ring, configuration and reset logic take
    short arm  1,586.88 x 1,037.92 um (column, u_lane3, channel)
    merge region density 0.491 at synthesis (limit 0.60)
 
-2.5 Outline at RTL freeze
--------------------------
+2.5 Fixed outline
+-----------------
 
-The RTL is frozen, and with it both outlines. Sign-off holds each level's die
-to them as goals.
+Both outlines are fixed, and sign-off holds each level's die to them as
+goals. The RTL is frozen after the one change that the implementation runs
+still call for (design review I-1), which moves no outline.
 
 ==========  =====================================  ==================================
 Level       Die (um)                               Core (um)

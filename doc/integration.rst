@@ -14,8 +14,10 @@ from the receive beamformer, one sample per lane per ``clk`` cycle, and sends
 one 64-bit AXI4-Stream beat per pixel to the frame-buffer DMA. It is
 configured and read over the SoC's register ring, on which it is one node.
 The block is an L-shaped macro around the memory controller, with the I/Q
-pins on its south edge and the stream, ring and scan pins on its west edge.
-Its sizes are the architecture plan's estimates until RTL freeze.
+pins on its south edge and the stream and ring pins on its west edge. Its
+outline is fixed at 4,600.64 x 2,263.74 um, with the memory controller's
+keep-out from x = 1,586.88 um and y = 1,225.82 um to the north-east corner.
+Each lane's scan pins stand beside that lane.
 
 2. Clocks
 =========
@@ -119,8 +121,11 @@ The outline, the regions and the pin positions are given in the floorplan and
 clocking plan, section 2. The I/Q pins lie on the south edge in the order
 ``iq3``, ``iq0``, ``iq1``, ``iq2`` from west to east, facing the beamformer,
 which abuts the block. ``clk`` and ``rst_n`` enter on the south edge between
-``u_lane0`` and ``u_lane1``. The AXI4-Stream, ring and scan pins lie at the
-south end of the west edge.
+``u_lane0`` and ``u_lane1``. The AXI4-Stream and ring pins, ``scan_en``,
+``scan_mode`` and the top's own scan chains (bits 19 to 16) lie at the south
+end of the west edge. Each lane's four chains (bits 4K + 3 to 4K) come out
+beside that lane: on the south edge east of ``iqK_*`` for lanes 0 to 2, and on
+the west edge beside ``u_lane3`` for lane 3.
 
 The memory controller's area in the northeast of the bounding box is outside
 the block and holds none of its cells, routes or power straps on any layer.

@@ -30,6 +30,7 @@ top clock 1         ccbebb6   clock tree    -9.344     n/a        -6.015    n/a 
 top clock 2         ccbebb6   clock tree    -0.209     -0.4       -1.256    n/a       n/a    not kept
 top clock 3         cf04c07   clock tree    -0.207     -0.2       +0.050    n/a       n/a    not kept
 top route 1         4fe3657   global route  n/a        n/a        n/a       825       n/a    not kept
+top route 2         de14d82   sign-off      -2.432     -84.6      -0.098    0         DRC    see record
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:

@@ -72,3 +72,53 @@ the merge RTL: one more physical entry than the 32 of capacity, so that the
 slot under the write pointer is always free, an arriving beat is written
 there whatever ``axis_tready`` does, and only the pointer's step waits for
 it. The FIFO's behaviour at the ports stays as specified.
+
+3. First full sign-off of the top
+=================================
+
+``signoff run signoff/swt_top.toml -D variant=base`` read the routed top
+before any ECO, with the lanes' views from the routed lane after its ECO.
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6   u_reset_core.release_n (clk) to u_ring.u_core_reset_sync (ring_clk),
+                               u_reset_ring.release_n (ring_clk) to u_config.u_ring_reset_sync (clk): unlisted
+   FAIL  electrical   9 of 19  slew 58 pins, worst u_merge/g_entry[21].u_gate/u_cell/GATE 3.91 ns (at most 2.507);
+                               capacitance place7666/X 304.5 fF (at most 300);
+                               fanout clkbuf_0_ring_clk_regs/X 16 (at most 8), clkbuf_0_u_config/clk_apply/X 16
+   FAIL  slack        33 of 39 setup/func/slow -2.4317 ns, u_merge/read_index[2]$_DFF_PN0_/Q to
+                               u_merge/g_entry[21].u_gate/u_cell/GATE; 101 of 7680 endpoints miss
+                               hold/func/slow -0.097854 ns, iq2_data[16] to g_input[2].u_input/pin_data[16]; 6 endpoints
+                               setup/shift/slow -0.8647 ns, ring_rst_n to g_input[1].u_channel/frame_full
+   FAIL  clocks       12 of 16 port_skew/func/slow 0.82123 ns (at most 0.5), u_merge/fifo_empty at 2.765, mean 3.587;
+                               slew/typ 255.86 ps (at most 150) on 3 clock pins
+   PASS  lvs, ir, power, bench, gatesim, equiv, rtl, coverage, mutants, routing, antenna, grid,
+         placement, structure, macros, parasitics, corners, sdc, constrained, exceptions, size, design, lock
+
+The crossings are the reset synchronizers between the two domains, now listed
+with their reason; ``--only crossings`` then passed. The slack, electrical and
+clock misses come mostly from the FIFO entries' clock gates (design review
+I-1): their enables run late after ``axis_tready``, with weak drivers that
+repair could not size past the slew limit, and the merge's output registers
+sit early on the trunk. The hold misses at the ``iq2`` input registers, the
+two clock roots of fanout 16 built with ``-clk_nets`` and the reset-bypass
+path in shift mode are left to the ECO stage and the tree after the merge
+change. IR drop, fed only at the TopMetal2 strap ends, read 1.01 % on VDD and
+0.98 % on VSS; with the lane's 0.20 % and 0.23 % the sum is 1.21 % on each
+rail, against 3 %.
+
+Flat timing in one session with both levels' sign-off netlists and
+parasitics (``scripts/flat_timing.sh``), against the worse of the two
+levels' own runs:
+
+.. code-block:: text
+
+   FAIL  func   slow  setup   -2.432 flat   -2.432 hierarchical   hold   -0.126 flat   -0.098 hierarchical
+   PASS  func   fast  setup    1.379 flat    1.412 hierarchical   hold    0.001 flat    0.001 hierarchical
+   FAIL  shift  slow  setup   -0.865 flat   -0.865 hierarchical   hold   -0.126 flat   -0.098 hierarchical
+   PASS  shift  fast  setup    4.494 flat    4.494 hierarchical   hold    0.001 flat    0.001 hierarchical
+
+The misses are the top's own. The worst hold path is the same ``iq2`` input
+register in both; it reads 28 ps worse flat, because the port budget counts
+from the mean clock arrival, which flat timing takes over the lanes'
+registers too.

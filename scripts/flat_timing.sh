@@ -47,7 +47,7 @@ for mode in func shift; do
         grep -q '^hold_wns_ns ' "$report" 2>/dev/null || fail "no figures for $mode $corner in $report"
 
         # Hierarchical figures: the worse of the two levels
-        hierarchy=$(python3 - "$lane_run/report.json" "$top_run/report.json" "$mode" "$corner" <<'PYTHON'
+        hierarchy=$(python3 - "$lane_run/report.json" "$top_run/report.json" "$mode" "${cell_corner[$corner]}" <<'PYTHON'
 import json, sys
 lane, top, mode, corner = sys.argv[1:5]
 values = []

@@ -27,26 +27,29 @@ clock checks; each miss stands in `signoff/pending` with its figure.
 Lane figures come from `signoff run signoff/swt_lane.toml --record` on the
 routed lane after the ECO stage (flow of commit 4fe3657, recorded in
 runs/signoff.csv). Top figures come from `signoff run signoff/swt_top.toml
--D variant=base` on the routed top before any ECO (flow of commit de14d82). Timing is sign-off's: extracted parasitics, 5 % OCV, slow corner
-1.08 V 125 C for setup and every corner for hold.
+-D variant=base` on the routed top before any ECO (flow of commit de14d82).
+Timing is sign-off's: extracted parasitics, 5 % OCV, slow corner 1.08 V
+125 C for setup and every corner for hold.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane | 7.5 ns, 225 ps setup uncertainty | setup slack +0.069 ns (slow, func), every mode and corner met | lane sign-off, runs/lane_route.rst |
 | Hold, lane | 50 ps uncertainty, slow and fast | +0.035 ns worst (fast corner) | lane sign-off |
 | Core clock and hold, top | as above | setup -2.432 ns at the FIFO entry clock gates (101 endpoints, I-1); hold -0.098 ns on 6 `iq2` input registers; shift setup -0.865 ns on a reset-bypass path | top sign-off, runs/top_route.rst |
-| Flat timing across the hierarchy | as above | func slow: setup -2.432 ns, hold -0.126 ns (hierarchical -2.432 and -0.098) | `make flat-timing` |
+| Flat timing across the hierarchy | as above | slow: setup -2.432 ns (func), -0.865 ns (shift), hold -0.126 ns (hierarchical -2.432, -0.865, -0.098); fast corner met flat and hierarchical | `make flat-timing` |
 | Bank clock lead (DR-9) | 0.8 to 1.0 ns ahead of the registers | 0.999 ns (slow, after the tree) | runs/lane_route.rst |
 | Throughput | 4 pixels per cycle | 4.000 (`FIGURE pixels_per_cycle`, top bench workload run) | top bench |
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
 | Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.2 % routed (cells and macros) | flow/swt_lane/outline.mk, lane sign-off |
-| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74 | flow/swt_top/outline.mk |
+| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.3 % routed (cells and macros) | flow/swt_top/outline.mk, top sign-off |
+| Clock latency and skew | (none stated) | lane 2.14 ns, 0.32 ns; top 3.59 ns, 1.49 ns (port registers 0.82 ns from the mean, limit 0.5 ns) | `make level-figures`, sign-off `clocks` |
+| Power (top workload, typical) | (none stated) | lane 91.0 mW; top with its four lanes 387.7 mW | sign-off `power` |
 | Channels between partitions | 40 um at most | 40 um | flow/swt_top/outline.mk |
 | Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.98 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % on each rail | sign-off, `make level-figures` |
-| DRC, LVS, antennas | clean | lane clean; top LVS and antenna clean, DRC see runs/top_route.rst | sign-off |
-| Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,645 placed with scan, tree and repair) | lane sign-off |
+| DRC, LVS, antennas | clean | lane and top clean (the top's deck takes the lanes as black boxes, passed in the lane's run; density was not checked) | sign-off |
+| Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,648 placed with scan, tree and repair) | lane sign-off |
 | Top cells of its own | about 11,000 (estimate) | 9,743 logic cells | flow cell count |
-| Line and branch coverage | 90 % | lane passes (100 % in the trial phase) | lane sign-off |
+| Line and branch coverage | 90 % | lane and top pass | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes (30 of 30 and 20 of 20 in the bench runs) | sign-off `mutants` |
 | Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,814 of 18,814 flops chained, every chain shifts in its length | `make scan-shift` |
 | Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
@@ -56,8 +59,10 @@ runs/signoff.csv). Top figures come from `signoff run signoff/swt_top.toml
 Closed: the specification with both reviews (doc/design_review.rst), the
 reference model and both self-checking benches, the full-size RTL of both
 levels, constraints by mode, the kit set-up script that removes the withdrawn
-512x32 macro, and the lane from RTL to GDS through clock tree (with the early
-bank branch of DR-9), routing, the scripted ECO stage and its full sign-off.
+512x32 macro, the lane from RTL to GDS through clock tree (with the early
+bank branch of DR-9), routing, the scripted ECO stage and its full sign-off,
+the top from RTL to GDS with DRC, LVS and IR drop passing, and the project's
+own checks (scan flush, four-state reset simulation, IR sum, flat timing).
 
 Open (all listed in `signoff/pending` with their figures):
 
@@ -110,6 +115,7 @@ across the hierarchy (`scripts/flat_timing.sh`), the IR sum and level figures
 (`scripts/scan_shift.py`) and the four-state reset simulation
 (`scripts/fourstate.sh`). It takes several hours. Each own check has a
 planted-fault test (`make scan-shift-selftest`, `make fourstate-selftest`,
+`make level-figures-selftest`, which covers flat timing too, and
 `tests/check_floorplan/selftest.sh`).
 
 Stage targets: `lane-synth` to `lane-place`, `lane-cts`, `lane-grt`,
