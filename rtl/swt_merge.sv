@@ -28,6 +28,7 @@ module swt_merge (
 );
 
     localparam int DEPTH = 32;
+    localparam int SLOTS = DEPTH + 1;
 
     logic             beat_valid;
     logic [65:0]      beat;
@@ -39,9 +40,10 @@ module swt_merge (
     logic             beat_close;
     logic             arrival_valid;
     logic [66:0]      arrival;
-    logic [66:0]      entry [DEPTH];
-    logic [4:0]       write_index;
-    logic [4:0]       read_index;
+    logic [66:0]      entry [SLOTS];
+    logic [5:0]       write_index;
+    logic [5:0]       read_index;
+    logic [5:0]       index_span;
     logic             fifo_empty;
     logic             fifo_full;
     logic             waiting;
@@ -75,10 +77,8 @@ module swt_merge (
     logic             head_mark;
     logic             closing;
     logic             closing_sent;
-    logic [DEPTH-1:0] entry_hold;
-    logic [DEPTH-1:0] entry_pass;
-    logic [DEPTH-1:0] entry_write;
-    logic [DEPTH-1:0] clk_entry;
+    logic [SLOTS-1:0] entry_write;
+    logic [SLOTS-1:0] clk_entry;
     logic             clk_beat;
     logic             clk_write;
     logic             clk_read;
@@ -161,7 +161,8 @@ module swt_merge (
     // occupancy is derived from them, which keeps carry chains off its path.
     // A marked head stays in place while its closing beat goes out, so a
     // full FIFO has no room at that edge.
-    assign fifo_level = {fifo_full, write_index - read_index};
+    assign index_span = write_index - read_index;
+    assign fifo_level = (write_index < read_index) ? index_span + 6'(SLOTS) : index_span;
     assign waiting    = !fifo_empty | arrival_valid;
 
     assign room_hold   = !fifo_full;
@@ -211,8 +212,10 @@ module swt_merge (
     always_ff @(posedge clk_write or negedge rst_n) begin
         if (!rst_n)
             write_index <= '0;
+        else if (write_index == 6'(SLOTS - 1))
+            write_index <= '0;
         else
-            write_index <= write_index + 5'd1;
+            write_index <= write_index + 6'd1;
     end
 
     swt_clock_gate u_read_gate (
@@ -225,8 +228,10 @@ module swt_merge (
     always_ff @(posedge clk_read or negedge rst_n) begin
         if (!rst_n)
             read_index <= '0;
+        else if (read_index == 6'(SLOTS - 1))
+            read_index <= '0;
         else
-            read_index <= read_index + 5'd1;
+            read_index <= read_index + 6'd1;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -240,10 +245,12 @@ module swt_merge (
     // FIFO entries
     // ------------------------------------------------------------------------
 
-    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
-        assign entry_hold[slot]  = push_hold & (write_index == slot);
-        assign entry_pass[slot]  = push_pass & (write_index == slot);
-        assign entry_write[slot] = axis_tready ? entry_pass[slot] : entry_hold[slot];
+    // One slot more than the capacity, so the slot under the write pointer is
+    // always free. Every arriving beat is written there whatever axis_tready
+    // does, which keeps the late ready off the entry clock gates. Only the
+    // pointer step waits for the push decision.
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_entry
+        assign entry_write[slot] = arrival_valid & (write_index == slot);
 
         swt_clock_gate u_gate (
             .clk       (clk),

@@ -1999,8 +1999,7 @@ module swt_top_tb;
         end
         STEP_SINK_HOLD: begin
           ready_low_from = cycle + s.count;
-          if (s.length > 0)
-            ready_low_to = ready_low_from + s.length;
+          ready_low_to   = (s.length > 0) ? ready_low_from + s.length : NEVER;
         end
         STEP_SINK_FREE:
           ready_low_to = cycle + 1;

@@ -700,6 +700,26 @@ package swt_top_tb_pkg;
       status_expect(16'h0001 << ST_OVERFLOW);
       reg_expect(REG_FIFO, 16'h2000);
 
+      // 31 beats held over a gap between lines still leave room for one
+      // more, so the beat after the gap is admitted and the next one dropped.
+      // The gap is long enough for a FIFO read while it lasts.
+      clear_status();
+      options            = plain_frame(64, 8);
+      options.gap_at     = 127;
+      options.gap_length = 300;
+      queue_frame(options);
+      wait_frames(1);
+      stall_at_pixel(97, 31 + 300 + 2);
+      wait_cycles(ARRIVAL + 128 + 4);
+      reg_expect(REG_FIFO, 16'h1F1F);
+      wait_delivered();
+      wait_quiet();
+      wait_commit_done();
+      check_drops(1, 129);
+      check_packets(0, 1, 129);
+      status_expect(16'h0001 << ST_OVERFLOW);
+      reg_expect(REG_FIFO, 16'h2000);
+
       // CLEAR over a steady FIFO backlog of 12 beats
       wait_cycles(1);
       queue_frame(plain_frame(64, 8));
