@@ -60,10 +60,14 @@ lane-synth: kit
 	    $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/lib/cell_count.tcl
 	cat $(LANE_REPORTS)/cell_count.txt
 
+# The outlines are frozen with the RTL. These targets derive them again from
+# the synthesized areas and only report a difference.
 lane-outline: lane-synth
-	$(PYTHON) scripts/lane_outline.py $(LANE_REPORTS)/cell_count.txt flow/swt_lane/outline.mk
+	$(PYTHON) scripts/lane_outline.py $(LANE_REPORTS)/cell_count.txt $(LANE_REPORTS)/outline.mk
+	diff <(grep -v '^#' flow/swt_lane/outline.mk) <(grep -v '^#' $(LANE_REPORTS)/outline.mk) \
+	    || echo "lane-outline: derived outline differs from the frozen flow/swt_lane/outline.mk, which stays"
 
-lane-floorplan: lane-outline
+lane-floorplan: lane-synth
 	$(STAGE_RUN) $(STAMPS)/lane-floorplan -i $(STAMPS)/lane-synth $(LANE_FLOW) -i flow/swt_lane/outline.mk \
 	    -i flow/swt_lane/floorplan.tcl -i flow/swt_lane/pdn.tcl \
 	    -o $(LANE_RESULTS)/2_floorplan.odb -- \
@@ -167,9 +171,11 @@ top-synth: kit lane-abstract
 	cat $(TOP_REPORTS)/cell_count.txt
 
 top-outline: top-synth
-	$(PYTHON) scripts/top_outline.py flow/swt_lane/outline.mk $(TOP_REPORTS)/cell_count.txt flow/swt_top/outline.mk
+	$(PYTHON) scripts/top_outline.py flow/swt_lane/outline.mk $(TOP_REPORTS)/cell_count.txt $(TOP_REPORTS)/outline.mk
+	diff <(grep -v '^#' flow/swt_top/outline.mk) <(grep -v '^#' $(TOP_REPORTS)/outline.mk) \
+	    || echo "top-outline: derived outline differs from the frozen flow/swt_top/outline.mk, which stays"
 
-top-floorplan: top-outline
+top-floorplan: top-synth
 	$(STAGE_RUN) $(STAMPS)/top-floorplan -i $(STAMPS)/top-synth $(TOP_FLOW) -i flow/swt_top/outline.mk \
 	    -i flow/swt_top/floorplan.tcl -i flow/swt_top/pdn.tcl \
 	    -o $(TOP_RESULTS)/2_floorplan.odb -- \

@@ -13,8 +13,9 @@ MERGE_DENSITY = 0.50
 ROW_HEIGHT = 3.78
 MARGIN_X, MARGIN_Y = 0.48, ROW_HEIGHT
 
+root = Path(__file__).resolve().parent.parent
 lane_file, counts_file, outline_file = map(Path, sys.argv[1:4])
-config = dict(re.findall(r"^export (TOP_\w+)\s*=\s*([\d.]+)", (outline_file.parent / "config.mk").read_text(), re.M))
+config = dict(re.findall(r"^export (TOP_\w+)\s*=\s*([\d.]+)", (root / "flow/swt_top/config.mk").read_text(), re.M))
 COLUMN, CHANNEL, MARGIN, MERGE_WIDTH = (float(config[f"TOP_{name}"]) for name in ("COLUMN", "CHANNEL", "MARGIN", "MERGE_WIDTH"))
 
 lane = dict(re.findall(r"^(\w+)\s*=\s*([\d.]+)", lane_file.read_text(), re.M))

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# outline.mk  Derived outline of swt_lane (make lane-outline)
+# outline.mk  Outline of swt_lane, frozen with the RTL
 # ----------------------------------------------------------------------------
 LANE_WIDTH  = 1466.88
 LANE_HEIGHT = 997.92

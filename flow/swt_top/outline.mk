@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# outline.mk  Derived outline of swt_top (make top-outline)
+# outline.mk  Outline of swt_top, frozen with the RTL
 # ----------------------------------------------------------------------------
 TOP_STRIP_HEIGHT = 207.90
 TOP_WIDTH        = 4600.64
