@@ -90,6 +90,12 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 global_route -start_incremental
 
+# Slew and load limits first, where the level asks for them. Routed nets are
+# judged on the extracted wires, new ones on estimates (EST-0027 warns of it).
+if {[env_or ECO_REPAIR_DESIGN 0]} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+
 # Setup, then hold
 set footprint [expr {[env_or MATCH_CELL_FOOTPRINT 0] ? "-match_cell_footprint" : ""}]
 set setup_margin [env_or ECO_SETUP_MARGIN 0.03]

@@ -118,3 +118,11 @@ export SKIP_REPORT_METRICS          = 1
 # The lane's GDS already holds its banks.
 export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/eco/6_final.gds
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Extracted wires on the long top nets pass the slow corner's load limit by a
+# few femtofarads (304.5 fF on the first routed top), so the ECO repairs slew
+# and load ahead of timing.
+export ECO_REPAIR_DESIGN = 1
