@@ -26,7 +26,7 @@ SIGNOFF_CORES := 8
         lane-final lane-abstract lane-early top-cts top-grt top-route top-final \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
-        signoff lane-signoff top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
+        signoff lane-signoff lane-signoff-beside-top top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
         fourstate-selftest level-figures-selftest lane-eco top-eco eco handoff
 
 all: lane-place
@@ -220,16 +220,20 @@ top-final: top-route lane-eco
 	    -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.v -- \
 	    $(TOP_ORFS) do-finish do-gds
 
+# The first round's repair judges its new and moved nets on estimates, which
+# left a few endpoints and loads short at sign-off, so the top takes a second
+# round on the first one's parasitics.
 top-eco: top-final
 	$(MAKE) --no-print-directory eco LEVEL=swt_top
+	$(MAKE) --no-print-directory eco LEVEL=swt_top ECO_FROM=eco ECO_TO=eco2
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed block
 # ----------------------------------------------------------------------------
-# TOP_VARIANT names the routed top: eco after the ECO stage, base before it.
+# TOP_VARIANT names the routed top: eco2 after both ECO rounds, base before them.
 # Parasitics are sign-off's, one SPEF a corner for each level.
 HANDOFF     := build/handoff
-TOP_VARIANT ?= eco
+TOP_VARIANT ?= eco2
 TOP_FINAL    = $(BUILD)/results/ihp-sg13g2/swt_top/$(TOP_VARIANT)
 LANE_FINAL   = $(BUILD)/results/ihp-sg13g2/swt_lane/eco
 
@@ -259,21 +263,25 @@ handoff:
 # ----------------------------------------------------------------------------
 # Timing ECO of a routed level, LEVEL = swt_lane or swt_top
 # ----------------------------------------------------------------------------
-# Sign-off's own parasitics of the routed database drive the repair, which
-# writes the flow variant eco; sign-off then reads that variant.
-ECO_ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(ROOT)/$(BUILD) \
-            NUM_CORES=$(LANE_CORES) FLOW_VARIANT=eco
-ECO_BASE  = $(BUILD)/results/ihp-sg13g2/$(LEVEL)/base
-ECO_OUT   = $(BUILD)/results/ihp-sg13g2/$(LEVEL)/eco
-ECO_SPEF  = build/signoff/$(LEVEL).base/parasitics
+# Sign-off's own parasitics of the routed flow variant ECO_FROM drive the
+# repair, which writes the variant ECO_TO; sign-off then reads that variant.
+# A second round starts from the first round's database and parasitics.
+ECO_FROM  ?= base
+ECO_TO    ?= eco
+ECO_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(ROOT)/$(BUILD) \
+             NUM_CORES=$(LANE_CORES) FLOW_VARIANT=$(ECO_TO)
+ECO_BASE   = $(BUILD)/results/ihp-sg13g2/$(LEVEL)/$(ECO_FROM)
+ECO_OUT    = $(BUILD)/results/ihp-sg13g2/$(LEVEL)/$(ECO_TO)
+ECO_SPEF   = build/signoff/$(LEVEL).$(ECO_FROM)/parasitics
+ECO_STAMP  = $(STAMPS)/$(LEVEL)$(if $(filter base,$(ECO_FROM)),,-$(ECO_FROM))
 
 eco:
-	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-parasitics -i $(ECO_BASE)/6_final.odb \
+	$(STAGE_RUN) $(ECO_STAMP)-parasitics -i $(ECO_BASE)/6_final.odb \
 	    -o $(ECO_SPEF)/slow_1p08V_125C.spef -o $(ECO_SPEF)/fast_1p32V_m40C.spef -- \
-	    signoff run -j $(SIGNOFF_CORES) signoff/$(LEVEL).toml -D variant=base --only parasitics \
-	        --out build/signoff/$(LEVEL).base
-	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-eco -i $(STAMPS)/$(LEVEL)-parasitics -i flow/lib/eco.tcl \
+	    signoff run -j $(SIGNOFF_CORES) signoff/$(LEVEL).toml -D variant=$(ECO_FROM) --only parasitics \
+	        --out build/signoff/$(LEVEL).$(ECO_FROM)
+	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-$(ECO_TO) -i $(ECO_STAMP)-parasitics -i flow/lib/eco.tcl \
 	    -i flow/$(LEVEL)/config.mk -o $(ECO_OUT)/6_final.odb -o $(ECO_OUT)/6_final.gds -- \
 	    bash -c 'env ECO_ODB=$(ROOT)/$(ECO_BASE)/6_final.odb \
 	        ECO_SLOW_SPEF=$(ROOT)/$(ECO_SPEF)/slow_1p08V_125C.spef \
@@ -341,7 +349,7 @@ lane-function:
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/lane.function
 
 top-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --only lock,design,bench,mutants --out build/signoff/top.function
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/top.function
 
 lane-early-gpl: lane-gpl
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb \
@@ -372,14 +380,24 @@ ci:
 # Sign-off of both levels from a clean checkout, with the project's own checks
 # ----------------------------------------------------------------------------
 SIGNOFF_LOGS  := build/signoff/logs
-SIGNOFF_STEPS := lane-signoff top-signoff flat-timing:top-signoff level-figures:top-signoff scan-shift \
-                 fourstate
+SIGNOFF_STEPS := lane-abstract lane-signoff-beside-top:lane-abstract top-signoff:lane-abstract \
+                 flat-timing:top-signoff level-figures:top-signoff scan-shift:top-signoff fourstate
 
 lane-signoff: lane-eco
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --out build/signoff/swt_lane
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --record --out build/signoff/swt_lane
+
+# Once the lane's views exist, its sign-off runs beside the top's build
+lane-signoff-beside-top: lane-abstract
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory lane-signoff > $(SIGNOFF_LOGS)/lane-signoff.log 2>&1 & lane=$$!; \
+	top=0; $(MAKE) --no-print-directory top-eco || top=$$?; \
+	lane=0; wait $$lane || lane=$$?; \
+	tail -4 $(SIGNOFF_LOGS)/lane-signoff.log; \
+	echo "lane sign-off exit $$lane, top build exit $$top"; \
+	[ $$lane = 0 ] && [ $$top = 0 ]
 
 top-signoff: top-eco
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --out build/signoff/swt_top
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --record --out build/signoff/swt_top
 
 flat-timing:
 	scripts/flat_timing.sh build/signoff/swt_lane build/signoff/swt_top build/signoff/flat
@@ -396,7 +414,7 @@ SIMS := build/sims
 
 scan-shift:
 	scripts/scan_shift.py $(LANE_RESULTS)/../eco/6_final.v --out $(SIMS)/scan_shift/swt_lane
-	scripts/scan_shift.py $(TOP_RESULTS)/../eco/6_final.v $(LANE_RESULTS)/../eco/6_final.v --out $(SIMS)/scan_shift/swt_top
+	scripts/scan_shift.py $(TOP_RESULTS)/../eco2/6_final.v $(LANE_RESULTS)/../eco/6_final.v --out $(SIMS)/scan_shift/swt_top
 
 fourstate: kit
 	scripts/fourstate.sh --out $(SIMS)/fourstate

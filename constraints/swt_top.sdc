@@ -89,8 +89,9 @@ set_output_delay {*}$ring -min 0.0                           $ring_outputs
 # ----------------------------------------------------------------------------
 # rst_n and ring_rst_n are asserted at any time and released through the
 # synchronizers, or straight to every flop with scan_mode at 1. Their paths
-# are bounded to one core period, and a hold check has no meaning on them.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# are bounded to one core period of the mode, and a hold check has no meaning
+# on them.
+set_max_delay [expr {$shift ? 40.0 : 7.5}] -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -389,11 +389,13 @@ implemented. Each is recorded in the run record named.
        ``axis_tready`` (3.75 ns into the cycle), and each gate drives 67
        flip-flops across the bit-sliced merge, so it sees the clock about
        1.3 ns early. Sign-off setup at the gates is -2.43 ns.
-     - Planned: one physical entry more than the 32 of capacity, so that the
-       arriving beat is written under the write pointer whatever
-       ``axis_tready`` does, and only the pointer's step waits for it.
-     - top sign-off ``slack``
-     - open (top global routing record)
+     - Fixed in the merge RTL: 33 physical slots for a capacity of 32, so the
+       slot under the write pointer is always free and every arriving beat is
+       written there whatever ``axis_tready`` does. Only the pointer's step
+       waits for the push decision.
+     - top sign-off ``slack`` and ``electrical``; top bench ``stalls`` run
+       (a FIFO held at 31 beats)
+     - closed (top ECO record)
    * - I-2
      - serious
      - The configuration bus reaches all four lanes, whose pins stand level

@@ -207,8 +207,8 @@ repairs under the 60 % of DR-6:
 
    h_strip >= A_region / (0.50 x 2,400 um)
 
-The figures derived from synthesis (``make top-outline``) replace the
-estimates above. The merge, ring, configuration and reset logic take
+The figures derived from synthesis replace the estimates above. They were
+derived before the RTL freeze and are now fixed (Section 2.5). The merge, ring, configuration and reset logic take
 236,128 um², which gives a strip of 53 rows plus one clear row and a margin,
 207.90 um. With the lane die of 1,466.88 x 997.92 um the top is as follows.
 
@@ -224,9 +224,13 @@ estimates above. The merge, ring, configuration and reset logic take
 2.5 Fixed outline
 -----------------
 
-Both outlines are fixed, and sign-off holds each level's die to them as
-goals. The RTL is frozen after the one change that the implementation runs
-still call for (design review I-1), which moves no outline.
+The RTL is frozen, and with it both outlines. Sign-off holds each level's
+die to them as goals. The last change before the freeze, the merge's 33rd
+FIFO slot of design review I-1, shrank the merge region, so the derivation
+of Section 2.4 would now give a strip of 200.34 um. The strip stays at
+207.90 um. ``make lane-outline`` and ``make top-outline`` derive both
+outlines again from synthesis and report any difference, and the floorplans
+read only the committed outline files.
 
 ==========  =====================================  ==================================
 Level       Die (um)                               Core (um)
@@ -274,6 +278,17 @@ every 400 um. The tree builder makes the trees below the taps and the clock
 gates only. Delay cells ahead of the early taps then balance each region's
 mean register arrival against each lane's pin arrival plus the lane's own
 insertion delay from its timing view, to within 0.25 ns at the slow corner.
+
+Three steps follow on the built tree, because the tree builder balances
+neither gated against free branches nor the leaves below one tap, and on the
+first routed top the port registers' arrivals spread over 1.6 ns:
+
+1. A clock net with more than 8 loads (the tree builder gives some roots 16)
+   is split by position behind buffers of its driver's type.
+2. A register more than 300 um from its leaf buffer gets a buffer beside it,
+   which keeps the clock slew at the typical corner under 150 ps.
+3. Every leaf net whose registers are on average more than 0.2 ns ahead of
+   the latest lane gets a delay cell ahead of its driver, step by step.
 
 The ``ring_clk`` tree reaches only the ring domain's registers in the south
 strip.

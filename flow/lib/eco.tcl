@@ -92,8 +92,30 @@ global_route -start_incremental
 
 # Slew and load limits first, where the level asks for them. Routed nets are
 # judged on the extracted wires, new ones on estimates (EST-0027 warns of it).
+# The repair counts antenna diodes as fanout, which sign-off does not, and
+# split the reset trees with small buffers that then missed recovery. A net
+# over the fanout limit of 8 only by its diodes is left untouched.
 if {[env_or ECO_REPAIR_DESIGN 0]} {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set untouched {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set loads 0
+        set diodes 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            incr loads
+            if {[string match *antenna* [[[$term getInst] getMaster] getName]]} { incr diodes }
+        }
+        if {$loads > 8 && $loads - $diodes <= 8} {
+            set_dont_touch [sta::find_net [$net getName]]
+            lappend untouched $net
+        }
+    }
+    puts "eco: [llength $untouched] nets over the fanout limit only by their diodes left untouched"
+    repair_design -slew_margin 10 -cap_margin 20 -verbose
+    foreach net $untouched {
+        unset_dont_touch [sta::find_net [$net getName]]
+    }
 }
 
 # Setup, then hold
@@ -124,6 +146,16 @@ foreach pin_name $short_pins {
     set flop [get_cells -of_objects $data_pin]
     set clock_pin [get_pins -of_objects $flop -filter "direction == input && is_clock"]
     if {[llength $clock_pin] != 1} {
+        continue
+    }
+    # A clock gate's own clock is the clock of every flop behind it, which
+    # this step does not judge. A port register stays, since port budgets and
+    # the port skew limit count from the mean clock arrival.
+    if {[string match *lgcp* [get_property [get_lib_cells -of_objects $flop] name]]} {
+        continue
+    }
+    if {[llength [find_timing_paths -from [all_inputs] -to $flop]] || [llength [find_timing_paths -from $flop -to [all_outputs]]]} {
+        puts "eco: no skew at port register [get_full_name $flop]"
         continue
     }
     set onward [find_timing_paths -path_delay max -from $flop]

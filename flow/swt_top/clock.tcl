@@ -77,6 +77,107 @@ proc ::swt_branch_arrivals {lane_insertion} {
     return $arrivals
 }
 
+# Sign-off pin of a placed instance's terminal, found through its net
+proc ::swt_sta_pin {iterm} {
+    foreach pin [get_pins -of_objects [sta::find_net [[$iterm getNet] getName]]] {
+        if {[sta::sta_to_db_pin $pin] eq $iterm} {
+            return $pin
+        }
+    }
+    utl::error FLW 941 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ::swt_centre {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+}
+
+proc ::swt_clock_loads {net} {
+    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+# New buffer ahead of some loads of a clock net
+proc ::swt_clock_buffer {net loads master name} {
+    insert_buffer -buffer_cell $master -net [sta::find_net [$net getName]] \
+        -load_pins [lmap iterm $loads { swt_sta_pin $iterm }] -location [swt_centre $loads] \
+        -buffer_name $name -net_name ${name}_net
+}
+
+# ----------------------------------------------------------------------------
+# Fanout and long leaves
+# ----------------------------------------------------------------------------
+# The tree builder gives a root up to 16 branches, twice IHP's fanout limit.
+# Such a net's loads are split by position into groups of at most 8, each
+# behind a buffer of the driver's own master.
+set split 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    set loads [swt_clock_loads $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [llength $loads] <= 8} {
+        continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set loads [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        swt_clock_buffer $net [lrange $loads $first [expr {$first + $size - 1}]] $master clkfan_$split
+        incr split
+    }
+    puts "clock: [$net getName] had [llength $loads] loads, split into $groups"
+}
+
+# A register placed far from its leaf buffer sees a slow clock edge at the
+# typical corner (256 ps on the first routed top, against 150). Registers
+# more than 300 um from their leaf driver get a buffer of their own beside
+# them.
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    dict set register_pins [sta::sta_to_db_pin $pin] 1
+}
+set far_limit 300.0
+set far 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distant {}
+    foreach iterm [swt_clock_loads $net] {
+        lassign [$iterm getAvgXY] found x y
+        if {[dict exists $register_pins $iterm] && abs($x - $driver_x) + abs($y - $driver_y) > $far_limit * 1000} {
+            lappend distant $iterm
+        }
+    }
+    while {[llength $distant]} {
+        lassign [[lindex $distant 0] getAvgXY] found x0 y0
+        set group {}
+        set rest {}
+        foreach iterm $distant {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $x0) + abs($y - $y0) < 100000 && [llength $group] < 8} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        swt_clock_buffer $net $group sg13g2_buf_8 clkfar_$far
+        incr far
+        set distant $rest
+    }
+}
+puts "clock: $split fanout buffers, $far buffers beside distant registers"
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
@@ -112,9 +213,66 @@ for {set step 0} {$step < 16} {incr step} {
     }
     global_connect
 }
-detailed_placement
 set arrivals [swt_branch_arrivals $lane_insertion]
 puts "clock: balanced, [join [lmap {name time} $arrivals {format {%s %.3f} $name $time}] {, }]"
+
+# ----------------------------------------------------------------------------
+# Leaf balance
+# ----------------------------------------------------------------------------
+# The tree builder balances neither gated against free branches nor the
+# leaves below one tap, and on the first routed top the port registers'
+# arrivals spread over 1.6 ns. So every leaf net whose registers are on
+# average more than the tolerance ahead of the latest lane gets one delay
+# cell ahead of its driver, step by step. Where the driver also feeds other
+# clock cells, the registers get a delay cell and a buffer of their own.
+proc ::swt_leaf_arrivals {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getInst] isBlock] || [swt_tap_of $iterm] eq ""} {
+            continue
+        }
+        dict lappend sums [[$iterm getNet] getName] [swt_pin_arrival $pin]
+    }
+    return [dict map {net values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+set target [tcl::mathfunc::max {*}[lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} { dict get $arrivals $lane }]]
+set leaf_tolerance 0.2
+for {set step 0} {$step < 12} {incr step} {
+    set leaves [swt_leaf_arrivals]
+    set early [dict filter $leaves script {net time} {expr {$target - $time > $leaf_tolerance}}]
+    set times [dict values $leaves]
+    puts [format "clock: leaf step %d, %d leaves from %.3f to %.3f ns, %d early of target %.3f" $step \
+        [dict size $leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict size $early] $target]
+    if {![dict size $early]} {
+        break
+    }
+    set index 0
+    foreach name [dict keys $early] {
+        set net [$block findNet $name]
+        set loads [swt_clock_loads $net]
+        set registers [lmap iterm $loads { expr {[dict exists $register_pins $iterm] ? $iterm : [continue]} }]
+        set driver [[$net getFirstOutput] getInst]
+        set cell clkdly_leaf_${step}_$index
+        incr index
+        if {[llength $registers] == [llength $loads]} {
+            set input [$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+            swt_clock_buffer [$input getNet] [list $input] sg13g2_dlygate4sd1_1 $cell
+        } else {
+            swt_clock_buffer $net $registers sg13g2_dlygate4sd1_1 $cell
+            swt_clock_buffer [[lindex $registers 0] getNet] $registers sg13g2_buf_8 ${cell}_buffer
+        }
+    }
+    global_connect
+}
+detailed_placement
+set leaves [swt_leaf_arrivals]
+set times [dict values $leaves]
+puts [format "clock: leaves balanced, %d leaves from %.3f to %.3f ns" [dict size $leaves] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
 # ----------------------------------------------------------------------------
 # Timing repair on the built tree

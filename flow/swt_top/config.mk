@@ -86,11 +86,9 @@ export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder reads each lane's insertion delay from its timing view and
-# balances the top's registers to it. Buffers every 250 um keep the gated
-# trees of the merge's FIFO entries shallow, so that their clock gates see the
-# clock late enough for an enable that follows axis_tready (100 um gave
-# -0.58 ns at the gates after the tree, 250 um -0.28 ns).
+# clock.tcl balances the top's registers to each lane's insertion delay from
+# its timing view. Buffers every 250 um keep the gated trees of the merge's
+# FIFO entries shallow (100 um made them 0.3 ns deeper in the first runs).
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 250
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -124,5 +122,8 @@ export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/eco/6
 # ----------------------------------------------------------------------------
 # Extracted wires on the long top nets pass the slow corner's load limit by a
 # few femtofarads (304.5 fF on the first routed top), so the ECO repairs slew
-# and load ahead of timing.
+# and load ahead of timing. Its repair reads changed nets on estimates, which
+# came out 0.16 ns better than sign-off on the merge's head multiplexer, so
+# setup is repaired to a margin of 0.2 ns.
 export ECO_REPAIR_DESIGN = 1
+export ECO_SETUP_MARGIN  = 0.2
