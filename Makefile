@@ -293,7 +293,7 @@ top-early: top-place
 	signoff run -j $(TOP_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top.early
 
 # ----------------------------------------------------------------------------
-# Pictures of the placed levels
+# Pictures of the placed and routed levels
 # ----------------------------------------------------------------------------
 PICTURES := $(BUILD)/pictures
 
@@ -306,6 +306,8 @@ pictures: lane-place top-place
 	done
 	convert $(BUILD)/reports/ihp-sg13g2/swt_lane/eco/final_routing.webp.png -resize 800x -colors 64 \
 	    runs/img/swt_lane_route.png
+	convert $(BUILD)/reports/ihp-sg13g2/swt_top/$(TOP_VARIANT)/final_routing.webp.png -resize 800x -colors 64 \
+	    runs/img/swt_top_route.png
 	ls -l runs/img
 
 # ----------------------------------------------------------------------------

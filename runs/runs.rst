@@ -31,6 +31,10 @@ top clock 2         ccbebb6   clock tree    -0.209     -0.4       -1.256    n/a 
 top clock 3         cf04c07   clock tree    -0.207     -0.2       +0.050    n/a       n/a    not kept
 top route 1         4fe3657   global route  n/a        n/a        n/a       825       n/a    not kept
 top route 2         de14d82   sign-off      -2.432     -84.6      -0.098    0         DRC    see record
+top route 3         5a465ea   sign-off      -1.547     -37.26     +0.017    0         0      not kept
+top ECO 1           5a465ea   ECO reading   +0.034     0.000      +0.031    0         0      not kept
+top ECO 2           5a465ea   sign-off      +0.079     0.000      +0.031    0         0      not kept
+top ECO 2, try 5    (next)    sign-off      +0.054     0.000      +0.031    0         0      see make signoff
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -47,6 +51,12 @@ Records of the runs that decided something:
   tree in the L and the trunk that replaced it.
 * "Top global routing and first sign-off": the four causes of the routes that
   did not converge.
+* "Top after the RTL freeze: clock balance and ECO rounds": the merge change,
+  the leaf balance of the top's tree and the two ECO rounds that closed the
+  top's timing, electrical and clock checks.
+
+The top ECO 1 row is the second ECO round's own reading of the first
+round's database, on sign-off's parasitics and with the flow's constraints.
 
 Lane hold at the banks' inputs is the bank input hold of DR-9, which the clock
 tree's early bank clocks address. The top's hold rows have ideal clocks and

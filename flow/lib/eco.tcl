@@ -150,11 +150,13 @@ foreach pin_name $short_pins {
     }
     # A clock gate's own clock is the clock of every flop behind it, which
     # this step does not judge. A port register stays, since port budgets and
-    # the port skew limit count from the mean clock arrival.
+    # the port skew limit count from the mean clock arrival. Only the data
+    # pin is asked, because scan_en and the reset reach every flop's other
+    # pins.
     if {[string match *lgcp* [get_property [get_lib_cells -of_objects $flop] name]]} {
         continue
     }
-    if {[llength [find_timing_paths -from [all_inputs] -to $flop]] || [llength [find_timing_paths -from $flop -to [all_outputs]]]} {
+    if {[llength [find_timing_paths -from [all_inputs] -to $data_pin]] || [llength [find_timing_paths -from $flop -to [all_outputs]]]} {
         puts "eco: no skew at port register [get_full_name $flop]"
         continue
     }
