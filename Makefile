@@ -391,9 +391,9 @@ lane-signoff: lane-eco
 # Once the lane's views exist, its sign-off runs beside the top's build
 lane-signoff-beside-top: lane-abstract
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory lane-signoff > $(SIGNOFF_LOGS)/lane-signoff.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory lane-signoff > $(SIGNOFF_LOGS)/lane-signoff.log 2>&1 & lane_job=$$!; \
 	top=0; $(MAKE) --no-print-directory top-eco || top=$$?; \
-	lane=0; wait $$lane || lane=$$?; \
+	lane=0; wait $$lane_job || lane=$$?; \
 	tail -4 $(SIGNOFF_LOGS)/lane-signoff.log; \
 	echo "lane sign-off exit $$lane, top build exit $$top"; \
 	[ $$lane = 0 ] && [ $$top = 0 ]

@@ -180,10 +180,10 @@ test access. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
 10. Hand-off views
 ==================
 
-The views below are built by ``make handoff`` from the routed levels and
-their sign-off runs. The timing views are written one corner per session from
-sign-off's parasitics. The first set was built from the routed top before its
-ECO (``TOP_VARIANT=base``), which is not signed off.
+The views below are built by ``make handoff`` from the signed-off levels and
+their sign-off runs: the lane after its ECO and the top after its second ECO
+round (``TOP_VARIANT=eco2``). The timing views are written one corner per
+session from sign-off's parasitics.
 
 ===========  ==========================  ==========================================
 View         Level                       Content

@@ -34,7 +34,7 @@ top route 2         de14d82   sign-off      -2.432     -84.6      -0.098    0   
 top route 3         5a465ea   sign-off      -1.547     -37.26     +0.017    0         0      not kept
 top ECO 1           5a465ea   ECO reading   +0.034     0.000      +0.031    0         0      not kept
 top ECO 2           5a465ea   sign-off      +0.079     0.000      +0.031    0         0      not kept
-top ECO 2, try 5    (next)    sign-off      +0.054     0.000      +0.031    0         0      see make signoff
+top ECO 2, try 5    72e7810   sign-off      +0.054     0.000      +0.031    0         0      396,420 (60 %)
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:

@@ -11,3 +11,17 @@ swt_lane,setup_slack_ns,0.069198
 swt_lane,synth_cells,44435
 swt_lane,timed_endpoints,23016
 swt_lane,wire_length_um,1.64271e+06
+swt_top,bench_pixels_per_cycle,4
+swt_top,cell_area_um2,396421
+swt_top,core_area_um2,1.03618e+07
+swt_top,die_area_um2,1.04147e+07
+swt_top,excepted_endpoints,8600
+swt_top,exceptions,8
+swt_top,hold_slack_ns,0.031411
+swt_top,max_delays_ns,47.5
+swt_top,period_ns,7.5
+swt_top,power_mw,388.47
+swt_top,setup_slack_ns,0.054055
+swt_top,synth_cells,9004
+swt_top,timed_endpoints,23328
+swt_top,wire_length_um,1.7245e+06
