@@ -54,6 +54,8 @@ Records of the runs that decided something:
 * "Top after the RTL freeze: clock balance and ECO rounds": the merge change,
   the leaf balance of the top's tree and the two ECO rounds that closed the
   top's timing, electrical and clock checks.
+* "make signoff in a clean checkout": the steps and results of the run that
+  signed off both levels, and its one failed step.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.
