@@ -59,8 +59,8 @@ corner 1.08 V 125 C for setup and every corner for hold, modes `func` and
 | Top cells of its own | about 11,000 (estimate) | 8,546 logic cells (452 ABC buffers apart) | flow cell count |
 | Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.3 % | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivor 15 | sign-off `mutants` |
-| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, SCANTOP | `make scan-shift` |
-| Control outputs after each reset | never unknown | FOURTOP | `make fourstate` |
+| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,883 of 18,883 flops chained, every chain shifts in its length | `make scan-shift` |
+| Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
 ## RTL freeze
 
