@@ -58,3 +58,24 @@ and to fail on a failing one. The top's sign-off read:
 
 Both sign-offs wrote their figures to runs/signoff.csv. The hand-off views
 were then built in the same checkout by ``make handoff``.
+
+3. Repeat at 3b80e3a
+====================
+
+The checkout was moved to 3b80e3a, which mends the step, and ``make signoff``
+was run again. Every build stage was up to date by content, and both
+sign-offs and the own checks ran in full:
+
+.. code-block:: text
+
+   PASS  lane-abstract                  2 s
+   PASS  lane-signoff-beside-top     1424 s
+   PASS  top-signoff                 2029 s
+   PASS  flat-timing                  316 s
+   PASS  level-figures                  0 s
+   PASS  scan-shift                   537 s
+   PASS  fourstate                     83 s
+   7 passed, 0 failed
+
+The verdicts and every recorded figure were the same as at 72e7810, and
+runs/signoff.csv did not change.

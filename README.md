@@ -16,23 +16,21 @@ ring.
 
 The routed lane is in runs/img/swt_lane_route.png.
 
-Both levels are signed off by `make signoff`, run once in a clean checkout
-at commit 72e7810 (how, below): `SIGNOFF PASS swt_lane` (29 checks) and
-`SIGNOFF PASS swt_top` (30 checks), with the project's own checks passing
-(flat timing, IR sum, level figures, scan flush of every chain, four-state
-reset simulation). The run's summary still read `6 passed, 1 failed`: the
-step that runs the lane's sign-off beside the top's build waited on a wrong
-process number (exit 127) after the lane's sign-off inside it had passed.
-The step is mended in the next commit, and a full repeat of `make signoff`
-on it had not finished when these figures were written. The RTL and both
-outlines are frozen.
+Both levels are signed off by `make signoff` in a clean checkout:
+`SIGNOFF PASS swt_lane` (29 checks) and `SIGNOFF PASS swt_top` (30 checks),
+with the project's own checks passing (flat timing, IR sum, level figures,
+scan flush of every chain, four-state reset simulation). Its last run, at
+commit 3b80e3a, ended `7 passed, 0 failed`; the run before it, at 72e7810,
+gave the same verdicts and figures but lost the lane's exit status in one
+step (runs/signoff_run.rst). The RTL and both outlines are frozen.
 
 ## Targets and measured results
 
-Figures come from `make signoff` at commit 72e7810, run in a checkout that
-was cloned with an empty build folder; its lane stages through routing were
-built there by `make` at 5a465ea, whose inputs to those stages are the same,
-and every later stage was rebuilt. Both levels' figures are recorded in
+Figures come from `make signoff` at commit 72e7810 and again at 3b80e3a,
+which gave the same figures, run in a checkout that was cloned with an empty
+build folder; its lane stages through routing were built there by `make` at
+5a465ea, whose inputs to those stages are the same, and every later stage
+was rebuilt at 72e7810. Both levels' figures are recorded in
 runs/signoff.csv. Timing is sign-off's: extracted parasitics, 5 % OCV, slow
 corner 1.08 V 125 C for setup and every corner for hold, modes `func` and
 `shift`.
@@ -86,11 +84,6 @@ the lane, two on the top) and full sign-off, and the project's own checks.
 
 Open and weak points:
 
-- `make signoff` at 72e7810 ended `6 passed, 1 failed`. The failed step,
-  `lane-signoff-beside-top`, lost the lane's exit status to a shell variable
-  that was reused (`wait: pid 0 is not a child of this shell`); its log
-  shows `SIGNOFF PASS swt_lane: 29 passed`. The recipe is mended; a clean
-  repeat of the whole target is still to be recorded.
 - CI takes about 30 minutes against the aim of 20, because the top's coverage
   run alone takes about 20 minutes.
 - Cell counts are about twice the estimate (runs/trial_synthesis.rst).
