@@ -28,3 +28,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# ------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------
+# 1,466.88 x 997.92 um, 52 % utilization at the floorplan
+
+[[goal]]
+figure = "die_area_um2"
+max    = 1463829

@@ -101,3 +101,13 @@ against   = "mean"
 [[goal]]
 figure = "bench_pixels_per_cycle"   # FIGURE pixels_per_cycle of the workload run
 min    = 4.0
+
+# ------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------
+# Bounding box of the L, 4,600.64 x 2,263.74 um; the memory controller's
+# keep-out takes x 1,586.88 to 4,600.64 and y 1,225.82 to 2,263.74
+
+[[goal]]
+figure = "die_area_um2"
+max    = 10414653
