@@ -21,13 +21,13 @@ LANE_CORES    := 8
 TOP_CORES     := 6
 SIGNOFF_CORES := 8
 
-.PHONY: all kit ci ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
+.PHONY: all kit ci top-coverage ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
         check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route \
         lane-final lane-abstract lane-early top-cts top-grt top-route top-final \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
         signoff lane-signoff lane-signoff-beside-top top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
-        fourstate-selftest level-figures-selftest lane-eco top-eco eco handoff
+        fourstate-selftest level-figures-selftest lane-eco top-eco eco handoff check-views layer-rc-fit
 
 all: lane-place
 
@@ -152,7 +152,8 @@ TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RESULTS = $(BUILD)/results/ihp-sg13g2/swt_top/base
 TOP_REPORTS = $(BUILD)/swt_top
 TOP_SYNTH   = -i flow/swt_top/config.mk -i $(LANE_REPORTS)/views
-TOP_FLOW    = $(TOP_SYNTH) -i constraints/swt_top.sdc -i flow/swt_top/setup.tcl $(LIB_FLOW) -i flow/swt_lane/outline.mk
+TOP_FLOW    = $(TOP_SYNTH) -i constraints/swt_top.sdc -i flow/swt_top/setup.tcl $(LIB_FLOW) -i flow/swt_lane/outline.mk \
+              -i flow/lib/parasitics.tcl
 
 top-synth: kit lane-abstract
 	$(STAGE_RUN) $(STAMPS)/top-stub -i scripts/lane_stub.py $$(printf -- '-i %s ' $$(scripts/rtl_files.py swt_lane)) \
@@ -228,37 +229,47 @@ top-eco: top-final
 	$(MAKE) --no-print-directory eco LEVEL=swt_top ECO_FROM=eco ECO_TO=eco2
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the routed block
+# Hand-off views of the signed-off levels
 # ----------------------------------------------------------------------------
-# TOP_VARIANT names the routed top: eco2 after both ECO rounds, base before them.
-# Parasitics are sign-off's, one SPEF a corner for each level.
-HANDOFF     := build/handoff
-TOP_VARIANT ?= eco2
-TOP_FINAL    = $(BUILD)/results/ihp-sg13g2/swt_top/$(TOP_VARIANT)
-LANE_FINAL   = $(BUILD)/results/ihp-sg13g2/swt_lane/eco
+# TOP_VARIANT names the routed top: eco2 after both ECO rounds, base before
+# them. Netlists and parasitics are sign-off's, one SPEF a corner; timing
+# views are written one level and corner a session, SDC one mode a session.
+HANDOFF      := build/handoff
+TOP_VARIANT  ?= eco2
+LANE_VARIANT ?= eco
+HANDOFF_ODB   = $(BUILD)/results/ihp-sg13g2/$(1)/$(if $(filter swt_top,$(1)),$(TOP_VARIANT),$(LANE_VARIANT))/6_final
+HANDOFF_ORFS  = $(if $(filter swt_top,$(1)),$(TOP_ORFS),$(LANE_ORFS))
 
 handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/gds/swt_top.gds
-	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/gds/swt_lane.gds
-	cp build/signoff/swt_top/layout/final.v $(HANDOFF)/netlist/swt_top.v
-	cp build/signoff/swt_lane/layout/final.v $(HANDOFF)/netlist/swt_lane.v
-	for level in swt_top swt_lane; do \
-	    for spef in build/signoff/$$level/parasitics/*.spef; do \
-	        cp $$spef $(HANDOFF)/spef/$${level}_$$(basename $$spef); \
-	    done; \
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF)/logs
+	$(foreach level,swt_lane swt_top,$(call handoff_level,$(level)))
+	find $(HANDOFF) -type f -not -path '*/logs/*' | sort
+
+define handoff_level
+	cp $(call HANDOFF_ODB,$(1)).gds $(HANDOFF)/gds/$(1).gds
+	cp build/signoff/$(1)/layout/final.v $(HANDOFF)/netlist/$(1).v
+	for spef in build/signoff/$(1)/parasitics/*.spef; do \
+	    cp $$spef $(HANDOFF)/spef/$(1)_$$(basename $$spef); \
 	done
 	for corner in slow typ fast; do \
-	    libs=$$($(TOP_ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p"); \
-	    spef=$$(ls build/signoff/swt_top/parasitics/$${corner}_*.spef); \
-	    env DESIGN_ODB=$(TOP_FINAL)/6_final.odb SPEF=$$spef SWT_SDC=constraints/swt_top.sdc SWT_CORNER=$$corner \
-	        LIBS="$$libs" VIEWS=$(HANDOFF) \
-	        $(OPENROAD) -no_init -exit -threads $(TOP_CORES) flow/lib/handoff.tcl \
-	        > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
+	    libs=$$($(call HANDOFF_ORFS,$(1)) print-$${corner^^}_LIB_FILES | sed -n "s/^$${corner^^}_LIB_FILES: //p"); \
+	    env LEVEL=$(1) DESIGN_ODB=$(call HANDOFF_ODB,$(1)).odb SWT_SDC=constraints/$(1).sdc SWT_CORNER=$$corner \
+	        SPEF=$$(ls build/signoff/$(1)/parasitics/$${corner}_*.spef) LIBS="$$libs" VIEWS=$(HANDOFF) \
+	        $(OPENROAD) -no_init -exit -threads 4 flow/lib/handoff.tcl > $(HANDOFF)/logs/$(1)_$$corner.log 2>&1 || exit 1; \
 	done
-	cp constraints/swt_top.sdc $(HANDOFF)/sdc/swt_top.sdc
-	find $(HANDOFF) -type f | sort
+	libs=$$($(call HANDOFF_ORFS,$(1)) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p"); \
+	for mode in func shift; do \
+	    env LEVEL=$(1) DESIGN_ODB=$(call HANDOFF_ODB,$(1)).odb SWT_SDC=constraints/$(1).sdc SIGNOFF_MODE=$$mode \
+	        LIBS="$$libs" VIEWS=$(HANDOFF) \
+	        $(OPENROAD) -no_init -exit -threads 1 flow/lib/handoff_sdc.tcl > $(HANDOFF)/logs/$(1)_$$mode.log 2>&1 || exit 1; \
+	done
+
+endef
+
+# Each view read back by the tool that takes it
+check-views:
+	scripts/check_views.sh $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Timing ECO of a routed level, LEVEL = swt_lane or swt_top
@@ -282,12 +293,29 @@ eco:
 	    signoff run -j $(SIGNOFF_CORES) signoff/$(LEVEL).toml -D variant=$(ECO_FROM) --only parasitics \
 	        --out build/signoff/$(LEVEL).$(ECO_FROM)
 	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-$(ECO_TO) -i $(ECO_STAMP)-parasitics -i flow/lib/eco.tcl \
+	    -i flow/lib/port_registers.tcl -i constraints/$(LEVEL).sdc \
 	    -i flow/$(LEVEL)/config.mk -o $(ECO_OUT)/6_final.odb -o $(ECO_OUT)/6_final.gds -- \
-	    bash -c 'env ECO_ODB=$(ROOT)/$(ECO_BASE)/6_final.odb \
+	    bash -c 'mkdir -p $(ECO_OUT) && rm -f $(ECO_OUT)/port_registers.txt && \
+	        libs=$$($(ECO_ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p") && \
+	        for mode in func shift; do \
+	            env SIGNOFF_MODE=$$mode LIBS="$$libs" DESIGN_ODB=$(ECO_BASE)/6_final.odb SWT_SDC=constraints/$(LEVEL).sdc \
+	                PORT_REGISTERS=$(ECO_OUT)/port_registers.txt \
+	                $(OPENROAD) -no_init -exit -threads $(LANE_CORES) flow/lib/port_registers.tcl || exit 1; \
+	        done && \
+	        env ECO_ODB=$(ROOT)/$(ECO_BASE)/6_final.odb ECO_PORT_REGISTERS=$(ROOT)/$(ECO_OUT)/port_registers.txt \
 	        ECO_SLOW_SPEF=$(ROOT)/$(ECO_SPEF)/slow_1p08V_125C.spef \
 	        ECO_FAST_SPEF=$(ROOT)/$(ECO_SPEF)/fast_1p32V_m40C.spef \
 	        $(ECO_ORFS) RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	        $(ECO_ORFS) do-6_report do-gds && cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc'
+
+# Wire capacitance per layer of a routed level before its ECO, fitted to
+# sign-off's extraction at the typical corner (flow/lib/parasitics.tcl)
+layer-rc-fit:
+	mkdir -p $(BUILD)/layer_rc
+	echo "read_db $(BUILD)/results/ihp-sg13g2/$(LEVEL)/base/6_final.odb; write_def $(BUILD)/layer_rc/$(LEVEL).def" \
+	    | $(OPENROAD) -no_init -exit -threads 1
+	$(PYTHON_EXE) scripts/layer_rc_fit.py $(BUILD)/layer_rc/$(LEVEL).def \
+	    build/signoff/$(LEVEL).base/parasitics/typ_1p20V_25C.spef
 
 top-early: top-place
 	signoff run -j $(TOP_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/3_place.odb --out build/signoff/top.early
@@ -347,11 +375,18 @@ check: check-kit check-floorplan-selftest
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# CI runs the function checks of both levels beside the flow, so each takes a
+# share of the cores. The top's coverage is the longest step and runs apart.
+CI_CORES := $(shell n=$$(( $$(nproc) / 4 )); echo $$(( n < 2 ? 2 : n )))
+
 lane-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/lane.function
+	signoff run -j $(CI_CORES) signoff/swt_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/lane.function
 
 top-function:
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/top.function
+	signoff run -j $(CI_CORES) signoff/swt_top.toml --only lock,design,bench,mutants --out build/signoff/top.function
+
+top-coverage:
+	signoff run -j $(CI_CORES) signoff/swt_top.toml --only coverage --out build/signoff/top.coverage
 
 lane-early-gpl: lane-gpl
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb \
@@ -361,12 +396,11 @@ top-early-synth: top-synth
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	    --out build/signoff/top.synth.early
 
-# Steps in order, each TARGET or TARGET:NEEDED. A step whose NEEDED step failed
-# is counted as failed without being run.
-CI_LOGS  := build/ci
-CI_STEPS := lane-function top-function check-kit lane-gpl ci-floorplan:lane-gpl ci-placed:lane-gpl \
-            check-floorplan-selftest:lane-gpl lane-early-gpl:lane-gpl ci-top-synth:lane-gpl \
-            ci-top-early-synth:ci-top-synth
+# Chains that run side by side, each a list of TARGET or TARGET:NEEDED in
+# order. A step whose NEEDED step failed is counted as failed without being run.
+CI_LOGS   := build/ci
+CI_CHAINS := top-coverage top-function lane-function \
+             check-kit,lane-gpl,ci-floorplan:lane-gpl,ci-placed:lane-gpl,check-floorplan-selftest:lane-gpl,lane-early-gpl:lane-gpl,ci-top-synth:lane-gpl,ci-top-early-synth:ci-top-synth
 
 # The top's synthesis in CI takes the views of the globally placed lane
 ci-top-synth: lane-abstract-placed
@@ -376,14 +410,13 @@ ci-top-early-synth:
 	$(MAKE) --no-print-directory -o lane-abstract top-early-synth
 
 ci:
-	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_LOGS) $(CI_STEPS)
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CI_LOGS) $(CI_CHAINS)
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels from a clean checkout, with the project's own checks
 # ----------------------------------------------------------------------------
 SIGNOFF_LOGS  := build/signoff/logs
-SIGNOFF_STEPS := lane-abstract lane-signoff-beside-top:lane-abstract top-signoff:lane-abstract \
-                 flat-timing:top-signoff level-figures:top-signoff scan-shift:top-signoff fourstate
+SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff:lane-abstract,flat-timing:top-signoff,level-figures:top-signoff,scan-shift:top-signoff,fourstate
 
 lane-signoff: lane-eco
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --record --out build/signoff/swt_lane

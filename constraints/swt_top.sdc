@@ -44,8 +44,20 @@ if {$shift} {
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written without drivers, which write_timing_model would
+# count into every arc of the view.
+if {![info exists ::env(SWT_VIEW)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
+
+# The flow holds every slew to 1.5 ns, a fifth of the period, below the
+# library's 2.5 ns that sign-off checks. Its estimates of long nets read up to
+# a third below extraction: a clock gate enable at 2.05 ns in the flow's last
+# repair was 2.66 ns at sign-off.
+if {$top_mode eq "flow"} {
+    set_max_transition 1.5 [current_design]
+}
 
 # ----------------------------------------------------------------------------
 # Core interface on clk

@@ -372,6 +372,33 @@ Because the banks block Metal1 to Metal4, lane signals cross a bank only on
 Metal5, between its straps. A lane uses every signal layer over its outline,
 so the top's signals run in the strip, the west column and the channels.
 
+5.1 Layer parasitics of the flow
+--------------------------------
+
+The flow's repairs at global routing read each net's wire capacitance from
+its layers. The platform gives Metal5 0.086 fF/um, and the top's long nets
+run mostly on Metal5, so the repair saw them at about a third of the load
+that sign-off extracted and left slews of up to 3.57 ns. A least-squares fit
+of extracted capacitance against routed length per layer, over 9,886 nets of
+the routed top (``make layer-rc-fit LEVEL=swt_top``, on the top of 3b80e3a
+before its ECO and sign-off's typical-corner extraction of it), gives the
+following values.
+
+=======  ==================  ==================  ================
+Layer    Platform (fF/um)    Fitted (fF/um)      Flow uses
+=======  ==================  ==================  ================
+Metal2   0.169               0.160               platform
+Metal3   0.183               0.188               platform
+Metal4   0.166               0.162               platform
+Metal5   0.086               0.192               0.192
+=======  ==================  ==================  ================
+
+The top's flow takes Metal5 at the fitted value (flow/lib/parasitics.tcl) and
+keeps 15 % of slew and load in hand, because the slow corner's extraction
+reads 12 % above the typical one. The same fit on the lane gives 0.138 fF/um
+on Metal5 and 0.118 fF/um on Metal4, closer to the platform on balance, and
+the lane keeps the platform's values.
+
 6. Timing budgets
 =================
 

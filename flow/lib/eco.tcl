@@ -47,7 +47,7 @@ foreach lib [env_or ADDITIONAL_FAST_LIBS {}] { read_liberty -corner fast $lib }
 # ----------------------------------------------------------------------------
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
-source $platform/setRC.tcl
+source [env_or LAYER_PARASITICS_FILE $platform/setRC.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SWT_SDC)
@@ -136,6 +136,14 @@ set moves {-skip_buffering -skip_buffer_removal -skip_gate_cloning}
 set skew_cell [env_or ECO_SKEW_CELL sg13g2_buf_2]
 set skew_room [env_or ECO_SKEW_ROOM 0.25]
 set skewed 0
+set port_held 0
+set port_registers {}
+set file [open $::env(ECO_PORT_REGISTERS)]
+foreach name [split [string trim [read $file]] "\n"] {
+    dict set port_registers $name 1
+}
+close $file
+puts "eco: [dict size $port_registers] port registers in the sign-off modes"
 # A later search frees the path ends of an earlier one, so only names are kept
 set short_pins {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -149,15 +157,14 @@ foreach pin_name $short_pins {
         continue
     }
     # A clock gate's own clock is the clock of every flop behind it, which
-    # this step does not judge. A port register stays, since port budgets and
-    # the port skew limit count from the mean clock arrival. Only the data
-    # pin is asked, because scan_en and the reset reach every flop's other
-    # pins.
+    # this step does not judge. Port budgets and the port skew limit count
+    # from the mean clock arrival, so a register with a timed path from an
+    # input or to an output in any sign-off mode stays (port_registers.tcl).
     if {[string match *lgcp* [get_property [get_lib_cells -of_objects $flop] name]]} {
         continue
     }
-    if {[llength [find_timing_paths -from [all_inputs] -to $data_pin]] || [llength [find_timing_paths -from $flop -to [all_outputs]]]} {
-        puts "eco: no skew at port register [get_full_name $flop]"
+    if {[dict exists $port_registers [get_full_name $flop]]} {
+        incr port_held
         continue
     }
     set onward [find_timing_paths -path_delay max -from $flop]
@@ -175,7 +182,7 @@ foreach pin_name $short_pins {
     puts [format "eco: %s delayed by one %s, onward %.3f ns, hold %.3f ns" [get_full_name $clock_pin] $skew_cell $onward_slack $hold_slack]
     incr skewed
 }
-puts "eco: $skewed clock pins skewed"
+puts "eco: $skewed clock pins skewed, $port_held short port registers left as they are"
 
 repair_timing -setup -setup_margin $setup_margin {*}$moves -skip_pin_swap {*}$footprint -verbose
 repair_timing -setup -setup_margin $setup_margin {*}$moves {*}$footprint -verbose

@@ -75,12 +75,15 @@ export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 # The banks' clock pins leave the tree builder and get an early branch of
-# their own after it (DR-9), see clock.tcl.
+# their own after it (DR-9), see clock.tcl. Setup is repaired to 0.15 ns,
+# since the ECO skews no lane register (every one has a timed path from the
+# port rst_n to its reset pin) and a margin of 0.05 ns left the CORDIC's
+# stages 0.014 ns short at sign-off.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.05
+export SETUP_SLACK_MARGIN     = 0.15
 export PRE_CTS_TCL            = $(SWT_BLOCK)/clock_banks.tcl
 export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 
@@ -100,3 +103,10 @@ export SKIP_REPORT_METRICS            = 1
 # ----------------------------------------------------------------------------
 # Decap cells break rule M1.b of the kit's deck, so the rows take fill only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Sizing only, to the margins that the lane kept at its last sign-off
+export ECO_SETUP_MARGIN = 0.10
+export ECO_HOLD_MARGIN  = 0.05

@@ -4,6 +4,16 @@
 set block [ord::get_db_block]
 set tolerance 0.25
 
+# The tree builder names a cloned clock gate clone_1_ and the gate's full
+# name, separators included. A SPEF reader on the database then looks for it
+# in a hierarchy and misses its pins, so the clones are renamed flat.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clone_* $name] && [string first / $name] >= 0} {
+        $inst rename [string map {/ _} $name]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Branch arrivals
 # ----------------------------------------------------------------------------
@@ -282,6 +292,11 @@ puts [format "clock: leaves balanced, %d leaves from %.3f to %.3f ns" [dict size
 set ::clock_tree_built 1
 source $::env(SWT_SDC)
 
+# The tree builder moves each clock gate to the middle of its registers, and
+# clones a gate whose registers lie far apart, which leaves the gates' enable
+# nets several hundred micrometres long. Slew and load are repaired here,
+# ahead of timing, since the flow's next repair of them is at global routing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

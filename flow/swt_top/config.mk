@@ -73,6 +73,13 @@ export IO_PLACER_V        = Metal2
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60
+
+# Estimates take Metal5 at the capacitance that extraction gives it, and the
+# repairs keep 15 % of slew and load in hand for the slow corner's extraction,
+# which reads 12 % above the typical one that the estimates follow.
+export LAYER_PARASITICS_FILE  = $(SWT_ROOT)/flow/lib/parasitics.tcl
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(SWT_BLOCK)/place.tcl
@@ -89,11 +96,14 @@ export POST_DETAIL_PLACE_TCL  = $(SWT_ROOT)/flow/lib/connect_supplies.tcl
 # clock.tcl balances the top's registers to each lane's insertion delay from
 # its timing view. Buffers every 250 um keep the gated trees of the merge's
 # FIFO entries shallow (100 um made them 0.3 ns deeper in the first runs).
+# The flow's hold reading of a port path was 0.07 ns above sign-off's, since
+# the mean clock arrival that port budgets count from moves with the last
+# repairs, so hold is repaired to 0.10 ns and setup to 0.15 ns.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 250
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.10
+export SETUP_SLACK_MARGIN     = 0.15
 export PRE_CTS_TCL            = $(SWT_BLOCK)/clock_trunk.tcl
 export POST_CTS_TCL           = $(SWT_BLOCK)/clock.tcl
 
