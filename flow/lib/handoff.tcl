@@ -1,24 +1,25 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl  Timing view, abstract and SDC of swt_top, one corner a session
+# handoff.tcl  Timing view and abstract of a level, one corner a session
 # ----------------------------------------------------------------------------
 # A session with several corners loaded gives every view the slow corner's
-# clock-to-output, so make calls this once for each corner.
+# clock-to-output, so make calls this once for each level and corner.
+set level  $::env(LEVEL)
 set corner $::env(SWT_CORNER)
 set views  $::env(VIEWS)
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DESIGN_ODB)
 
+# Views are written without input drivers, which write_timing_model would
+# count into every arc, and carry the level's own latency, not the source's
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
+set ::env(SWT_VIEW) 1
 read_sdc $::env(SWT_SDC)
 read_spef $::env(SPEF)
-
-# The view carries the block's own latency, not the source's
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name swt_top_$corner $views/lib/swt_top_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/lib/${level}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/lef/swt_top.lef
-    write_sdc $views/sdc/swt_top_func.sdc
+    write_abstract_lef -bloat_occupied_layers $views/lef/$level.lef
 }

@@ -1,0 +1,188 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# check_views.sh  Read each hand-off view back in the tool that takes it
+# ----------------------------------------------------------------------------
+# Usage: check_views.sh HANDOFF_DIR [KIT_DIR]
+# LEF and Liberty go to OpenROAD, each netlist with its SPEF and SDC to
+# OpenSTA, and each GDS to KLayout. A missing file, an error, a warning or an
+# object that a tool does not take fails the view.
+set -uo pipefail
+
+views=$(cd "$1" && pwd)
+kit=$(cd "${2:-build/kit/sram}" && pwd)
+platform=${FLOW_HOME:?}/platforms/ihp-sg13g2
+logs=$views/check
+rm -rf "$logs"
+mkdir -p "$logs"
+
+levels="swt_lane swt_top"
+corners="slow:slow_1p08V_125C:fast_1p32V_m55C typ:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C"
+modes="func shift"
+sram=RM_IHPSG13_2P_256x32_c2_bm_bist
+
+passed=0
+failed=0
+report() {
+    local outcome=$1 name=$2 detail=$3
+    if [ "$outcome" = 0 ]; then
+        passed=$((passed + 1))
+        printf 'PASS  %-28s %s\n' "$name" "$detail"
+    else
+        failed=$((failed + 1))
+        printf 'FAIL  %-28s %s\n' "$name" "$detail"
+    fi
+}
+
+# A tool's log passes when the tool ended well, printed its closing line and
+# raised no error or warning
+judge_log() {
+    local status=$1 log=$2 done_line=$3
+    [ "$status" = 0 ] || { echo "exit status $status, log $log"; return 1; }
+    grep -q "$done_line" "$log" || { echo "no line '$done_line', log $log"; return 1; }
+    local trouble
+    trouble=$(grep -E -i '(^|\[)(error|warning)|^Error|^Warning' "$log" | head -3)
+    [ -z "$trouble" ] || { echo "$trouble (log $log)"; return 1; }
+    echo "$done_line"
+}
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+missing=()
+for level in $levels; do
+    expected=("gds/$level.gds" "lef/$level.lef" "netlist/$level.v")
+    for entry in $corners; do
+        IFS=: read -r corner spef_corner _ <<< "$entry"
+        expected+=("lib/${level}_$corner.lib" "spef/${level}_$spef_corner.spef")
+    done
+    for mode in $modes; do
+        expected+=("sdc/${level}_$mode.sdc")
+    done
+    for file in "${expected[@]}"; do
+        [ -s "$views/$file" ] || missing+=("$file")
+    done
+done
+report $(( ${#missing[@]} > 0 )) files "${#missing[@]} missing or empty${missing[*]:+: ${missing[*]}}"
+
+# ----------------------------------------------------------------------------
+# LEF and Liberty in OpenROAD
+# ----------------------------------------------------------------------------
+cat > "$logs/lef_lib.tcl" <<EOF
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/$sram.lef
+foreach level {$levels} {
+    read_lef $views/lef/\$level.lef
+    set master [[ord::get_db] findMaster \$level]
+    if {\$master eq "NULL"} { error "no macro \$level in its LEF" }
+    puts "view \$level LEF [llength [\$master getMTerms]] pins"
+    set lef_pins [lmap term [\$master getMTerms] {\$term getName}]
+    foreach corner {slow typ fast} {
+        read_liberty $views/lib/\${level}_\$corner.lib
+        # Every LEF pin is a Liberty pin, and every Liberty port or bus has LEF pins
+        foreach name \$lef_pins {
+            if {[llength [get_lib_pins -quiet \${level}_\$corner/\$level/\$name]] != 1} {
+                error "\$level.lef pin \$name is not in \${level}_\$corner.lib"
+            }
+        }
+        foreach port [get_lib_pins \${level}_\$corner/\$level/*] {
+            set name [get_name \$port]
+            if {[lsearch -exact \$lef_pins \$name] < 0 && [lsearch -glob \$lef_pins "\$name\\\\\[*"] < 0} {
+                error "\${level}_\$corner.lib port \$name is not in \$level.lef"
+            }
+        }
+        puts "view \${level}_\$corner.lib matches the LEF"
+    }
+}
+puts "views read"
+EOF
+openroad -no_init -exit -threads 1 "$logs/lef_lib.tcl" > "$logs/lef_lib.log" 2>&1
+detail=$(judge_log $? "$logs/lef_lib.log" "views read")
+report $? lef_lib "$detail"
+
+# ----------------------------------------------------------------------------
+# Netlist, SPEF and SDC in OpenSTA, one corner and mode a session
+# ----------------------------------------------------------------------------
+for level in $levels; do
+    for entry in $corners; do
+        IFS=: read -r corner spef_corner sram_corner <<< "$entry"
+        for mode in $modes; do
+            name=${level}_${corner}_$mode
+            libs="$platform/lib/sg13g2_stdcell_$spef_corner.lib $kit/lib/${sram}_$sram_corner.lib"
+            [ "$level" = swt_top ] && libs+=" $views/lib/swt_lane_$corner.lib"
+            cat > "$logs/$name.tcl" <<EOF
+foreach lib {$libs} { read_liberty \$lib }
+read_verilog $views/netlist/$level.v
+link_design $level
+read_spef $views/spef/${level}_$spef_corner.spef
+read_sdc $views/sdc/${level}_$mode.sdc
+puts "clocks [llength [all_clocks]]"
+
+# A driver without parasitics counts only where its net has loads
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listed [sta::redirect_string_end]
+set bare 0
+foreach line [split \$listed "\n"] {
+    set pin [get_pins -quiet [string trim \$line]]
+    if {[llength \$pin] != 1} continue
+    set net [\$pin net]
+    if {\$net eq "NULL"} continue
+    if {[llength [get_pins -quiet -of_objects \$net -filter "direction == input"]]} {
+        puts "unannotated net [get_full_name \$net]"
+        incr bare
+    }
+}
+puts "unannotated loaded nets \$bare"
+puts "netlist read"
+EOF
+            sta -no_init -exit "$logs/$name.tcl" > "$logs/$name.log" 2>&1
+            status=$?
+            detail=$(judge_log $status "$logs/$name.log" "netlist read")
+            outcome=$?
+            # Every loaded net must carry parasitics
+            unannotated=$(sed -n 's/^unannotated loaded nets //p' "$logs/$name.log")
+            if [ "$outcome" = 0 ] && [ "${unannotated:-x}" != 0 ]; then
+                outcome=1
+                detail="unannotated nets: ${unannotated:-no count found}, log $logs/$name.log"
+            fi
+            report $outcome "sta_$name" "$detail"
+        done
+    done
+done
+
+# ----------------------------------------------------------------------------
+# GDS in KLayout
+# ----------------------------------------------------------------------------
+cat > "$logs/gds.py" <<'EOF'
+import sys
+import pya
+
+layout = pya.Layout()
+layout.read(gds)
+tops = [cell.name for cell in layout.top_cells()]
+ghosts = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
+print(f"top cells {tops}, {layout.cells()} cells, ghost cells {ghosts[:5]}")
+if tops != [top] or ghosts:
+    sys.exit(1)
+# The banks' own GDS holds a few empty cells; the level and its macros must not be empty
+for name in [top] + [name for name in expect.split(",") if name]:
+    if not layout.has_cell(name):
+        print(f"missing cell {name}")
+        sys.exit(1)
+    if layout.cell(name).is_empty():
+        print(f"empty cell {name}")
+        sys.exit(1)
+print("gds read")
+EOF
+for level in $levels; do
+    expect=$sram
+    [ "$level" = swt_top ] && expect=swt_lane,$sram
+    klayout -b -r "$logs/gds.py" -rd gds="$views/gds/$level.gds" -rd top="$level" -rd expect="$expect" \
+        > "$logs/gds_$level.log" 2>&1
+    detail=$(judge_log $? "$logs/gds_$level.log" "gds read")
+    report $? "gds_$level" "$detail"
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
