@@ -139,15 +139,31 @@ The keep-out is empty on every layer.
 2.2 Placement of the top logic
 ------------------------------
 
-The output merge and the register ring take the south strip from the west edge
-to x = 2,400 um, with the AXI4-Stream registers at the west edge. The column
-above the west pins is held to 30 % of placement density, because it carries
-``u_lane0``'s and ``u_lane3``'s nets and has no tracks to spare for the
-merge. The
-``iq1`` input registers and sequencer channel 1 form a small region of their
-own at the foot of the channel between ``u_lane0`` and ``u_lane1``. Sequencer
-channels 0 and 2 sit under the west ends of their lanes, and channel 3 at the
-foot of the west column beside the ``iq3`` pins.
+The top's logic is placed by the timing-driven placer in the south strip
+and the west column, with no region of its own, and lands as the data flow
+pulls it. The placed top of the closure runs (run record "Top closure at the
+cause", Section 1) has the following layout, given as the middle 80 % of
+each unit's cells.
+
+=================================  ===================  ==================================
+Unit                               x (um)               Pulled by
+=================================  ===================  ==================================
+``u_merge``                        357 to 1,629         AXI4-Stream pins at x = 0, results
+``u_config``                       1,960 to 2,354       sequencer channels, ring node
+``u_ring``                         2,149 to 2,313       ``u_config`` (170 nets)
+sequencer channels 0 to 2          1,812 to 2,365       ``u_config``, lockstep to lane 0
+sequencer channel 3                41 to 1,870          ``iq3`` pins, ``u_config``
+=================================  ===================  ==================================
+
+The configuration stays with the sequencer channels rather than beside the
+ring pins. It meets them in every cycle over 109 nets (the commit handshake
+and the status flags), while the ring pins carry five nets of a 40 ns clock
+with an 18 ns budget each way, which had 18 ns of slack with the ring node
+2.2 mm from the pins. Moved to the west edge, the configuration would put
+about 3 mm between it and sequencer channel 2. The merge already lies beside
+the AXI4-Stream pins. The column above the west pins is held to 30 % of
+placement density, because it carries ``u_lane0``'s and ``u_lane3``'s nets
+and has no tracks to spare for the merge.
 
 A net that reaches several lanes, the configuration bus, gets a buffer of its
 own for each lane at the foot of that lane's column or channel, so that its

@@ -37,7 +37,7 @@ run_chain() {
         fi
         seconds=$(( $(date +%s) - start ))
         [ -z "$outcome" ] || broken+="$step "
-        printf '%s\t%s\t%s\n' "$seconds" "$outcome" "$step" > "$logs/$step.outcome"
+        printf '%s|%s|%s\n' "$seconds" "$outcome" "$step" > "$logs/$step.outcome"
     done
 }
 
@@ -64,7 +64,7 @@ for chain in "$@"; do
             printf '%-5s %-25s %6s    no outcome recorded\n' FAIL "$step" -
             continue
         fi
-        IFS=$'\t' read -r seconds outcome _ < "$logs/$step.outcome"
+        IFS='|' read -r seconds outcome _ < "$logs/$step.outcome"
         if [ -z "$outcome" ]; then
             passed=$((passed + 1))
             printf '%-5s %-25s %6d s\n' PASS "$step" "$seconds"
