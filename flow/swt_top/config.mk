@@ -135,5 +135,7 @@ export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/eco/6
 # and load ahead of timing. Its repair reads changed nets on estimates, which
 # came out 0.16 ns better than sign-off on the merge's head multiplexer, so
 # setup is repaired to a margin of 0.2 ns.
+# Hold is repaired to 0.05 ns, the margin that the lane keeps too.
 export ECO_REPAIR_DESIGN = 1
 export ECO_SETUP_MARGIN  = 0.2
+export ECO_HOLD_MARGIN   = 0.05
