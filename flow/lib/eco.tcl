@@ -90,6 +90,89 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+# Port budgets and sign-off's port skew limit (0.5 ns) count from the mean
+# clock arrival of the port registers of mode func. The flow balances the
+# tree on estimates, and a leaf that lands more than the margin late is moved
+# here, on extracted wires, to an earlier net of the buffer and delay chain
+# above it: the net that brings its registers nearest the mean. The ring
+# domain's registers have a clock of their own and are left out.
+proc ::eco_clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [expr {[$path arrival] * 1e9}]
+}
+
+# Timing pin of a database pin, whose name escapes the brackets
+proc ::eco_sta_pin {iterm} {
+    return [sta::find_pin [string map {\\ {}} [$iterm getName]]]
+}
+
+set align_margin [env_or ECO_PORT_SKEW_MARGIN 0.35]
+set clock_pins {}
+set file [open [file rootname $::env(ECO_PORT_REGISTERS)]_func.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+    if {[string match u_ring/* $name] || [string match u_reset_ring/* $name]} continue
+    set pin [sta::find_pin $name/CLK]
+    if {$pin ne "NULL"} { dict set clock_pins $name/CLK [sta::sta_to_db_pin $pin] }
+}
+close $file
+sta::worst_slack_cmd max
+set arrivals [dict map {name iterm} $clock_pins { eco_clock_arrival [sta::find_pin $name] }]
+if {[dict size $arrivals]} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    puts [format "eco: %d port register clock pins, mean arrival %.3f ns, from %.3f to %.3f ns" [dict size $arrivals] \
+        $mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+    # Late leaves, by the net that drives their clock pins
+    set late {}
+    dict for {name time} $arrivals {
+        if {$time - $mean > $align_margin} {
+            dict lappend late [[[dict get $clock_pins $name] getNet] getName] $time
+        }
+    }
+    dict for {leaf times} $late {
+        set leaf_net [$block findNet $leaf]
+        set driver [[$leaf_net getFirstOutput] getInst]
+        set input [$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+        if {$input eq "NULL"} continue
+        set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set base [eco_clock_arrival [eco_sta_pin $input]]
+
+        # Nets up the chain of single-input clock cells, with their arrival
+        set best ""
+        set best_error [expr {abs($now - $mean)}]
+        set net [$input getNet]
+        for {set depth 0} {$depth < 24} {incr depth} {
+            set up_driver [$net getFirstOutput]
+            if {$up_driver eq "NULL"} break
+            set up [$up_driver getInst]
+            if {[$up isBlock]} break
+            set up_input [$up findITerm A]
+            if {$up_input eq "NULL" || [$up_input getNet] eq "NULL"} break
+            set net [$up_input getNet]
+            set loads [llength [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+            if {$loads >= 8} continue
+            set moved [expr {$now - ($base - [eco_clock_arrival [eco_sta_pin $up_input]])}]
+            if {abs($moved - $mean) < $best_error} {
+                set best $net
+                set best_error [expr {abs($moved - $mean)}]
+                set best_time $moved
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: port register leaf %s at %.3f ns has no earlier net in reach" $leaf $now]
+            continue
+        }
+        set old [$input getNet]
+        $input disconnect
+        $input connect $best
+        puts [format "eco: port register leaf %s moved from %s to %s, %.3f to about %.3f ns" $leaf \
+            [$old getName] [$best getName] $now $best_time]
+    }
+}
+
 # Slew and load limits first, where the level asks for them. Routed nets are
 # judged on the extracted wires, new ones on estimates (EST-0027 warns of it).
 # The repair counts antenna diodes as fanout, which sign-off does not, and

@@ -46,8 +46,11 @@ dict for {pin count} $by_pin {
 }
 puts [format "port registers %s: %6d output paths start at registers" $mode $launching]
 
-set file [open $::env(PORT_REGISTERS) a]
-foreach cell [lsort [dict keys $registers]] {
-    puts $file $cell
+# The union of the modes, and this mode's own list
+foreach {name access} [list $::env(PORT_REGISTERS) a [file rootname $::env(PORT_REGISTERS)]_$mode.txt w] {
+    set file [open $name $access]
+    foreach cell [lsort [dict keys $registers]] {
+        puts $file $cell
+    }
+    close $file
 }
-close $file
