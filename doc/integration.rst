@@ -117,81 +117,191 @@ specification, section 8.1), so it completes only while frames arrive, and
 6. Outline, pins and keep-out
 =============================
 
-The outline, the regions and the pin positions are given in the floorplan and
-clocking plan, section 2. The I/Q pins lie on the south edge in the order
-``iq3``, ``iq0``, ``iq1``, ``iq2`` from west to east, facing the beamformer,
-which abuts the block. ``clk`` and ``rst_n`` enter on the south edge between
-``u_lane0`` and ``u_lane1``. The AXI4-Stream and ring pins, ``scan_en``,
-``scan_mode`` and the top's own scan chains (bits 19 to 16) lie at the south
-end of the west edge. Each lane's four chains (bits 4K + 3 to 4K) come out
-beside that lane: on the south edge east of ``iqK_*`` for lanes 0 to 2, and on
-the west edge beside ``u_lane3`` for lane 3.
+The block is hardened in two levels, whose outlines are fixed, as follows.
 
-The memory controller's area in the northeast of the bounding box is outside
-the block and holds none of its cells, routes or power straps on any layer.
+============  ===================================  ==============================================
+Level         Outline (um)                         Placed
+============  ===================================  ==============================================
+``swt_top``   L in a 4,600.64 x 2,263.74 box       in the SoC, origin at the south-west corner
+``swt_lane``  1,466.88 x 997.92 rectangle          four times in ``swt_top``, at R0
+============  ===================================  ==============================================
+
+The memory controller's keep-out runs from x = 1,586.88 um and
+y = 1,225.82 um to the north-east corner of the box. It is outside the block
+and holds none of its cells, routes or power straps on any layer, so the
+long arm is 4,600.64 x 1,225.82 um and the short arm 1,586.88 x 1,037.92 um.
+The lanes sit at (100.00, 207.90), (1,606.88, 207.90), (3,113.76, 207.90)
+and (100.00, 1,245.82) um. The channels between the lanes are 40 um wide and
+carry only the top's routes and buffers. The top's own logic sits in the
+207.90 um strip along the south edge and the 100 um column along the west
+edge.
+
+The pins are placed as follows (floorplan and clocking plan, Section 2.3).
+
+======================================  ======  =======  ==========================================
+Pins                                    Edge    Layer    Position
+======================================  ======  =======  ==========================================
+``iq3_*``                               south   Metal2   x 5 to 95 um, under the west column
+``iq0_*``, ``iq1_*``, ``iq2_*``         south   Metal2   under the west end of each lane, 200 um
+``clk``, ``rst_n``                      south   Metal2   between ``u_lane0`` and ``u_lane1``
+scan pins of lanes 0 to 2               south   Metal2   east of that lane's I/Q pins
+scan pins of lane 3                     west    Metal3   beside ``u_lane3``
+``axis_*``, ``ring_*``, ``scan_en``,    west    Metal3   y 5 to 203 um, the south end of the edge
+``scan_mode``, the top's scan pins
+======================================  ======  =======  ==========================================
+
+The I/Q pins face the beamformer, which abuts the south edge. Signals route
+on Metal2 to Metal5 in both levels; the lanes' supply pins are TopMetal1
+straps, and the top adds TopMetal2.
 
 7. Power
 ========
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. It is fed at the
-ends of its horizontal TopMetal2 straps on the outline, where the SoC grid
-must join it, and not at other points of the straps. The block's static drop
-of 3 % per rail counts from these feeds, so the SoC grid must hold its own
-drop up to them. The split of the drop between the lane and the top is given
-in the floorplan and clocking plan, section 4.3.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.2 V
+nominal. It is fed at the ends of its horizontal TopMetal2 straps on the
+outline, where the SoC grid must join it, and at no other point of the
+straps. The static drop limit of 3 % per rail counts from these feeds, so
+the SoC grid must hold its own drop up to them. The limit is shared between
+the levels, whose drops add, as below; the measured drops come from the
+sign-off of the release run (``make signoff`` at 875c261) with the top
+workload's activity at the typical corner.
 
-8. Timing views
-===============
+==========  ========  =====================================  ==========================
+Level       Share     Feed                                   Measured (VDD, VSS)
+==========  ========  =====================================  ==========================
+lane        1.0 %     over its whole TopMetal1 grid          0.20 %, 0.23 %
+top         2.0 %     at the TopMetal2 strap ends            1.01 %, 0.99 %
+sum         3.0 %                                            1.21 %, 1.22 %
+==========  ========  =====================================  ==========================
 
-The block's Liberty views model ``swt_top`` at each corner of the kit
+The block draws 388.1 mW at the typical corner with the top workload (sign-off
+``power``, four lanes included).
+
+8. Clocks at the ports and timing views
+=======================================
+
+Port budgets (interface specification, Section 1) count from the mean clock
+arrival at the port registers. The clock figures of the release run's
+sign-off (875c261) are as follows.
+
+==========  ===================  ==============  =====================
+Level       Insertion, slow      Skew            Port register skew
+==========  ===================  ==============  =====================
+lane        2.14 ns              0.33 ns         0.196 ns
+top         3.89 ns              0.88 ns         0.451 ns
+==========  ===================  ==============  =====================
+
+The top's tree is balanced to the lanes' insertion delay from their timing
+views. The block's Liberty views model each level at each corner of the kit
 (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The kit
 characterizes the banks' fast view at -55 °C, and that view stands in at the
-fast corner. The lane's own views, by which the top is timed, are written one
-corner per session, because a session with several corners loaded gives every
-view the slow corner's clock-to-output. They are written from a
-constraint set without a driving cell on the clock port, so that the cell is
-not counted into every arc.
+fast corner. Every view is written in a session of its own, because a session
+with several corners loaded gives every view the slow corner's
+clock-to-output, and from constraints without input driving cells, which
+would be counted into every arc. For flat timing across both levels, each
+level's netlist and parasitics are read, the lane's under each lane instance.
 
-The port budgets of the interface specification, section 1, count from the
-mean clock arrival at the port registers. The top's clock tree is balanced to
-the lanes' insertion delay. For flat timing across both levels, each level's
-netlist and parasitics are read, the lane's under each lane instance.
+9. Reset and test modes
+=======================
 
-9. Scan
-=======
+Every flip-flop is on one of 20 scan chains, assigned as follows; the lengths
+are those of the scan flush of the release run's netlists (875c261).
 
-Every flip-flop is on one of 20 scan chains, assigned as follows.
+=================================  ====================  ==============  ==============
+``scan_in`` and ``scan_out`` bits  Chains                Clock           Length
+=================================  ====================  ==============  ==============
+``4K+3`` to ``4K``                 ``u_laneK``           ``clk``         946 each
+18 to 16                           top core domain       ``clk``         1,176, 1,176, 1,177
+19                                 ring domain           ``ring_clk``    218
+=================================  ====================  ==============  ==============
 
-=================================  ====================  ==============
-``scan_in`` and ``scan_out`` bits  Chains                Clock
-=================================  ====================  ==============
-``4K+3`` to ``4K``                 ``u_laneK``           ``clk``
-18 to 16                           top core domain       ``clk``
-19                                 ring domain           ``ring_clk``
-=================================  ====================  ==============
+The test ports are held as follows in each mode.
 
-In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 25 MHz.
-``scan_mode`` bypasses the reset synchronizers, so ``rst_n`` and
-``ring_rst_n`` reach the flip-flops directly and must be held high while the
-chains shift. ``scan_en`` opens every clock gate and holds the banks
-disabled. The banks' BIST ports are tied off, so the block offers no memory
-test access. In ``func`` both ``scan_en`` and ``scan_mode`` must be 0.
+==============  ============  ============  ====================================================
+Port            ``func``      ``shift``     Effect
+==============  ============  ============  ====================================================
+``scan_mode``   0             1             bypasses both reset synchronizers
+``scan_en``     0             1             shifts the chains, opens every clock gate and
+                                            holds the banks disabled
+``rst_n``       as needed     1             reaches every core flip-flop directly in ``shift``
+``ring_rst_n``  as needed     1             reaches every ring flip-flop directly in ``shift``
+==============  ============  ============  ====================================================
 
-10. Hand-off views
+In shift both clocks run at 25 MHz. Capture is with ``scan_en`` at 0 and
+``scan_mode`` at 1; it was not timed as a mode of its own. The resets must not
+change while the chains shift, because the bypass carries them straight to
+the flip-flops.
+
+10. Banks
+=========
+
+Each lane holds four RM_IHPSG13_2P_256x32_c2_bm_bist banks, sixteen in all.
+Their pins that the design does not use are tied as below.
+
+================================  ==========  ================================================
+Pins                              Tied to     Reason
+================================  ==========  ================================================
+``A_DLY``, ``B_DLY``              1           as the bank's datasheet asks
+``A_BM``                          all ones    every write writes the whole word
+``A_REN``, ``B_WEN``              0           port A only writes and port B only reads
+``B_DIN``, ``B_BM``               0           port B never writes
+``A_BIST_*``, ``B_BIST_*``        0           no memory test access
+``A_DOUT``                        open        port A never reads
+================================  ==========  ================================================
+
+The block offers no memory BIST or repair. The banks' timing rests on the
+kit's Liberty views at each corner as given, so it is an estimate to the
+degree that those views are.
+
+11. Fill, density and antennas
+==============================
+
+The rows of both levels are filled with the kit's filler cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``) and carry no decap cells, since
+those break rule M1.b of the kit's deck. The GDS carries no metal or active
+fill. The SoC must add the fill that the kit's density rules ask for, over
+the block as over the rest of the die. The block's density was not checked.
+
+The abstracts carry no antenna data. In the release run's top, every output
+port is driven by a buffer (``sg13g2_buf_1`` to ``sg13g2_buf_8``). Every input port drives
+one buffer or hold delay cell, ten of them with an ``sg13g2_antennanp``
+diode beside it, except ``scan_mode``, which drives eight gates. The SoC's
+router must check the nets to the block's pins against the kit's antenna
+rules with the gate areas of these cells from the kit's LEF.
+
+12. Hand-off views
 ==================
 
-The views below are built by ``make handoff`` from the signed-off levels and
-their sign-off runs: the lane after its ECO and the top after its second ECO
-round (``TOP_VARIANT=eco2``). The timing views are written one corner per
-session from sign-off's parasitics.
+``make handoff`` builds the views below from the signed-off databases: the
+lane after its ECO (flow variant ``eco``) and the top after its second ECO
+round (``eco2``), both from the release run at 875c261. Netlists and SPEF are
+sign-off's own, timing views are written one level and corner a session, and
+SDC one mode a session. ``make check-views`` reads each view back in the tool
+that takes it and fails on any error or warning.
 
-===========  ==========================  ==========================================
-View         Level                       Content
-===========  ==========================  ==========================================
-GDS          ``swt_top``, ``swt_lane``   layout, the top with its four lanes
-LEF          ``swt_top``                 abstract for SoC placement and routing
-Liberty      ``swt_top``                 timing model, one per corner
-netlist      ``swt_top``, ``swt_lane``   Verilog of the routed design
-SPEF         ``swt_top``, ``swt_lane``   extracted parasitics, one per corner
-SDC          ``swt_top``                 constraints, one set per mode
-===========  ==========================  ==========================================
+=========  ==========================  ===============================  =======================================
+View       Level                       Corner or mode                   Source
+=========  ==========================  ===============================  =======================================
+GDS        ``swt_top``, ``swt_lane``   all                              routed database, the top with its lanes
+LEF        ``swt_top``, ``swt_lane``   all                              abstract of the routed database
+Liberty    ``swt_top``, ``swt_lane``   slow, typ, fast                  routed database with sign-off's SPEF
+netlist    ``swt_top``, ``swt_lane``   all                              sign-off's layout netlist
+SPEF       ``swt_top``, ``swt_lane``   slow, typ, fast                  sign-off's extraction
+SDC        ``swt_top``, ``swt_lane``   ``func``, ``shift``              project SDC as read in that mode
+=========  ==========================  ===============================  =======================================
+
+13. What was not checked
+========================
+
+* Metal and active density, and the fill that the SoC adds.
+* Antenna rules across the block's pins in the SoC, where the nets end.
+* The capture mode of scan (``scan_en`` 0, ``scan_mode`` 1) as a timing mode.
+* The top's DRC deck reads the lanes as black boxes; each lane's own run
+  checks the lane's layout.
+* The banks' behaviour beyond their Liberty and simulation models.
+* The top's Liberty views were written with ten clock nets of cloned clock
+  gates without parasitics (STA-1650 in each corner's session): the nets'
+  names keep hierarchy separators, so the session that reads sign-off's SPEF
+  on the database does not find them. The clock arcs through those gates
+  lack their wire delay. The gates themselves are renamed; their nets are
+  not yet.

@@ -35,6 +35,16 @@ top route 3         5a465ea   sign-off      -1.547     -37.26     +0.017    0   
 top ECO 1           5a465ea   ECO reading   +0.034     0.000      +0.031    0         0      not kept
 top ECO 2           5a465ea   sign-off      +0.079     0.000      +0.031    0         0      not kept
 top ECO 2, try 5    72e7810   sign-off      +0.054     0.000      +0.031    0         0      396,420 (60 %)
+top closure 1       40e751f   sign-off      -0.677     -3.498     -0.018    0         n/a    not kept
+top closure 2       40e751f   sign-off      -0.409     -2.865     +0.035    0         n/a    not kept
+top closure 3       21f2d89   global route  +0.025     0.000      +0.100    0         n/a    not kept
+top closure 3       21f2d89   sign-off      -0.301     -0.581     -0.031    0         n/a    not kept
+top closure 3 ECO   c85c963   sign-off      +0.115     0.000      +0.053    0         n/a    not kept
+lane closure 1      21f2d89   sign-off      +0.032     0.000      +0.013    0         n/a    not kept
+lane closure 1 ECO  21f2d89   sign-off      +0.070     0.000      +0.050    0         n/a    not kept
+top release, base   c85c963   sign-off      -0.196     -0.490     +0.020    0         n/a    not kept
+lane release        875c261   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
+top release         875c261   sign-off      +0.217     0.000      +0.052    0         0      410,570 (60 %)
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -56,9 +66,21 @@ Records of the runs that decided something:
   top's timing, electrical and clock checks.
 * "make signoff in a clean checkout": the steps and results of the run that
   signed off both levels, and its one failed step.
+* "Top closure at the cause": why the top's flow left slew and setup misses
+  to its ECO, the three runs that fixed the flow's estimates and repairs, the
+  ECO without useful skew at port registers and with its clock alignment,
+  and the clean ``make signoff`` runs.
+* "Release 1.0 sign-off": the release runs, their verdicts and the hand-off
+  views read back.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.
+The closure rows ran from the working tree on the named commit, as their
+record says; the lane closure rows are the lane with the setup margin of
+0.15 ns, built beside them, and the top closure 3 ECO row is that run's two
+ECO rounds with the hold margin of c85c963. Their sign-off rows are
+``--only parasitics,corners,slack,clocks,electrical``, so DRC was not run
+on them.
 
 Lane hold at the banks' inputs is the bank input hold of DR-9, which the clock
 tree's early bank clocks address. The top's hold rows have ideal clocks and
