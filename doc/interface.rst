@@ -176,6 +176,8 @@ read before the first status copy arrives.
 4.2 Status bits
 ---------------
 
+Each status bit is set by the event below; the text after the table says what clears it.
+
 =====  =====================  ============================================================
 Bit    Name                   Set when
 =====  =====================  ============================================================

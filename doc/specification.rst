@@ -37,16 +37,16 @@ timing of every result and the behaviour around errors and resets.
 All data are two's complement unless stated otherwise. The following
 operators are used in the arithmetic below.
 
-=================  =========================================================
-Operator           Meaning
-=================  =========================================================
-``a >>> k``        arithmetic shift right, rounding toward minus infinity
-``rnd(a, k)``      ``(a + 2^(k-1)) >>> k``, rounding half up
-``sat_n(a)``       ``a`` clamped to the range -2^(n-1) to 2^(n-1) - 1
-``clamp(a, l, h)`` ``a`` clamped to the range ``l`` to ``h``
-``conj_mul(a, b)`` ``a`` times the conjugate of ``b``, computed exactly:
-                   real ``a.i*b.i + a.q*b.q``, imaginary ``a.q*b.i - a.i*b.q``
-=================  =========================================================
+===================  =========================================================
+Operator             Meaning
+===================  =========================================================
+``a >>> k``          arithmetic shift right, rounding toward minus infinity
+``rnd(a, k)``        ``(a + 2^(k-1)) >>> k``, rounding half up
+``sat_n(a)``         ``a`` clamped to the range -2^(n-1) to 2^(n-1) - 1
+``clamp(a, l, h)``   ``a`` clamped to the range ``l`` to ``h``
+``conj_mul(a, b)``   ``a`` times the conjugate of ``b``, computed exactly:
+                     real ``a.i*b.i + a.q*b.q``, imaginary ``a.q*b.i - a.i*b.q``
+===================  =========================================================
 
 All intermediate results are computed at full precision before each rounding
 or saturation, so the results below are exact and a model can reproduce every
@@ -99,6 +99,8 @@ by either reset.
 
 2.3 Modes
 ---------
+
+The block runs in the modes below.
 
 =========  ============  ==============  =====================================
 Mode       ``scan_en``   ``scan_mode``   Use
@@ -476,13 +478,13 @@ at 0, so a commit can be applied (Section 8.1).
 
 Each output beat carries pixel ``p`` of all four lanes.
 
-=======================  ====================================================
-Field                    Content
-=======================  ====================================================
-``axis_tdata[16k+15:16k]``  ``out_disp`` of lane ``k``
-``axis_tuser``           pixel 0 of a frame, or a closing beat
-``axis_tlast``           pixel ``N - 1`` of a frame, or a closing beat
-=======================  ====================================================
+============================  ====================================================
+Field                         Content
+============================  ====================================================
+``axis_tdata[16k+15:16k]``    ``out_disp`` of lane ``k``
+``axis_tuser``                pixel 0 of a frame, or a closing beat
+``axis_tlast``                pixel ``N - 1`` of a frame, or a closing beat
+============================  ====================================================
 
 The lanes' results reach the merge through two transport stages, and the
 merge register forms the beat from lane 0's ``out_valid``, ``out_sof`` and
@@ -647,6 +649,8 @@ occupancy.
 
 8.4 Requests that meet
 ----------------------
+
+Where requests meet on one register or resource, the outcome is as follows.
 
 =====================================================  =====================================================
 Case                                                   Outcome
