@@ -285,6 +285,7 @@ an empty HOME and ``CI=true`` gave:
 
    ce39704   11 passed, 0 failed, wall time 978 s, real 16m17s    (beside one top route)
    875c261   11 passed, 0 failed, wall time 1299 s, real 21m39s   (beside the release run's ECO and sign-off)
+   fb7f9ef   11 passed, 0 failed, wall time 977 s, real 16m16s    (machine otherwise idle)
    PASS  top-coverage  1299 s  (875c261; 860 s at ce39704)
 
 The top's coverage, which runs alone in its chain, sets the time; it took
