@@ -27,7 +27,8 @@ SIGNOFF_CORES := 8
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
         signoff lane-signoff lane-signoff-beside-top top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
-        fourstate-selftest level-figures-selftest lane-eco top-eco eco handoff check-views layer-rc-fit
+        fourstate-selftest level-figures-selftest lane-eco top-eco lane-fill top-fill eco handoff check-views layer-rc-fit \
+        release lane-release top-release
 
 all: lane-place
 
@@ -110,12 +111,14 @@ lane-final: lane-route
 	$(STAGE_RUN) $(STAMPS)/lane-final -i $(STAMPS)/lane-route $(LANE_FLOW) \
 	    -o $(LANE_RESULTS)/6_final.odb -o $(LANE_RESULTS)/6_final.gds -o $(LANE_RESULTS)/6_final.v -- \
 	    $(LANE_ORFS) do-finish do-gds
+	scripts/parasitics_log.sh $(BUILD)/logs/ihp-sg13g2/swt_lane/base/6_report.log
 
 lane-eco: lane-final
 	$(MAKE) --no-print-directory eco LEVEL=swt_lane
 
 lane-abstract: lane-eco
-	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/swt_lane-eco -i flow/swt_lane/abstract.tcl $(LANE_FLOW) \
+	$(STAGE_RUN) $(STAMPS)/lane-abstract -i $(STAMPS)/swt_lane-eco -i flow/swt_lane/abstract.tcl -i flow/lib/spef.tcl \
+	    $(LANE_FLOW) \
 	    -o $(LANE_REPORTS)/views/swt_lane.lef -- \
 	    $(MAKE) --no-print-directory lane-views LANE_VIEW_SOURCE=eco/6_final
 
@@ -220,6 +223,7 @@ top-final: top-route lane-eco
 	$(STAGE_RUN) $(STAMPS)/top-final -i $(STAMPS)/top-route -i $(STAMPS)/swt_lane-eco $(TOP_FLOW) \
 	    -o $(TOP_RESULTS)/6_final.odb -o $(TOP_RESULTS)/6_final.gds -o $(TOP_RESULTS)/6_final.v -- \
 	    $(TOP_ORFS) do-finish do-gds
+	scripts/parasitics_log.sh $(BUILD)/logs/ihp-sg13g2/swt_top/base/6_report.log
 
 # The first round's repair judges its new and moved nets on estimates, which
 # left a few endpoints and loads short at sign-off, so the top takes a second
@@ -227,6 +231,33 @@ top-final: top-route lane-eco
 top-eco: top-final
 	$(MAKE) --no-print-directory eco LEVEL=swt_top
 	$(MAKE) --no-print-directory eco LEVEL=swt_top ECO_FROM=eco ECO_TO=eco2
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Metal and active fill of each level's signed-off GDS (flow/lib/fill.py). The
+# top's GDS holds the lane as merged at its final stage, before fill, so its
+# copy of swt_lane takes the filled lane's boxes. The top's outline is the L
+# around the memory controller's keep-out, read from its database.
+LANE_ECO    = $(BUILD)/results/ihp-sg13g2/swt_lane/eco
+TOP_ECO2    = $(BUILD)/results/ihp-sg13g2/swt_top/eco2
+
+lane-fill: lane-eco
+	$(STAGE_RUN) $(STAMPS)/lane-fill -i $(STAMPS)/swt_lane-eco -i $(LANE_ECO)/6_final.gds -i flow/lib/fill.py \
+	    -o $(LANE_ECO)/6_filled.gds -- \
+	    $(PYTHON_EXE) flow/lib/fill.py $(LANE_ECO)/6_final.gds $(LANE_ECO)/6_filled.gds \
+	        --keep-out RM_IHPSG13_2P_256x32_c2_bm_bist
+
+top-fill: top-eco lane-fill
+	outline=$$(env DESIGN_ODB=$(TOP_ECO2)/6_final.odb $(OPENROAD) -no_init -exit -threads 1 flow/lib/outline.tcl \
+	    | sed -n 's/^outline //p'); \
+	[ -n "$$outline" ] || { echo "no outline of swt_top" >&2; exit 1; }; \
+	$(STAGE_RUN) $(STAMPS)/top-fill -i $(STAMPS)/swt_top-eco2 -i $(TOP_ECO2)/6_final.gds \
+	    -i $(LANE_ECO)/6_filled.gds -i flow/lib/fill.py \
+	    -o $(TOP_ECO2)/6_filled.gds -- \
+	    $(PYTHON_EXE) flow/lib/fill.py $(TOP_ECO2)/6_final.gds $(TOP_ECO2)/6_filled.gds \
+	        --layers "Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
+	        --keep-out swt_lane --lane-fill $(LANE_ECO)/6_filled.gds --outline "$$outline"
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the signed-off levels
@@ -247,7 +278,7 @@ handoff:
 	find $(HANDOFF) -type f -not -path '*/logs/*' | sort
 
 define handoff_level
-	cp $(call HANDOFF_ODB,$(1)).gds $(HANDOFF)/gds/$(1).gds
+	cp $(subst 6_final,6_filled,$(call HANDOFF_ODB,$(1))).gds $(HANDOFF)/gds/$(1).gds
 	cp build/signoff/$(1)/layout/final.v $(HANDOFF)/netlist/$(1).v
 	for spef in build/signoff/$(1)/parasitics/*.spef; do \
 	    cp $$spef $(HANDOFF)/spef/$(1)_$$(basename $$spef); \
@@ -292,7 +323,7 @@ eco:
 	    -o $(ECO_SPEF)/slow_1p08V_125C.spef -o $(ECO_SPEF)/fast_1p32V_m40C.spef -- \
 	    signoff run -j $(SIGNOFF_CORES) signoff/$(LEVEL).toml -D variant=$(ECO_FROM) --only parasitics \
 	        --out build/signoff/$(LEVEL).$(ECO_FROM)
-	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-$(ECO_TO) -i $(ECO_STAMP)-parasitics -i flow/lib/eco.tcl \
+	$(STAGE_RUN) $(STAMPS)/$(LEVEL)-$(ECO_TO) -i $(ECO_STAMP)-parasitics -i flow/lib/eco.tcl -i flow/lib/spef.tcl \
 	    -i flow/lib/port_registers.tcl -i constraints/$(LEVEL).sdc \
 	    -i flow/$(LEVEL)/config.mk -o $(ECO_OUT)/6_final.odb -o $(ECO_OUT)/6_final.gds -- \
 	    bash -c 'mkdir -p $(ECO_OUT) && rm -f $(ECO_OUT)/port_registers.txt && \
@@ -307,6 +338,8 @@ eco:
 	        ECO_FAST_SPEF=$(ROOT)/$(ECO_SPEF)/fast_1p32V_m40C.spef \
 	        $(ECO_ORFS) RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
 	        $(ECO_ORFS) do-6_report do-gds && cp $(ECO_OUT)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc'
+	scripts/parasitics_log.sh $(BUILD)/logs/ihp-sg13g2/$(LEVEL)/$(ECO_TO)/6_0_eco.log \
+	    $(BUILD)/logs/ihp-sg13g2/$(LEVEL)/$(ECO_TO)/6_report.log
 
 # Wire capacitance per layer of a routed level before its ECO, fitted to
 # sign-off's extraction at the typical corner (flow/lib/parasitics.tcl)
@@ -416,22 +449,24 @@ ci:
 # Sign-off of both levels from a clean checkout, with the project's own checks
 # ----------------------------------------------------------------------------
 SIGNOFF_LOGS  := build/signoff/logs
-SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff:lane-abstract,flat-timing:top-signoff,level-figures:top-signoff,scan-shift:top-signoff,fourstate
+SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff:lane-abstract,$\
+                 flat-timing:lane-abstract,level-figures:lane-abstract,scan-shift:lane-abstract,fourstate
 
-lane-signoff: lane-eco
+lane-signoff: lane-fill
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --record --out build/signoff/swt_lane
 
-# Once the lane's views exist, its sign-off runs beside the top's build
-lane-signoff-beside-top: lane-abstract
+# Once the lane's views exist, its sign-off runs beside the top's build. The
+# own checks run whatever the sign-off verdicts, and fail on missing inputs.
+lane-signoff-beside-top: lane-abstract lane-fill
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory lane-signoff > $(SIGNOFF_LOGS)/lane-signoff.log 2>&1 & lane_job=$$!; \
-	top=0; $(MAKE) --no-print-directory top-eco || top=$$?; \
+	top=0; $(MAKE) --no-print-directory top-eco top-fill || top=$$?; \
 	lane=0; wait $$lane_job || lane=$$?; \
 	tail -4 $(SIGNOFF_LOGS)/lane-signoff.log; \
 	echo "lane sign-off exit $$lane, top build exit $$top"; \
 	[ $$lane = 0 ] && [ $$top = 0 ]
 
-top-signoff: top-eco
+top-signoff: top-fill
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --record --out build/signoff/swt_top
 
 flat-timing:
@@ -442,6 +477,20 @@ level-figures:
 
 signoff:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(SIGNOFF_LOGS) $(SIGNOFF_STEPS)
+
+# A release run: the sign-off above, then the release bars of each level on
+# its databases, one after the other, and the hand-off views read back
+RELEASE_LOGS  := build/release/logs
+RELEASE_STEPS := signoff,lane-release,top-release,handoff,check-views:handoff
+
+lane-release:
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --release --out build/signoff/swt_lane.release
+
+top-release:
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --release --out build/signoff/swt_top.release
+
+release:
+	MAKE="$(MAKE)" scripts/run_steps.sh $(RELEASE_LOGS) $(RELEASE_STEPS)
 
 # Scan flush through every chain of the final netlists, and the four-state
 # reset simulation of the RTL

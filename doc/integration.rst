@@ -258,16 +258,42 @@ degree that those views are.
 
 The rows of both levels are filled with the kit's filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and carry no decap cells, since
-those break rule M1.b of the kit's deck. The GDS carries no metal or active
-fill. The SoC must add the fill that the kit's density rules ask for, over
-the block as over the rest of the die. The block's density was not checked.
+those break rule M1.b of the kit's deck. Each level's GDS carries fill in
+its own top cell, drawn with the kit's filler sizes, spaces and keep-outs on
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and in ``swt_top`` on
+TopMetal2 as well. No fill lies over the SRAM banks, the top's copies of
+``swt_lane`` carry the lane's own fill, and the top's GDS gives its L-shaped
+outline on prBoundary (189/0), which the kit's density deck takes as the
+block's area. The SoC must fill its own area around the block and in the
+keep-out, and draw a prBoundary for its whole die, because the deck would
+otherwise measure only the block's outline. Sign-off timing is read from the
+routed database, which holds no fill, so no reported slack includes the
+fill's coupling.
 
-The abstracts carry no antenna data. In the release run's top, every output
-port is driven by a buffer (``sg13g2_buf_1`` to ``sg13g2_buf_8``). Every input port drives
-one buffer or hold delay cell, ten of them with an ``sg13g2_antennanp``
-diode beside it, except ``scan_mode``, which drives eight gates. The SoC's
-router must check the nets to the block's pins against the kit's antenna
-rules with the gate areas of these cells from the kit's LEF.
+Both abstracts give every signal pin, clock pins included, the antenna
+figures of its net inside the level. The gate area is the sum over the input
+pins that the net reaches, and the diffusion area the sum over its drivers
+and ``sg13g2_antennanp`` diodes, both from the kit's LEF. Each figure is
+stated on the pin's own layer (Metal3 on west edges, Metal2 on the top's
+south edge), because the kit gives cell figures on the cell's pin layer. In the release run's top, every output port is
+driven by a buffer (``sg13g2_buf_1`` to ``sg13g2_buf_8``). Every input port
+drives one buffer or hold delay cell, ten of them with an
+``sg13g2_antennanp`` diode beside it, except ``scan_mode``, which drives
+eight gates. The SoC's router must check the nets to the block's pins
+against the kit's antenna rules with these figures.
+
+The largest figures per die edge are listed below. They were written from
+the release 1.0 databases by the slow corner's session of ``make handoff``
+(``flow/lib/handoff.tcl`` with ``SWT_CORNER=slow``, 4 threads), run on its
+own for each level. The north and east edges of both levels carry no pins.
+
+============  =====  ====  =============================  =====================================================
+Level         Edge   Pins  Largest gate area (um2)        Largest diffusion area (um2)
+============  =====  ====  =============================  =====================================================
+``swt_lane``  west   91    3.0108 (``clk``)               2.0154 (``scan_in[0]``, ``scan_in[1]``)
+``swt_top``   south  134   1.4508 (``clk``)               2.0154 (nine ``iq1_data`` inputs with a diode)
+``swt_top``   west   92    3.848 (``scan_mode``)          2.8272 (seven outputs, ``axis_tdata[13]`` among them)
+============  =====  ====  =============================  =====================================================
 
 12. Hand-off views
 ==================

@@ -5,7 +5,9 @@
 # Usage: check_views.sh HANDOFF_DIR [KIT_DIR]
 # LEF and Liberty go to OpenROAD, each netlist with its SPEF and SDC to
 # OpenSTA, and each GDS to KLayout. A missing file, an error, a warning or an
-# object that a tool does not take fails the view.
+# object that a tool does not take fails the view, as does a warning in the
+# logs of the sessions that wrote the views or a signal pin of an abstract
+# without antenna figures.
 set -uo pipefail
 
 views=$(cd "$1" && pwd)
@@ -65,6 +67,35 @@ done
 report $(( ${#missing[@]} > 0 )) files "${#missing[@]} missing or empty${missing[*]:+: ${missing[*]}}"
 
 # ----------------------------------------------------------------------------
+# Logs of the sessions that wrote the views
+# ----------------------------------------------------------------------------
+# A net of the SPEF that the database lacks (STA-1650) or a Liberty cell
+# without a master (ORD-2056) is only a warning there, and the view is
+# written all the same.
+written=()
+absent=()
+for level in $levels; do
+    for session in slow typ fast $modes; do
+        log=logs/${level}_$session.log
+        if [ -s "$views/$log" ]; then written+=("$views/$log"); else absent+=("$log"); fi
+    done
+done
+if [ ${#absent[@]} -gt 0 ]; then
+    report 1 logs "${#absent[@]} logs missing or empty: ${absent[*]}"
+else
+    warnings=$(grep -E -H '\[(WARNING|ERROR)|^Error' "${written[@]}")
+    count=$(printf '%s' "$warnings" | grep -c .)
+    if [ "$count" -gt 0 ]; then
+        tally=$(printf '%s\n' "$warnings" | grep -o -E '(WARNING|ERROR) [A-Z]+-[0-9]+' | sort | uniq -c |
+            awk '{ printf "%s%s %s x%d", sep, $2, $3, $1; sep = ", " }')
+        report 1 logs "$count warnings or errors (${tally:-no message id}), first:"
+        printf '%s\n' "$warnings" | head -3 | sed "s|^$views/|      |"
+    else
+        report 0 logs "${#written[@]} logs without warnings"
+    fi
+fi
+
+# ----------------------------------------------------------------------------
 # LEF and Liberty in OpenROAD
 # ----------------------------------------------------------------------------
 cat > "$logs/lef_lib.tcl" <<EOF
@@ -99,6 +130,37 @@ EOF
 openroad -no_init -exit -threads 1 "$logs/lef_lib.tcl" > "$logs/lef_lib.log" 2>&1
 detail=$(judge_log $? "$logs/lef_lib.log" "views read")
 report $? lef_lib "$detail"
+
+# ----------------------------------------------------------------------------
+# Antenna figures of the abstracts
+# ----------------------------------------------------------------------------
+# An input signal pin needs its gate area, an output its diffusion area
+for level in $levels; do
+    detail=$(awk '
+        $1 == "PIN" && !pin { pin = $2; direction = use = ""; gate = diff = 0; next }
+        !pin { next }
+        $1 == "DIRECTION" { direction = $2 }
+        $1 == "USE" { use = $2 }
+        $1 == "ANTENNAGATEAREA" { gate = 1 }
+        $1 == "ANTENNADIFFAREA" { diff = 1 }
+        $1 == "END" && $2 == pin {
+            if (use == "SIGNAL" || use == "CLOCK") {
+                signals++
+                lack = ""
+                if ((direction == "INPUT" || direction == "INOUT") && !gate) lack = "gate area"
+                else if (direction ~ /^OUTPUT/ && !diff) lack = "diffusion area"
+                else if (direction == "") lack = "direction"
+                if (lack && ++bare <= 3) first = first " " pin " (no " lack ")"
+            }
+            pin = ""
+        }
+        END {
+            if (!signals) { print "no signal pin found"; exit 1 }
+            if (bare) { print bare " of " signals " signal pins lack figures:" first; exit 1 }
+            print signals " signal pins with antenna figures"
+        }' "$views/lef/$level.lef" 2>&1)
+    report $? "antenna_$level" "$detail"
+done
 
 # ----------------------------------------------------------------------------
 # Netlist, SPEF and SDC in OpenSTA, one corner and mode a session

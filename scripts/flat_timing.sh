@@ -45,6 +45,10 @@ for mode in func shift; do
             timeout 3600 sta -no_init -no_splash -exit flow/lib/flat_timing.tcl > "$out/${mode}_$corner.log" 2>&1 \
             || fail "sta stopped for $mode $corner, log $out/${mode}_$corner.log"
         grep -q '^hold_wns_ns ' "$report" 2>/dev/null || fail "no figures for $mode $corner in $report"
+        if grep -q -i -E '^warning|\[warning' "$out/${mode}_$corner.log"; then
+            grep -i -E -m 3 '^warning|\[warning' "$out/${mode}_$corner.log"
+            fail "sta warned for $mode $corner, log $out/${mode}_$corner.log"
+        fi
 
         # Hierarchical figures: the worse of the two levels
         hierarchy=$(python3 - "$lane_run/report.json" "$top_run/report.json" "$mode" "${cell_corner[$corner]}" <<'PYTHON'

@@ -13,7 +13,12 @@ variant = "eco"
 [files]
 synth = "build/flow/results/ihp-sg13g2/swt_lane/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/swt_lane/$variant/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/swt_lane/$variant/6_final.gds"
+gds   = "build/flow/results/ihp-sg13g2/swt_lane/$variant/6_filled.gds"
+
+# The GDS carries metal and active fill (flow/lib/fill.py), so the kit's
+# density rules run too.
+[decks]
+density = true
 
 # ------------------------------------------------------------------------
 # Modes

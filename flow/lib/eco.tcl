@@ -46,6 +46,7 @@ foreach lib [env_or ADDITIONAL_FAST_LIBS {}] { read_liberty -corner fast $lib }
 # Design and constraints
 # ----------------------------------------------------------------------------
 read_db $::env(ECO_ODB)
+source [file join [file dirname [info script]] spef.tcl]
 set block [ord::get_db_block]
 source [env_or LAYER_PARASITICS_FILE $platform/setRC.tcl]
 
@@ -61,7 +62,7 @@ foreach corner {slow fast} {
     if {$design ne [$block getName]} {
         error "$spef holds $design, not [$block getName]"
     }
-    read_spef -corner $corner $spef
+    read_spef_checked -corner $corner $spef
 }
 
 report_slack before

@@ -7,8 +7,9 @@ set level  $::env(LEVEL)
 set corner $::env(SWT_CORNER)
 set views  $::env(VIEWS)
 
-foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DESIGN_ODB)
+source [file join [file dirname [info script]] liberty.tcl]
+read_used_liberty $::env(LIBS)
 
 # Views are written without input drivers, which write_timing_model would
 # count into every arc, and carry the level's own latency, not the source's
@@ -16,10 +17,18 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 set ::env(SWT_VIEW) 1
 read_sdc $::env(SWT_SDC)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] spef.tcl]
+read_spef_checked $::env(SPEF)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $views/lib/${level}_$corner.lib
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/lef/$level.lef
+
+    # Antenna figures of the pins
+    # OpenDB's Tcl interface cannot return a pin's antenna areas, its Python
+    # interface can, so a second session reads the database for them.
+    set antenna [file join [file dirname [info script]] .. .. scripts antenna_lef.py]
+    puts [exec [info nameofexecutable] -python -no_splash -no_init -exit -threads 1 \
+        $antenna $::env(DESIGN_ODB) $views/lef/$level.lef 2>@1]
 }

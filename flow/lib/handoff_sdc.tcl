@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # handoff_sdc.tcl  Constraints of a level in one sign-off mode, as read
 # ----------------------------------------------------------------------------
-foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DESIGN_ODB)
+source [file join [file dirname [info script]] liberty.tcl]
+read_used_liberty $::env(LIBS)
 
 set ::clock_tree_built 1
 read_sdc $::env(SWT_SDC)

@@ -6,6 +6,7 @@ set views  $::env(VIEWS)
 
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_db $::env(DESIGN_ODB)
+source [file join [file dirname [info script]] .. lib spef.tcl]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # A routed lane is timed on its extracted parasitics and built tree
@@ -13,7 +14,7 @@ set ::env(SWT_VIEW) 1
 if {[info exists ::env(SPEF)]} {
     set ::clock_tree_built 1
     read_sdc $::env(SWT_SDC)
-    read_spef $::env(SPEF)
+    read_spef_checked $::env(SPEF)
 } else {
     read_sdc $::env(SWT_SDC)
     estimate_parasitics -placement

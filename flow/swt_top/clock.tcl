@@ -4,13 +4,21 @@
 set block [ord::get_db_block]
 set tolerance 0.25
 
-# The tree builder names a cloned clock gate clone_1_ and the gate's full
-# name, separators included. A SPEF reader on the database then looks for it
-# in a hierarchy and misses its pins, so the clones are renamed flat.
+# The tree builder names a cloned clock gate clone_1_ and its output net
+# clonenet_1_, each followed by the original's full name, separators
+# included. A SPEF reader on the database then looks for them in a hierarchy
+# and misses them, leaving those clock nets without wire load, so both are
+# renamed flat.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clone_* $name] && [string first / $name] >= 0} {
         $inst rename [string map {/ _} $name]
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match clonenet_* $name] && [string first / $name] >= 0} {
+        $net rename [string map {/ _} $name]
     }
 }
 

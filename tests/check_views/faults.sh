@@ -8,7 +8,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/../.."
 views=$(cd "$1" && pwd)
-work=build/check_views_faults
+work=${FAULTS_WORK:-build/check_views_faults}
 passed=0
 failed=0
 
@@ -39,6 +39,8 @@ fi
 
 expect_failure missing_spef  rm spef/swt_top_typ_1p20V_25C.spef
 expect_failure cut_lef       sed -i '/^ *PIN scan_en/,$d' lef/swt_lane.lef
+expect_failure cut_antenna   sed -i '/^  PIN scan_in\[0\]$/,/^  END scan_in\[0\]$/{/ANTENNA/d}' lef/swt_lane.lef
+expect_failure spef_warning  sh -c 'printf "%s\n" "[WARNING STA-1650] build/signoff/swt_lane/parasitics/slow_1p08V_125C.spef line 1, net clonenet_1_g_input\\[0\\].u_channel/clk_accept not found." >> logs/swt_lane_slow.log'
 expect_failure bad_liberty   sed -i '0,/cell *(/s/cell *(/cel (/' lib/swt_top_fast.lib
 expect_failure cut_netlist   sed -i '$d' netlist/swt_lane.v
 expect_failure unknown_pin   sed -i '$a set_load 0.01 [get_ports no_such_port]' sdc/swt_top_func.sdc
