@@ -26,8 +26,8 @@ SIGNOFF_CORES := 8
         lane-final lane-abstract lane-early top-cts top-grt top-route top-final \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
-        signoff lane-signoff lane-signoff-beside-top top-signoff flat-timing level-figures scan-shift fourstate scan-shift-selftest \
-        fourstate-selftest level-figures-selftest lane-eco top-eco lane-fill top-fill eco handoff check-views layer-rc-fit \
+        signoff lane-signoff lane-signoff-beside-top top-signoff top-signoff-beside-density flat-timing level-figures scan-shift fourstate scan-shift-selftest \
+        fourstate-selftest level-figures-selftest lane-eco top-eco lane-fill top-fill density-check density-check-selftest eco handoff check-views layer-rc-fit \
         release lane-release top-release
 
 all: lane-place
@@ -449,7 +449,7 @@ ci:
 # Sign-off of both levels from a clean checkout, with the project's own checks
 # ----------------------------------------------------------------------------
 SIGNOFF_LOGS  := build/signoff/logs
-SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff:lane-abstract,$\
+SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff-beside-density:lane-abstract,$\
                  flat-timing:lane-abstract,level-figures:lane-abstract,scan-shift:lane-abstract,fourstate
 
 lane-signoff: lane-fill
@@ -468,6 +468,17 @@ lane-signoff-beside-top: lane-abstract lane-fill
 
 top-signoff: top-fill
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --record --out build/signoff/swt_top
+
+# The density check reads both filled GDS on one thread for about half an
+# hour, so it runs beside the top's sign-off
+top-signoff-beside-density: top-fill
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory density-check > $(SIGNOFF_LOGS)/density-check.log 2>&1 & density_job=$$!; \
+	top=0; $(MAKE) --no-print-directory top-signoff || top=$$?; \
+	density=0; wait $$density_job || density=$$?; \
+	grep -E '^(FAIL|[0-9]+ misses)' $(SIGNOFF_LOGS)/density-check.log || true; \
+	echo "top sign-off exit $$top, density check exit $$density"; \
+	[ $$top = 0 ] && [ $$density = 0 ]
 
 flat-timing:
 	scripts/flat_timing.sh build/signoff/swt_lane build/signoff/swt_top build/signoff/flat
@@ -503,7 +514,16 @@ scan-shift:
 fourstate: kit
 	scripts/fourstate.sh --out $(SIMS)/fourstate
 
+# Density of the filled levels inside their outlines, the lane's TopMetal2
+# measured over its footprints in the top
+density-check:
+	$(PYTHON_EXE) scripts/density_check.py $(LANE_ECO)/6_filled.gds --parent-layers TopMetal2
+	$(PYTHON_EXE) scripts/density_check.py $(TOP_ECO2)/6_filled.gds --parent-layers TopMetal2 --footprints swt_lane
+
 # Each of the project's own checks fails on its planted faults
+density-check-selftest:
+	tests/density_check/faults.sh $(LANE_ECO)/6_final.gds
+
 $(SIMS)/netlists/swt_lane_3_place.v: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(@D)
 	env DESIGN_ODB=$< NETLIST=$@ $(OPENROAD) -no_init -exit -threads 1 tests/scan_shift/write_netlist.tcl
