@@ -66,12 +66,21 @@ layout.read(args.gds)
 top = layout.top_cell()
 dbu = layout.dbu
 
+# Shapes stay in their cells, so the top's four lanes are merged once
+store = db.DeepShapeStore()
+store.threads = 4
+
 def region(number):
-    shapes = db.Region()
+    parts = []
     for datatype in (0, 22):
         index = layout.find_layer(number, datatype)
         if index is not None:
-            shapes += db.Region(top.begin_shapes_rec(index))
+            parts.append(db.Region(top.begin_shapes_rec(index), store))
+    if not parts:
+        return db.Region()
+    shapes = parts[0]
+    for part in parts[1:]:
+        shapes += part
     return shapes.merged()
 
 boundary_index = layout.find_layer(189, 0)
@@ -110,25 +119,28 @@ def starts(low, high):
         values.append(high - size)
     return values
 
+# Shapes are first cut to the outline, so a window's material is their area
+# inside its box
 windows = []
 for x in starts(bound.left, bound.right):
     for y in starts(bound.bottom, bound.top):
-        clipped = outline & db.Region(db.Box(x, y, x + size, y + size))
-        if not clipped.is_empty():
-            windows.append((x, y, clipped, clipped.area()))
+        box = db.Box(x, y, x + size, y + size)
+        area = outline.area(box)
+        if area > 0:
+            windows.append((x, y, box, area))
 
 for name, number in LAYER.items():
     if name in args.parent_layers and not args.footprints:
         print(f"      {name} left to the parent level, measured there")
         continue
-    shapes = region(number)
-    judge(f"{name} global", (shapes & outline).area() / outline_area, GLOBAL[name])
+    shapes = region(number) & outline
+    judge(f"{name} global", shapes.area() / outline_area, GLOBAL[name])
     if name not in WINDOW:
         continue
     low, high = WINDOW[name]
     worst = None
-    for x, y, clipped, area in windows:
-        fraction = (shapes & clipped).area() / area
+    for x, y, box, area in windows:
+        fraction = shapes.area(box) / area
         if fraction < low or fraction > high:
             judge(f"{name} window at ({x * dbu:.0f}, {y * dbu:.0f})", fraction, WINDOW[name])
         if worst is None or fraction < worst[0]:
