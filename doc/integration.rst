@@ -258,58 +258,72 @@ degree that those views are.
 
 The rows of both levels are filled with the kit's filler cells
 (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and carry no decap cells, since
-those break rule M1.b of the kit's deck. Each level's GDS carries fill in
-its own top cell, drawn with the kit's filler sizes, spaces and keep-outs on
-Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and in ``swt_top`` on
-TopMetal2 as well. No fill lies over the SRAM banks, the top's copies of
-``swt_lane`` carry the lane's own fill, and the top's GDS gives its L-shaped
-outline on prBoundary (189/0), which the kit's density deck takes as the
-block's area. The SoC must fill its own area around the block and in the
-keep-out, and draw a prBoundary for its whole die, because the deck would
-otherwise measure only the block's outline. Sign-off timing is read from the
-routed database, which holds no fill, so no reported slack includes the
-fill's coupling.
+those break rule M1.b of the kit's deck. Each level's GDS also carries
+metal and active fill in its own top cell, drawn by ``flow/lib/fill.py``
+with the kit's filler sizes, spaces and keep-outs, which it reads from the
+kit's rule values. The kit's own filler script fills only inside a seal
+ring, which a block does not have. The fill layers are listed below.
+
+=============  ==============================================  ==========================================
+Level          Fill layers                                     Kept free of fill
+=============  ==============================================  ==========================================
+``swt_lane``   Activ, GatPoly, Metal1 to Metal5, TopMetal1     the banks, TopMetal2 (the top's grid)
+``swt_top``    Activ, GatPoly, Metal1 to Metal5, TopMetal1,    the lanes, which carry their own fill, and
+               TopMetal2                                       the memory controller's keep-out
+=============  ==============================================  ==========================================
+
+Activ and GatPoly fill stays outside every cell. The top's GDS gives its
+L-shaped outline on prBoundary (189/0), which the kit's density deck takes
+as the block's area. The SoC must fill its own area around the block and in
+the keep-out, and draw a prBoundary for its whole die, because the deck
+would otherwise measure only the block's outline. The densities of the
+release run are in the run record "Release 1.0.1 sign-off". The kit's
+density deck marks two cases that the block cannot meet alone, and both
+stand open in signoff/pending. The lane alone holds no TopMetal2, which the
+top's straps give at 26 to 27 % over each lane. The deck also marks 800 um
+windows across the keep-out's edges, whose share inside the outline it
+reads itself above the minimum. Sign-off timing is read from the routed
+databases, which hold no fill, so no reported slack includes the fill's
+load. Extracted with its fill as a grounded net, which bounds the effect of
+floating fill from above, the lane's signal nets gained 17.8 % capacitance
+in total and its worst setup slack fell by 0.199 ns at nominal extraction,
+while hold moved by 1 ps. The block's setup margin at sign-off (0.070 ns in
+the lane) is smaller than that bound, so the SoC's timing with fill must be
+judged with floating fill or with fill kept further from the nets.
 
 Both abstracts give every signal pin, clock pins included, the antenna
 figures of its net inside the level. The gate area is the sum over the input
 pins that the net reaches, and the diffusion area the sum over its drivers
 and ``sg13g2_antennanp`` diodes, both from the kit's LEF. Each figure is
 stated on the pin's own layer (Metal3 on west edges, Metal2 on the top's
-south edge), because the kit gives cell figures on the cell's pin layer. In the release run's top, every output port is
-driven by a buffer (``sg13g2_buf_1`` to ``sg13g2_buf_8``). Every input port
-drives one buffer or hold delay cell, ten of them with an
-``sg13g2_antennanp`` diode beside it, except ``scan_mode``, which drives
-eight gates. The SoC's router must check the nets to the block's pins
-against the kit's antenna rules with these figures.
+south edge), because the kit gives cell figures on the cell's pin layer.
+In the top, every output port is driven by a buffer (``sg13g2_buf_1`` to
+``sg13g2_buf_8``). Every input port drives one buffer or hold delay cell,
+ten of them with an ``sg13g2_antennanp`` diode beside it, except
+``scan_mode``, which drives eight gates. The SoC's router must check the
+nets to the block's pins against the kit's antenna rules with these
+figures. The largest figures per die edge of the release run's views are
+listed below. The north and east edges of both levels carry no pins.
 
-The largest figures per die edge are listed below. They were written from
-the release 1.0 databases by the slow corner's session of ``make handoff``
-(``flow/lib/handoff.tcl`` with ``SWT_CORNER=slow``, 4 threads), run on its
-own for each level. The north and east edges of both levels carry no pins.
-
-============  =====  ====  =============================  =====================================================
-Level         Edge   Pins  Largest gate area (um2)        Largest diffusion area (um2)
-============  =====  ====  =============================  =====================================================
-``swt_lane``  west   91    3.0108 (``clk``)               2.0154 (``scan_in[0]``, ``scan_in[1]``)
-``swt_top``   south  134   1.4508 (``clk``)               2.0154 (nine ``iq1_data`` inputs with a diode)
-``swt_top``   west   92    3.848 (``scan_mode``)          2.8272 (seven outputs, ``axis_tdata[13]`` among them)
-============  =====  ====  =============================  =====================================================
+«ANTENNA TABLE»
 
 12. Hand-off views
 ==================
 
-``make handoff`` builds the views below from the signed-off databases: the
-lane after its ECO (flow variant ``eco``) and the top after its second ECO
-round (``eco2``), both from the release run at 875c261. Netlists and SPEF are
-sign-off's own, timing views are written one level and corner a session, and
-SDC one mode a session. ``make check-views`` reads each view back in the tool
-that takes it and fails on any error or warning.
+``make handoff`` builds the views below from the databases of the release
+run at «COMMIT»: the lane after its ECO (flow variant ``eco``) and the top
+after its second ECO round (``eco2``). Netlists and SPEF are sign-off's own,
+timing views are written one level and corner a session, and SDC one mode a
+session. A session that reads a SPEF stops on any reader warning. ``make
+check-views`` reads each view back in the tool that takes it and fails on
+any error or warning, on any warning in the logs of the sessions that wrote
+the views, and on a signal pin of an abstract without antenna figures.
 
 =========  ==========================  ===============================  =======================================
 View       Level                       Corner or mode                   Source
 =========  ==========================  ===============================  =======================================
-GDS        ``swt_top``, ``swt_lane``   all                              routed database, the top with its lanes
-LEF        ``swt_top``, ``swt_lane``   all                              abstract of the routed database
+GDS        ``swt_top``, ``swt_lane``   all                              routed database with fill, the top with its lanes
+LEF        ``swt_top``, ``swt_lane``   all                              abstract with antenna figures
 Liberty    ``swt_top``, ``swt_lane``   slow, typ, fast                  routed database with sign-off's SPEF
 netlist    ``swt_top``, ``swt_lane``   all                              sign-off's layout netlist
 SPEF       ``swt_top``, ``swt_lane``   slow, typ, fast                  sign-off's extraction
@@ -319,15 +333,12 @@ SDC        ``swt_top``, ``swt_lane``   ``func``, ``shift``              project 
 13. What was not checked
 ========================
 
-* Metal and active density, and the fill that the SoC adds.
+* The kit's density deck on each level alone, which stands open as
+  described in Section 11.
+* The fill's effect on timing with floating fill. Only a bound with the fill
+  grounded was extracted, on the lane (Section 11).
 * Antenna rules across the block's pins in the SoC, where the nets end.
 * The capture mode of scan (``scan_en`` 0, ``scan_mode`` 1) as a timing mode.
 * The top's DRC deck reads the lanes as black boxes; each lane's own run
   checks the lane's layout.
 * The banks' behaviour beyond their Liberty and simulation models.
-* The top's Liberty views were written with ten clock nets of cloned clock
-  gates without parasitics (STA-1650 in each corner's session): the nets'
-  names keep hierarchy separators, so the session that reads sign-off's SPEF
-  on the database does not find them. The clock arcs through those gates
-  lack their wire delay. The gates themselves are renamed; their nets are
-  not yet.

@@ -72,6 +72,9 @@ Records of the runs that decided something:
   and the clean ``make signoff`` runs.
 * "Release 1.0 sign-off": the release runs, their verdicts and the hand-off
   views read back.
+* "Release 1.0.1 sign-off": the cloned clock nets that the SPEF readers did
+  not find, antenna figures in the abstracts, fill and the density deck's
+  misses, and the release run from one clean checkout.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.

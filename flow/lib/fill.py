@@ -44,6 +44,11 @@ LAYER = {
 }
 FILL_DATATYPE = 22
 
+# Metal filler width and space of the kit's full deck (rules MnFil.a1 and
+# MnFil.b), which its rule values file does not carry
+FILL_WIDTH = 1.0
+FILL_SPACE = 0.42
+
 # Fill box, space, and keep-out from other layers (um)
 def metal(name):
     return {"box": (rule["MFil_size_x"], rule["MFil_size_y"]), "space": rule["MFil_space"],
@@ -163,9 +168,21 @@ def fill(name, free):
         for x in range(bound.left // (piece + space) * (piece + space), bound.right, piece + space):
             for y in range(bound.bottom // (piece + space) * (piece + space), bound.top, piece + space):
                 grid.insert(db.Box(x, y, x + piece, y + piece))
-        half_width = um(1.0) // 2
+        half_width = um(FILL_WIDTH) // 2
         pieces = (rest & grid).sized(-half_width).sized(half_width) & rest
-        top.shapes(target).insert(pieces)
+
+        # Clipping to the free area leaves slivers and notches, so every piece
+        # that breaks the filler width or space rule is dropped again
+        kept = pieces.merged()
+        for _ in range(5):
+            markers = kept.width_check(um(FILL_WIDTH)).polygons(1) + kept.space_check(um(FILL_SPACE)).polygons(1)
+            if markers.is_empty():
+                break
+            kept -= kept.interacting(markers)
+        else:
+            sys.exit(f"fill.py: {markers.count()} {name} fill pieces still break the filler width or space rule")
+        print(f"fill.py: {name:10s} {pieces.merged().count() - kept.count():9d} pieces dropped for width or space")
+        top.shapes(target).insert(kept)
     spent = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(f"{top.name}_FILL_")]
     layout.delete_cells(spent)
     return db.Region(top.shapes(target))
