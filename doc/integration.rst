@@ -163,7 +163,7 @@ outline, where the SoC grid must join it, and at no other point of the
 straps. The static drop limit of 3 % per rail counts from these feeds, so
 the SoC grid must hold its own drop up to them. The limit is shared between
 the levels, whose drops add, as below; the measured drops come from the
-sign-off of the release run (``make signoff`` at 875c261) with the top
+sign-off of the release run (``make release`` at fa3ec0c) with the top
 workload's activity at the typical corner.
 
 ==========  ========  =====================================  ==========================
@@ -182,7 +182,7 @@ The block draws 388.1 mW at the typical corner with the top workload (sign-off
 
 Port budgets (interface specification, Section 1) count from the mean clock
 arrival at the port registers. The clock figures of the release run's
-sign-off (875c261) are as follows.
+sign-off (fa3ec0c) are as follows.
 
 ==========  ===================  ==============  =====================
 Level       Insertion, slow      Skew            Port register skew
@@ -205,7 +205,7 @@ level's netlist and parasitics are read, the lane's under each lane instance.
 =======================
 
 Every flip-flop is on one of 20 scan chains, assigned as follows; the lengths
-are those of the scan flush of the release run's netlists (875c261).
+are those of the scan flush of the release run's netlists (fa3ec0c).
 
 =================================  ====================  ==============  ==============
 ``scan_in`` and ``scan_out`` bits  Chains                Clock           Length
@@ -285,8 +285,8 @@ windows across the keep-out's edges, whose share inside the outline it
 reads itself above the minimum. Sign-off timing is read from the routed
 databases, which hold no fill, so no reported slack includes the fill's
 load. Extracted with its fill as a grounded net, which bounds the effect of
-floating fill from above, the lane's signal nets gained 17.8 % capacitance
-in total and its worst setup slack fell by 0.199 ns at nominal extraction,
+floating fill from above, the lane's signal nets gained 17.7 % capacitance
+in total and its worst setup slack fell by 0.195 ns at nominal extraction,
 while hold moved by 1 ps. The block's setup margin at sign-off (0.070 ns in
 the lane) is smaller than that bound, so the SoC's timing with fill must be
 judged with floating fill or with fill kept further from the nets.
@@ -305,13 +305,19 @@ nets to the block's pins against the kit's antenna rules with these
 figures. The largest figures per die edge of the release run's views are
 listed below. The north and east edges of both levels carry no pins.
 
-«ANTENNA TABLE»
+============  =====  ====  =============================  =====================================================
+Level         Edge   Pins  Largest gate area (um2)        Largest diffusion area (um2)
+============  =====  ====  =============================  =====================================================
+``swt_lane``  west   91    3.0108 (``clk``)               2.0154 (``scan_in[0]``, ``scan_in[1]``)
+``swt_top``   south  134   1.4508 (``clk``)               2.0154 (nine ``iq1_data`` inputs with a diode)
+``swt_top``   west   92    3.848 (``scan_mode``)          2.8272 (seven outputs, ``axis_tdata[13]`` among them)
+============  =====  ====  =============================  =====================================================
 
 12. Hand-off views
 ==================
 
 ``make handoff`` builds the views below from the databases of the release
-run at «COMMIT»: the lane after its ECO (flow variant ``eco``) and the top
+run at fa3ec0c: the lane after its ECO (flow variant ``eco``) and the top
 after its second ECO round (``eco2``). Netlists and SPEF are sign-off's own,
 timing views are written one level and corner a session, and SDC one mode a
 session. A session that reads a SPEF stops on any reader warning. ``make

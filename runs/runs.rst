@@ -45,6 +45,8 @@ lane closure 1 ECO  21f2d89   sign-off      +0.070     0.000      +0.050    0   
 top release, base   c85c963   sign-off      -0.196     -0.490     +0.020    0         n/a    not kept
 lane release        875c261   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
 top release         875c261   sign-off      +0.217     0.000      +0.052    0         0      410,570 (60 %)
+lane release 1.0.1  fa3ec0c   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
+top release 1.0.1   fa3ec0c   sign-off      +0.217     0.000      +0.052    0         170    410,570 (60 %)
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -84,6 +86,10 @@ record says; the lane closure rows are the lane with the setup margin of
 ECO rounds with the hold margin of c85c963. Their sign-off rows are
 ``--only parasitics,corners,slack,clocks,electrical``, so DRC was not run
 on them.
+
+The release 1.0.1 rows count the kit's deck markers under DRC. The lane's
+one is its global TopMetal2 density. The top's 170 are 82 fill spacing
+markers and 88 density windows, counted while its deck was still running.
 
 Lane hold at the banks' inputs is the bank input hold of DR-9, which the clock
 tree's early bank clocks address. The top's hold rows have ideal clocks and

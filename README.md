@@ -16,24 +16,25 @@ ring.
 
 The routed lane is in runs/img/swt_lane_route.png.
 
-Release 1.0 is signed off. `make signoff` at commit 875c261, in a checkout
-cloned with an empty build folder, gave `SIGNOFF PASS swt_lane` (29 checks)
-and `SIGNOFF PASS swt_top` (30 checks), and the project's own checks passed
-(flat timing, IR sum and level figures, scan flush of every chain,
-four-state reset simulation): `7 passed, 0 failed`. `signoff run --release`
-on its databases then gave `SIGNOFF PASS` on both levels, and the hand-off
-views of `make handoff` were read back by `make check-views` with 16 of 16
-passing. The RTL and both outlines are frozen.
+Release 1.0.1 is not signed off. Its release run (`make release` at
+commit fa3ec0c, in a checkout cloned with an empty build folder) met every
+timing, electrical, clock, power, IR and function check of both levels with
+release 1.0's figures to the last digit. The fill and density rules that
+this release adds did not pass: the lane stands `SIGNOFF OPEN` on the kit's
+TopMetal2 density (0 % in the lane, which leaves TopMetal2 to the top), the
+top's LVS does not take the lane as clean while the lane's sign-off is
+open, and the top's DRC found 82 spacing markers where the top's wires run
+inside the lanes' footprints next to the lanes' own fill. The top's DRC and
+the release steps had not ended when this was written. Release 1.0 (tag
+`v1.0`, run record "Release 1.0 sign-off") stays the last signed-off
+release. The RTL and both outlines are frozen.
 
 ## Targets and measured results
 
-Figures come from `make signoff` at commit 875c261 in a checkout cloned with
-an empty build folder. Its first run there, at c85c963, built every stage
-up to the routed top and was stopped during the top's sign-off, because the
-top's port register skew had failed (run record "Top closure at the cause",
-Section 5). The run at 875c261 rebuilt the ECO stages and ran both sign-offs
-and the own checks in full, with every earlier stage up to date by content.
-Both levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
+Figures come from `make release` at commit fa3ec0c in a checkout cloned
+with an empty build folder (run record "Release 1.0.1 sign-off"). Every
+timing figure equals that of release 1.0 (`make signoff` at 875c261), and
+both levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
 extracted parasitics, 5 % OCV, slow corner 1.08 V 125 C for setup and every
 corner for hold, modes `func` and `shift`.
 
@@ -54,7 +55,7 @@ corner for hold, modes `func` and `shift`.
 | Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 388.1 mW | sign-off `power` |
 | Channels between partitions | 40 um at most | 40 um | floorplan and clocking plan, Section 2.1 |
 | Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.99 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % and 1.22 % | sign-off, `make level-figures` |
-| DRC, LVS, antennas | clean | lane and top clean (the top's deck takes the lanes as black boxes, which the lane's run checks; density was not checked) | sign-off |
+| DRC, LVS, antennas | clean | lane: LVS and antennas clean, DRC clean but for the kit's global TopMetal2 density (0 % in the lane, 26 to 27 % over each lane in the top), open; top: antennas clean, LVS and DRC stop at the lane, which no passing lane run shows clean, open | sign-off, `make density-check` |
 | Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,766 placed with scan, tree and repair) | lane sign-off |
 | Top cells of its own | about 11,000 (estimate) | 8,546 logic cells (15,581 placed with the tree, repair and port buffers) | top sign-off |
 | Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.3 % | sign-off `coverage` |
@@ -62,45 +63,55 @@ corner for hold, modes `func` and `shift`.
 | Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,883 of 18,883 flops chained, every chain shifts in its length | `make scan-shift` |
 | Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit tagged `v1.0`, whose message begins "Release
-1.0". Its RTL, constraints, flow and sign-off configurations are those of
-875c261, on whose databases the release runs ran; it adds the run records,
-runs/signoff.csv and the documents. It holds the frozen RTL of
-both levels, the reference model and both testbenches, the constraints by
-mode, the flow scripts with their ECO stage, the kit set-up script, the
-sign-off configurations with the locked limits, and the documents: the
-specification, the interface specification, the floorplan and clocking
-plan, the integration notes, the macro map and the design review table.
-The hand-off views are built, not committed: `make handoff` after
-`make signoff` writes GDS, LEF, Liberty per corner, netlists, SPEF per corner
-and SDC per mode for both levels, and `make check-views` reads them back.
+Release 1.0.1 corrects the hand-off of release 1.0 on the frozen RTL and
+targets. It is not released yet: its one `make release`, in a clean
+checkout of fa3ec0c with an empty build folder, had not ended when this
+was written, and its sign-off stands open (below). No commit is named
+"Release 1.0.1" and no tag `v1.0.1` exists. What changed from release 1.0:
 
-Verdicts of the release run (`make signoff` at 875c261, then
-`signoff run --release` on its databases):
+- The cloned clock gates' nets are renamed flat where the tree builder makes
+  them, so every SPEF of the top matches its database. Release 1.0's top
+  Liberty views, final reports and ECO rounds had read four clock nets
+  without wire load (STA-1650). Every session that reads a SPEF now stops on
+  a reader warning, and `make check-views` reads the logs of the sessions
+  that wrote the views.
+- Both LEF abstracts carry `ANTENNAGATEAREA` and `ANTENNADIFFAREA` on every
+  signal pin, from the kit's cell LEF (integration notes, Section 11).
+- Both GDS carry metal and active fill (`make lane-fill`, `make top-fill`),
+  and both sign-off configurations run the kit's density rules.
+- `make release` runs `make signoff`, both `--release` runs one after the
+  other, `make handoff` and `make check-views`.
+
+Verdicts of the release run:
 
 | Run | Verdict |
 |---|---|
-| `make signoff` | 7 passed, 0 failed in 80 minutes |
-| `signoff run signoff/swt_lane.toml` (in `make signoff`) | SIGNOFF PASS swt_lane: 29 passed; setup +0.070 ns, hold +0.050 ns |
-| `signoff run signoff/swt_top.toml` (in `make signoff`) | SIGNOFF PASS swt_top: 30 passed; setup +0.217 ns, hold +0.052 ns |
-| `signoff run signoff/swt_lane.toml --release` | SIGNOFF PASS swt_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| `signoff run signoff/swt_top.toml --release` | SIGNOFF PASS swt_top: 31 passed; not applicable: frozen, rebuilt, faults |
-| `make check-views` on `make handoff` | 16 passed, 0 failed |
+| `signoff run signoff/swt_lane.toml` (in `make signoff`) | SIGNOFF OPEN swt_lane: 28 passed, drc open (rule TM2.c); setup +0.0696 ns, hold +0.049891 ns, 91.1 mW |
+| `signoff run signoff/swt_top.toml` (in `make signoff`) | not ended within the session: every check but drc and lvs passed with release 1.0's figures (setup +0.217202 ns, hold +0.052133 ns); lvs stops at the lane (error `inside/swt_lane`); drc still running, with 82 fill spacing markers (MnFil.c) and the 88 open density windows |
+| own checks (in `make signoff`) | density check 0 misses on both levels; scan flush (20 chains, 18,883 flops) and four-state (4,505 checks) pass on the run's netlists, run by hand; flat timing and level figures not run, they wait for the top's report |
+| `signoff run signoff/swt_lane.toml --release` | not run: the release steps follow `make signoff`, which had not ended |
+| `signoff run signoff/swt_top.toml --release` | not run, as above |
+| `make check-views` on `make handoff` of the run's databases | 19 passed, 0 failed |
 
-No bar failed, and signoff/pending is empty. Both `--release` runs ran in
-the checkout of `make signoff`, with --out folders of their own. The lane's
-ran while the top's sign-off was still running, when runs/signoff.csv held
-the lane's new figures and the top's earlier ones; its record check compares
-the lane's figures, which this commit holds unchanged.
+The views were written and read back from the run's databases while its
+top sign-off was still running, into a folder of their own; the release
+steps write them again at the end.
 
-Known limitations: the cell counts are about twice the estimate, because the
-products stage and the frequency correction need more logic than the plan
-counted and every flip-flop carries a reset and a scan mux (nothing was
-padded or cut); metal and active density were not checked and the GDS
-carries no fill; the abstracts carry no antenna data; the open items below
-stand.
+The release is not signed off. Its open items, all in signoff/pending, are
+the density deck's two 'tool:' cases, the top's LVS inside the lanes,
+which needs a lane shown clean, and the top's 82 fill spacing
+markers, where the top's wires run inside the lanes' footprints next to the
+lanes' own fill (run record "Release 1.0.1 sign-off", Section 4).
+
+Known limitations: the density deck's misses above (signoff/pending); the
+fill's effect on timing is not in sign-off's figures, and grounded fill
+bounds it at 0.195 ns of the lane's setup (run record "Release 1.0.1
+sign-off", Section 3); the cell counts are about twice the estimate,
+because the products stage and the frequency correction need more logic
+than the plan counted and every flip-flop carries a reset and a scan mux
+(nothing was padded or cut); the open items below stand.
 
 ## RTL freeze
 
@@ -140,13 +151,29 @@ Open and weak points:
   from a reset port in `shift`.
 - Cell counts are about twice the estimate (run record "Trial synthesis and
   CORDIC_ITER").
-- Density and fill were not checked; the GDS carries no metal fill. The
-  top's deck checks the lanes as black boxes. The abstracts carry no antenna
-  data.
+- The kit's density deck marks two cases that the block cannot meet alone,
+  listed in signoff/pending with a `tool:` reason. The lane holds no
+  TopMetal2, which the specification leaves to the top's grid (26 to 27 %
+  over each lane in the top), and the top's 800 um windows across the
+  keep-out's edges are marked although the deck's own figures read them
+  above the minimum inside the outline. `make density-check` stands in for
+  both.
+- Sign-off's timing does not see the fill. Extracted as a grounded net, the
+  lane's fill took 0.195 ns of setup at nominal extraction, more than the
+  lane's 0.070 ns margin. Floating fill takes less, and fill drawn only to
+  the density minimum or kept away from critical nets would take less
+  again; neither was measured.
+- The kit's filler script fills only inside a seal ring, so the fill is
+  drawn by `flow/lib/fill.py` with the kit's sizes and rules.
+- The top's deck checks the lanes as black boxes.
+- The lanes' metal fill keeps only 1.0 um from the lane's outline, while the
+  top routes Metal2 to Metal5 up to 13 um inside the lanes' footprints: 82
+  MnFil.c markers in the top's deck. The lane's fill must keep out of that
+  band (run record "Release 1.0.1 sign-off", Section 4).
+- The top's LVS needs the lane shown clean, by a lane sign-off that passed or
+  the lane's SPICE netlist; the lane's sign-off stands open on the density
+  case above, so the top's LVS stops at the lanes.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- The top's Liberty views were written with ten nets of cloned clock gates
-  unannotated: the nets keep hierarchy separators in their names
-  (integration notes, Section 13).
 - CI takes 16 to 22 minutes, depending on the machine's load; the top's
   coverage step is the longest.
 
@@ -178,20 +205,30 @@ levels (the lane's beside the top's build) and the project's own checks: flat
 timing across the hierarchy (`scripts/flat_timing.sh`), the IR sum and level
 figures (`scripts/level_figures.py`), the scan flush of every chain
 (`scripts/scan_shift.py`) and the four-state reset simulation
-(`scripts/fourstate.sh`). It takes about 2.5 hours on 15 cores. Each own
-check has a planted-fault test (`make scan-shift-selftest`,
-`make fourstate-selftest`, `make level-figures-selftest`, which covers flat
-timing too, `tests/check_floorplan/selftest.sh` and
+(`scripts/fourstate.sh`), and the density of both filled levels inside
+their outlines (`scripts/density_check.py`, beside the top's sign-off). It
+took over 4 hours on 15 cores in the release 1.0.1 run (lane 40 minutes,
+top build 52 minutes, the top's sign-off over 2 hours, most of it the kit's
+deck on the filled top); a clean run of release 1.0 (fb7f9ef, no fill) took 12,275 s. Each own check has a planted-fault test (`make
+scan-shift-selftest`, `make fourstate-selftest`, `make
+level-figures-selftest`, which covers flat timing too, `make
+density-check-selftest`, `tests/check_floorplan/selftest.sh` and
 `tests/check_views/faults.sh`).
+
+`make release` runs `make signoff`, then `signoff run --release` on the lane
+and on the top, one after the other, each with its own output folder, and
+then `make handoff` and `make check-views`.
 
 `make handoff` then writes the hand-off views of both levels to
 build/handoff (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC
 per mode), and `make check-views` reads each back in OpenROAD, OpenSTA or
-KLayout and fails on any error or warning.
+KLayout. It fails on any error or warning there or in the logs of the
+sessions that wrote the views, and on a signal pin of an abstract without
+antenna figures.
 
 Stage targets: `lane-synth` to `lane-place`, `lane-cts`, `lane-grt`,
-`lane-route`, `lane-final`, `lane-eco`, `lane-abstract`, and the same for
-`top-`; `top-eco`, `check-kit`, `check-floorplan`, `check-placed`,
+`lane-route`, `lane-final`, `lane-eco`, `lane-fill`, `lane-abstract`, and
+the same for `top-`; `top-eco`, `density-check`, `check-kit`, `check-floorplan`, `check-placed`,
 `pictures`, `layer-rc-fit`.
 
 ## Tools
