@@ -174,7 +174,7 @@ Open and weak points:
   the lane's SPICE netlist; the lane's sign-off stands open on the density
   case above, so the top's LVS stops at the lanes.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI takes 16 to 22 minutes, depending on the machine's load; the top's
+- CI takes 16 to 26 minutes, depending on the machine's load (26 beside a running sign-off deck); the top's
   coverage step is the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
