@@ -26,7 +26,7 @@ SIGNOFF_CORES := 8
         lane-final lane-abstract lane-early top-cts top-grt top-route top-final \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
         top-early-synth top-function pictures lane-abstract-placed ci-top-synth ci-top-early-synth \
-        signoff lane-signoff lane-signoff-beside-top top-signoff top-signoff-beside-density flat-timing level-figures scan-shift fourstate scan-shift-selftest \
+        signoff lane-signoff lane-macro-signoff lane-signoff-beside-top top-signoff top-signoff-beside-density flat-timing level-figures scan-shift fourstate scan-shift-selftest \
         fourstate-selftest level-figures-selftest lane-eco top-eco lane-fill top-fill density-check density-check-selftest eco handoff check-views layer-rc-fit \
         release lane-release top-release
 
@@ -242,11 +242,11 @@ top-eco: top-final
 LANE_ECO    = $(BUILD)/results/ihp-sg13g2/swt_lane/eco
 TOP_ECO2    = $(BUILD)/results/ihp-sg13g2/swt_top/eco2
 
-lane-fill: lane-eco
+lane-fill: lane-eco lane-abstract
 	$(STAGE_RUN) $(STAMPS)/lane-fill -i $(STAMPS)/swt_lane-eco -i $(LANE_ECO)/6_final.gds -i flow/lib/fill.py \
-	    -o $(LANE_ECO)/6_filled.gds -- \
+	    -i $(LANE_REPORTS)/views/swt_lane.lef -o $(LANE_ECO)/6_filled.gds -- \
 	    $(PYTHON_EXE) flow/lib/fill.py $(LANE_ECO)/6_final.gds $(LANE_ECO)/6_filled.gds \
-	        --keep-out RM_IHPSG13_2P_256x32_c2_bm_bist
+	        --keep-out RM_IHPSG13_2P_256x32_c2_bm_bist --abstract $(LANE_REPORTS)/views/swt_lane.lef
 
 top-fill: top-eco lane-fill
 	outline=$$(env DESIGN_ODB=$(TOP_ECO2)/6_final.odb $(OPENROAD) -no_init -exit -threads 1 flow/lib/outline.tcl \
@@ -455,14 +455,21 @@ SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff
 lane-signoff: lane-fill
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --record --out build/signoff/swt_lane
 
+# drc and lvs of the filled lane without the chip-level density rules, the
+# run that the top's sign-off takes as proof of its lane macro
+lane-macro-signoff: lane-fill
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane_macro.toml --only drc,lvs --out build/signoff/swt_lane.macro
+
 # Once the lane's views exist, its sign-off runs beside the top's build. The
 # own checks run whatever the sign-off verdicts, and fail on missing inputs.
 lane-signoff-beside-top: lane-abstract lane-fill
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory lane-signoff > $(SIGNOFF_LOGS)/lane-signoff.log 2>&1 & lane_job=$$!; \
+	( status=0; $(MAKE) --no-print-directory lane-signoff || status=$$?; \
+	  $(MAKE) --no-print-directory lane-macro-signoff && exit $$status ) \
+	    > $(SIGNOFF_LOGS)/lane-signoff.log 2>&1 & lane_job=$$!; \
 	top=0; $(MAKE) --no-print-directory top-eco top-fill || top=$$?; \
 	lane=0; wait $$lane_job || lane=$$?; \
-	tail -4 $(SIGNOFF_LOGS)/lane-signoff.log; \
+	grep -E "^SIGNOFF" $(SIGNOFF_LOGS)/lane-signoff.log; \
 	echo "lane sign-off exit $$lane, top build exit $$top"; \
 	[ $$lane = 0 ] && [ $$top = 0 ]
 

@@ -21,6 +21,7 @@ parser.add_argument("--layers", default="Activ GatPoly Metal1 Metal2 Metal3 Meta
 parser.add_argument("--keep-out", default="", help="cells whose instances take no fill")
 parser.add_argument("--outline", help="block outline as x,y points in um, when it is no rectangle")
 parser.add_argument("--lane-fill", help="filled GDS of a hardened child, whose fill the merged copy takes")
+parser.add_argument("--abstract", help="the level's LEF abstract, whose obstructions bound its metal fill")
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -77,6 +78,8 @@ PATTERN = {
     "Metal4": metal("Metal4"), "Metal5": metal("Metal5"),
     "TopMetal1": top_metal("TopMetal1", "TM1"), "TopMetal2": top_metal("TopMetal2", "TM2"),
 }
+
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 layers = args.layers.split()
 unknown = [name for name in layers if name not in PATTERN]
@@ -187,6 +190,39 @@ def fill(name, free):
     layout.delete_cells(spent)
     return db.Region(top.shapes(target))
 
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# The parent routes wherever the abstract has no obstruction (a band of
+# 3.15 um along the lane's south and north edges), so a hardened level's
+# metal fill stays inside its obstructions by the fill's space to metal.
+def obstructions(path):
+    regions = {}
+    layer = None
+    inside = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if words[:1] == ["ORIGIN"] and words[1:3] != ["0", "0"]:
+                sys.exit(f"fill.py: {path} line {number}: origin {words[1:3]} is not the GDS origin")
+            if words[:1] == ["OBS"]:
+                inside = True
+            elif inside and words[:1] == ["END"]:
+                inside = False
+            elif inside and words[:1] == ["LAYER"]:
+                layer = words[1]
+                regions.setdefault(layer, db.Region())
+            elif inside and words[:1] == ["RECT"] and len(words) == 6:
+                x1, y1, x2, y2 = (um(float(value)) for value in words[1:5])
+                regions[layer].insert(db.Box(x1, y1, x2, y2))
+            elif inside and words:
+                sys.exit(f"fill.py: {path} line {number}: unread obstruction statement {line.strip()!r}")
+    return regions
+
+obstructed = obstructions(args.abstract) if args.abstract else {}
+if args.abstract and not obstructed:
+    sys.exit(f"fill.py: no obstruction in {args.abstract}")
+
 activ_fill = db.Region()
 for name in layers:
     pattern = PATTERN[name]
@@ -202,6 +238,8 @@ for name in layers:
     if name == "GatPoly":
         blocked += activ_fill.sized(um(rule["GFil_d"]))
     free = outline.sized(-um(margin)) - blocked
+    if args.abstract and name in METALS:
+        free &= obstructed.get(name, db.Region()).sized(-um(pattern["away"][name]))
     filled = fill(name, free)
     if name == "Activ":
         activ_fill = filled
