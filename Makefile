@@ -17,9 +17,12 @@ KIT_KEY     := build/kit/sram/.key
 LIB_FLOW    := -i flow/lib/floorplan.tcl -i flow/lib/scan.tcl -i flow/lib/tracks.tcl -i flow/lib/fastroute.tcl \
                -i flow/lib/connect_supplies.tcl
 
-LANE_CORES    := 8
-TOP_CORES     := 6
-SIGNOFF_CORES := 8
+# The top's sign-off runs alone but for the density check, so it takes the
+# machine's other cores
+LANE_CORES        := 8
+TOP_CORES         := 6
+SIGNOFF_CORES     := 8
+TOP_SIGNOFF_CORES := 14
 
 .PHONY: all kit ci top-coverage ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
         check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route \
@@ -455,10 +458,10 @@ SIGNOFF_STEPS := lane-abstract,lane-signoff-beside-top:lane-abstract,top-signoff
 lane-signoff: lane-fill
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --record --out build/signoff/swt_lane
 
-# drc and lvs of the filled lane without the chip-level density rules, the
-# run that the top's sign-off takes as proof of its lane macro
+# The filled lane without the chip-level density rules, the run that the
+# top's sign-off takes for its lane macro
 lane-macro-signoff: lane-fill
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane_macro.toml --only drc,lvs --out build/signoff/swt_lane.macro
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane_macro.toml --out build/signoff/swt_lane.macro
 
 # Once the lane's views exist, its sign-off runs beside the top's build. The
 # own checks run whatever the sign-off verdicts, and fail on missing inputs.
@@ -474,7 +477,7 @@ lane-signoff-beside-top: lane-abstract lane-fill
 	[ $$lane = 0 ] && [ $$top = 0 ]
 
 top-signoff: top-fill
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --record --out build/signoff/swt_top
+	signoff run -j $(TOP_SIGNOFF_CORES) signoff/swt_top.toml --record --out build/signoff/swt_top
 
 # The density check reads both filled GDS on one thread for about half an
 # hour, so it runs beside the top's sign-off
@@ -505,7 +508,7 @@ lane-release:
 	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane.toml --release --out build/signoff/swt_lane.release
 
 top-release:
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml --release --out build/signoff/swt_top.release
+	signoff run -j $(TOP_SIGNOFF_CORES) signoff/swt_top.toml --release --out build/signoff/swt_top.release
 
 release:
 	MAKE="$(MAKE)" scripts/run_steps.sh $(RELEASE_LOGS) $(RELEASE_STEPS)
