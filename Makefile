@@ -461,7 +461,7 @@ lane-signoff: lane-fill
 # The filled lane without the chip-level density rules, the run that the
 # top's sign-off takes for its lane macro
 lane-macro-signoff: lane-fill
-	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane_macro.toml --out build/signoff/swt_lane.macro
+	signoff run -j $(SIGNOFF_CORES) signoff/swt_lane_macro.toml --record --out build/signoff/swt_lane.macro
 
 # Once the lane's views exist, its sign-off runs beside the top's build. The
 # own checks run whatever the sign-off verdicts, and fail on missing inputs.
