@@ -163,7 +163,7 @@ outline, where the SoC grid must join it, and at no other point of the
 straps. The static drop limit of 3 % per rail counts from these feeds, so
 the SoC grid must hold its own drop up to them. The limit is shared between
 the levels, whose drops add, as below; the measured drops come from the
-sign-off of the release run (``make release`` at fa3ec0c) with the top
+sign-off of the release run (``make release`` at d4af39e) with the top
 workload's activity at the typical corner.
 
 ==========  ========  =====================================  ==========================
@@ -182,7 +182,7 @@ The block draws 388.1 mW at the typical corner with the top workload (sign-off
 
 Port budgets (interface specification, Section 1) count from the mean clock
 arrival at the port registers. The clock figures of the release run's
-sign-off (fa3ec0c) are as follows.
+sign-off (d4af39e) are as follows.
 
 ==========  ===================  ==============  =====================
 Level       Insertion, slow      Skew            Port register skew
@@ -205,7 +205,7 @@ level's netlist and parasitics are read, the lane's under each lane instance.
 =======================
 
 Every flip-flop is on one of 20 scan chains, assigned as follows; the lengths
-are those of the scan flush of the release run's netlists (fa3ec0c).
+are those of the scan flush of the release run's netlists (d4af39e).
 
 =================================  ====================  ==============  ==============
 ``scan_in`` and ``scan_out`` bits  Chains                Clock           Length
@@ -272,7 +272,11 @@ Level          Fill layers                                     Kept free of fill
                TopMetal2                                       the memory controller's keep-out
 =============  ==============================================  ==========================================
 
-Activ and GatPoly fill stays outside every cell. The top's GDS gives its
+Activ and GatPoly fill stays outside every cell. The lane's metal fill
+stays inside the obstructions of its abstract, shrunk by the fill's space
+to metal, so the 3.15 um bands that the abstract leaves open along the
+lane's south and north edges are free for the parent's wires (the lane's
+Metal1 to Metal5 fill starts 5.0 um inside its south edge). The top's GDS gives its
 L-shaped outline on prBoundary (189/0), which the kit's density deck takes
 as the block's area. The SoC must fill its own area around the block and in
 the keep-out, and draw a prBoundary for its whole die, because the deck
@@ -317,7 +321,7 @@ Level         Edge   Pins  Largest gate area (um2)        Largest diffusion area
 ==================
 
 ``make handoff`` builds the views below from the databases of the release
-run at fa3ec0c: the lane after its ECO (flow variant ``eco``) and the top
+run at d4af39e: the lane after its ECO (flow variant ``eco``) and the top
 after its second ECO round (``eco2``). Netlists and SPEF are sign-off's own,
 timing views are written one level and corner a session, and SDC one mode a
 session. A session that reads a SPEF stops on any reader warning. ``make
@@ -345,6 +349,10 @@ SDC        ``swt_top``, ``swt_lane``   ``func``, ``shift``              project 
   grounded was extracted, on the lane (Section 11).
 * Antenna rules across the block's pins in the SoC, where the nets end.
 * The capture mode of scan (``scan_en`` 0, ``scan_mode`` 1) as a timing mode.
-* The top's DRC deck reads the lanes as black boxes; each lane's own run
-  checks the lane's layout.
+* The top's DRC deck and LVS read the lanes as black boxes; the lane's own
+  run without the density rules (``signoff/swt_lane_macro.toml``) checks
+  the lane's layout, and the top's deck the spacing of its own shapes to
+  the lane's.
+* The kit's extra rule decks on the top, which its sign-off leaves out as a
+  release run does above 10,000 cells.
 * The banks' behaviour beyond their Liberty and simulation models.

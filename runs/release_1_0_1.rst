@@ -124,8 +124,8 @@ Metal2 17.67 % against 35 %). Sign-off's timing is read from the routed
 databases, which hold no fill, so no slack includes the fill's load. To
 bound it, the lane of release 1.0 (the same database as this release's
 lane) was extracted in OpenROAD with the platform's rules, once as routed
-and once with its 216,915 metal fill boxes (``make lane-fill`` of this
-release) added as a grounded special net.
+and once with its 216,915 metal fill boxes (``make lane-fill`` of the
+first release run, Section 4) added as a grounded special net.
 Grounded fill takes more capacitance than floating fill, so the figures
 bound the effect from above:
 
@@ -140,8 +140,8 @@ The bound, 0.195 ns of setup, exceeds the lane's setup margin at sign-off
 with little slack, would cut it; the SoC's timing with fill stays to be
 judged with floating fill.
 
-The own check of the release run (``make density-check``, beside the top's
-sign-off) read the filled GDS as follows, in percent of the outline, with
+The own check of the release run at d4af39e (``make density-check``, beside
+the top's sign-off) read the filled GDS as follows, in percent of the outline, with
 the lowest 800 um window clipped to it. Every figure lies within the kit's
 limits (Activ 35 to 55 %, GatPoly at least 15 %, Metal1 to Metal5 35 to
 60 %, TopMetal1 and TopMetal2 25 to 70 %, windows at least 25 %).
@@ -151,101 +151,175 @@ Layer        Lane global     Lane lowest window  Top global      Top lowest wind
 ===========  ==============  ==================  ==============  ==================
 Activ        37.51           37.33               36.58           29.12
 GatPoly      20.88                               21.59
-Metal1       43.20           43.61               44.66           42.68
-Metal2       38.82           37.87               39.69           37.12
-Metal3       39.59           38.13               40.27           36.96
-Metal4       49.60           49.40               49.63           48.44
-Metal5       44.00           45.41               44.34           41.95
+Metal1       42.89           43.41               44.40           41.09
+Metal2       38.50           37.66               39.43           36.91
+Metal3       39.27           37.92               40.01           36.75
+Metal4       49.28           49.20               49.38           42.41
+Metal5       43.68           45.22               44.09           41.74
 TopMetal1    27.06                               27.47
 TopMetal2    in the top      26.05 to 27.04      28.46
 ===========  ==============  ==================  ==============  ==================
 
-4. The release run
-==================
+4. The first release run
+========================
 
-``make release`` ran once in a checkout of fa3ec0c cloned with an empty
+``make release`` ran first in a checkout of fa3ec0c cloned with an empty
 build folder, starting at 07:33. It runs ``make signoff``, then
 ``signoff run --release`` on the lane and on the top, one after the other,
-then ``make handoff`` and ``make check-views``. Two earlier starts of the
-same run were stopped: at cf55807 once the top's window markers showed that
-pending rows and an own density check were needed, and at 2ebce1e when the
-lane's sign-off failed the fill's own width and space rules (Section 3).
-The second start's lane sign-off and top ECO gave the same figures as the
-kept run.
+then ``make handoff`` and ``make check-views``. Two earlier starts were
+stopped: at cf55807 once the top's window markers showed that pending rows
+and an own density check were needed, and at 2ebce1e when the lane's
+sign-off failed the fill's own width and space rules (Section 3).
 
-The stages' times in the kept run were: lane to its views 40 min, top to
-its filled GDS 52 min (the lane's sign-off beside it, 35 min), the top's
-sign-off with the density check beside it over two hours, most of it in
-the kit's deck on the filled top (started at 09:03, its DRC still running
-at 11:17).
+The lane stood open on its TopMetal2 density alone, with release 1.0's
+figures. The top passed every check but drc and lvs with release 1.0's
+figures, and its deck on the filled top was still running after more than
+two hours when the session that started it ended, so the run gave no top
+verdict and the release steps did not run.
 
 .. code-block:: text
 
    SIGNOFF OPEN swt_lane (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
      OPEN  drc   3 of 4 items passed, 1359 s
            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: tool: ...]
-     figures: ... power_mw=91.096 period_ns=7.5 setup_slack_ns=0.0696 hold_slack_ns=0.049891 timed_endpoints=23016
 
    swt_top (in make signoff)
-     PASS  slack  39 of 39, electrical 19 of 19, clocks 16 of 16, power 4 of 4, ir 2 of 2, bench 16 of 16,
-           coverage 3 of 3, mutants 2 of 2, equiv 6 of 6, crossings 7 of 7, gatesim 24 of 24, routing 6 of 6
      ERROR lvs   10 of 11 items passed, 566 s
            error inside/swt_lane: nothing shows that this macro is clean: give its SPICE as netlist,
            or give its gds and sign that off first
      drc   (deck still running at 11:17) back deck 82 markers: M2Fil.c 5, M3Fil.c 5, M4Fil.c 3, M5Fil.c 69
            density deck 88 markers (AFil.g2, M1Fil.h to M5Fil.h, open), wells and four extra decks 0
 
-   make density-check (beside the top's sign-off): 0 misses on each level
+The run found two faults of this release's own making.
 
-The lane is open only on its TopMetal2 density. The top's LVS takes a lane
-as clean only from a lane sign-off that passed, and the lane's stands open,
-so the top's LVS stops at the lane. That item is now in signoff/pending
-as well, with the two ways out: a lane run of the
-same GDS with every rule but the chip-level density ones, named as the
-macro's report, or the lane's SPICE netlist. Neither was built in this
-release, since the run that found it could not be repeated within it.
+* The 82 MnFil.c markers (fill to metal space, 0.42 um) all lie at the
+  lanes' south edges, on y = 208.84 to 208.885 um against lane fill from
+  y = 208.9 um, and at the south-west corner of ``u_lane0``. The lane's
+  abstract leaves a band of 3.15 um along its south and north edges free of
+  obstructions, and the top's router uses it: a Metal5 wire runs along the
+  south edge of ``u_lane0`` from x 1,245 to 1,565 um, 0.94 um inside the
+  lane. The lane's metal fill kept only 1.0 um from its outline.
+* The top's LVS takes a lane as clean only from a lane run in which drc and
+  lvs passed on the same GDS, and the lane's own sign-off stands open on its
+  density.
 
-The views were written from the run's databases by ``make handoff`` into a
-folder of their own while the top's sign-off was still running, and read
-back:
+5. Fixes after the first run
+============================
+
+The lane's metal fill now stays inside the abstract's obstructions of its
+layer, shrunk by the fill's space to metal (``fill.py --abstract``, which
+reads the LEF that the top routes against and stops on any statement it
+does not read). The lane's Metal1 to Metal5 fill starts 5.0 um above its
+south edge instead of 1.0 um. On the first run's databases the top's deck
+then gave no MnFil.c marker (``--only drc,lvs``, 2,325 s).
+
+The top names a lane run for its lane macro: ``signoff/swt_lane_macro.toml``
+holds every setting of the lane's own configuration (shared through
+``signoff/swt_lane_common.toml``) but the density rules, on the same filled
+GDS. A first form ran only drc and lvs. The top's LVS accepted it, but its
+``levels`` check requires that report to say PASS, and a partial run says
+PARTIAL. The release run started at 05d8248 therefore gave
+``SIGNOFF FAIL swt_top: 28 passed; failed: levels; open: drc`` and was
+stopped before its release steps. The full lane run that replaced it
+failed its own ``record`` check in a test on the first run's databases,
+since it had no row in runs/signoff.csv, so a start at ab1cce6 was stopped
+in the lane's ECO, and the run now records its figures like the lane's and
+the top's own runs (d4af39e). On the first run's databases it then gave
+``SIGNOFF PASS swt_lane_macro: 29 passed``, and the top's ``levels`` and
+``lvs`` passed with it.
+
+The lane's own configuration keeps the density rules, as this release
+requires, and stays open on TopMetal2. The top's deck runs without the
+kit's extra rule decks, which a release run leaves out above 10,000 cells
+anyway. On the filled top they took over three hours beside the main,
+density and well decks; four of the six had ended with no marker when the
+first run stopped. The top's sign-off runs on 14 cores, since it runs alone
+but for the density check.
+
+6. The release run
+==================
+
+``make release`` ran once in a checkout of d4af39e cloned with an empty
+build folder, from 15:15 to 18:40 (12,342 s). The stages took: lane to its views 42
+min, top to its filled GDS 50 min with the lane's own and macro sign-offs
+beside it (44 min together), the top's sign-off 40 min with the density
+check beside it, the own checks 16 min (``make signoff`` 8,921 s in all),
+the lane's ``--release`` run 11 min, the top's 43 min, the views and their
+read-back 3 min.
 
 .. code-block:: text
 
-   PASS  logs             10 logs without warnings
-   PASS  antenna_swt_lane 91 signal pins with antenna figures
-   PASS  antenna_swt_top  226 signal pins with antenna figures
+   SIGNOFF OPEN swt_lane (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+     OPEN  drc   3 of 4 items passed, 1267 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (733.44, 498.96) in swt_lane [open: tool: ...]
+   SIGNOFF PASS swt_lane_macro: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     PASS  drc   3 of 3 items passed, 1327 s
+     PASS  lvs   10 of 10 items passed, 498 s
+   SIGNOFF OPEN swt_top (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
+     PASS  lvs   10 of 10 items passed, 632 s
+           note: black boxes, not checked inside: swt_lane (passed in build/signoff/swt_lane.macro/report.json)
+     OPEN  drc   3 of 9 items passed, 2422 s
+           fail rule/AFil.g2: 16 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00.' ...
+           fail rule/M1Fil.h to rule/M5Fil.h: 16, 16, 16, 9 and 16 windows [open: tool: ...]
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+     PASS  levels   1 of 1 items passed
+
+   PASS  func   slow  setup    0.070 flat    0.070 hierarchical   hold    0.081 flat    0.081 hierarchical
+   PASS  func   fast  setup    2.301 flat    2.117 hierarchical   hold    0.050 flat    0.050 hierarchical
+   PASS  ir_sum_VDD  lane 0.20 % + top 1.01 % = 1.21 %, limit 3.0 %
+   PASS  ir_sum_VSS  lane 0.23 % + top 0.99 % = 1.22 %, limit 3.0 %
+   PASS  scan_shift  swt_top: 20 chains of ... 1176 1176 1177 218 flops, 18883 of 18883 flops chained, every chain shifts in its length (450 s)
+   PASS  fourstate  4505 checks in 16 windows, no unknown control output (999 clocked processes, 106 s)
+   7 passed, 0 failed    (make signoff, wall time 8921 s)
+   make density-check: 0 misses on each level
+
+The top's deck gave no marker but the 89 density windows, all of which
+cross the keep-out's edges and read 29.1 % or more inside the outline by
+the deck's own text (16 windows for Activ and Metal1 to Metal5 each, 9 for
+Metal4, against 88 at fa3ec0c, since the lane's fill lost its edge bands).
+No MnFil.c marker remains.
+
+Both ``--release`` runs then failed on exactly the items that
+``make signoff`` left open, since a release run takes no item as open, and
+passed every other check with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL swt_lane (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+     FAIL  drc   3 of 4 items passed, 651 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: tool: ...]
+   SIGNOFF FAIL swt_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+     FAIL  drc   3 of 9 items passed, 2572 s
+           fail rule/AFil.g2, rule/M1Fil.h to rule/M5Fil.h: the 89 windows above
+
+``make handoff`` and ``make check-views`` then wrote the views of the
+run's databases and read them back:
+
+.. code-block:: text
+
+   PASS  files                        0 missing or empty
+   PASS  logs                         10 logs without warnings
+   PASS  antenna_swt_lane             91 signal pins with antenna figures
+   PASS  antenna_swt_top              226 signal pins with antenna figures
    19 passed, 0 failed
 
-The top's back deck found a fault of the fill itself. The lane's metal
-fill keeps 1.0 um from the lane's outline, while the top's Metal2 to
-Metal5 wires run inside the lane's footprint along its south and west
-edges, up to 13 um in (a Metal3 wire of the top from x 93.0 to 113.4 um at
-y 209.1 um, with a lane starting at x 100 um). Where the lane's fill lies
-there, fill and wire stand under the 0.42 um of rule MnFil.c. The lane's
-own run cannot see it, and the top's fill keeps out of the lanes. The fix
-belongs to the fill: the lane's fill must keep out of the band in which the
-top may route, or the top's copies must take no lane fill there. The
-markers stand in signoff/pending.
+   PASS  signoff                     8921 s
+   FAIL  lane-release                 657 s
+   FAIL  top-release                 2576 s
+   PASS  handoff                      103 s
+   PASS  check-views                   85 s
+   wall time 12342 s
+   3 passed, 2 failed
 
-When this record was written, the top's DRC had not ended, so the own
-checks that follow it in ``make signoff`` (flat timing and the level
-figures, which read the top's report), both ``--release`` runs and the
-release steps' ``make handoff`` had not run. The scan flush and the
-four-state simulation were run by hand on the run's netlists while the
-top's DRC ran:
+The release is therefore not signed off. What stands open is the density
+deck's two 'tool:' cases, for which the own density check passes on both
+levels.
 
-.. code-block:: text
-
-   PASS  scan_shift  swt_lane: 4 chains of 946 946 946 946 flops, 3784 of 3784 flops chained, every chain shifts in its length (63 s)
-   PASS  scan_shift  swt_top: 20 chains of ... 1176 1176 1177 218 flops, 18883 of 18883 flops chained, every chain shifts in its length (459 s)
-   PASS  fourstate  4505 checks in 16 windows, no unknown control output (999 clocked processes, 116 s)
-
-
-5. Release 1.0 against release 1.0.1
+7. Release 1.0 against release 1.0.1
 ====================================
 
-The release run's slack equals release 1.0's at every mode and corner, to
-the last digit of sign-off's reports (``timing/MODE/CORNER/sta.tsv``, worst
+The slack of the release run at d4af39e equals release 1.0's at every mode
+and corner, to the last digit of sign-off's reports (``timing/MODE/CORNER/sta.tsv``, worst
 setup and hold in ns). The renamed nets changed no repair of the ECO, whose
 before and after lines are those of release 1.0.
 
@@ -276,19 +350,21 @@ Antenna figures in the abstracts          none                                  
 Metal and active fill                     none                                  both levels
 Density rules in sign-off                 not run                               run, open items in signoff/pending
 Lane verdict in ``make signoff``          SIGNOFF PASS (29 passed)              SIGNOFF OPEN (28 passed, drc open)
-Top verdict in ``make signoff``           SIGNOFF PASS (30 passed)              not reached (LVS stops at the lane)
+Lane without density rules                (no such run)                         SIGNOFF PASS (29 passed)
+Top verdict in ``make signoff``           SIGNOFF PASS (30 passed)              SIGNOFF OPEN (29 passed, drc open)
+Top extra rule decks                      run, no marker                        left out
+``make signoff`` time                     12,275 s (fb7f9ef, clean)             8,921 s
 ========================================  ====================================  ========================================
 
 
-6. Not checked
+8. Not checked
 ==============
 
-* The release run did not end within the session: the top's verdict, flat
-  timing, the level figures and both ``--release`` runs are missing.
-* The lane's TopMetal2 density and the top's straddling windows are judged
-  by the own check only.
+* The lane's TopMetal2 density and the top's windows across the keep-out
+  are judged by the own check only.
+* The kit's extra rule decks on the top at d4af39e (left out by its
+  configuration, as a release run leaves them out).
 * The fill's effect on timing with floating fill, and on the top at all.
-* The top's LVS and DRC inside the lanes, which the tool did not take from
-  the lane's open sign-off.
+* The top's LVS and DRC inside the lanes, which rest on the lane macro run.
 * ``tests/check_views/faults.sh`` was run for its two new cases and its
   control only, not for its six older cases.

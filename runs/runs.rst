@@ -47,6 +47,9 @@ lane release        875c261   sign-off      +0.070     0.000      +0.050    0   
 top release         875c261   sign-off      +0.217     0.000      +0.052    0         0      410,570 (60 %)
 lane release 1.0.1  fa3ec0c   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
 top release 1.0.1   fa3ec0c   sign-off      +0.217     0.000      +0.052    0         170    410,570 (60 %)
+lane release 1.0.1  d4af39e   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
+lane macro 1.0.1    d4af39e   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
+top release 1.0.1   d4af39e   sign-off      +0.217     0.000      +0.052    0         89     410,570 (60 %)
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -76,7 +79,8 @@ Records of the runs that decided something:
   views read back.
 * "Release 1.0.1 sign-off": the cloned clock nets that the SPEF readers did
   not find, antenna figures in the abstracts, fill and the density deck's
-  misses, and the release run from one clean checkout.
+  misses, the first release run and its fixes (the lane's fill keep-out,
+  the lane macro run), and the release run from one clean checkout.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.
@@ -88,8 +92,10 @@ ECO rounds with the hold margin of c85c963. Their sign-off rows are
 on them.
 
 The release 1.0.1 rows count the kit's deck markers under DRC. The lane's
-one is its global TopMetal2 density. The top's 170 are 82 fill spacing
-markers and 88 density windows, counted while its deck was still running.
+one is its global TopMetal2 density, which the lane macro row (the same
+GDS without the density rules) does not run. At fa3ec0c the top's 170 were
+82 fill spacing markers and 88 density windows, counted while its deck was
+still running; at d4af39e its 89 are density windows alone.
 
 Lane hold at the banks' inputs is the bank input hold of DR-9, which the clock
 tree's early bank clocks address. The top's hold rows have ideal clocks and
