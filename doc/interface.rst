@@ -167,11 +167,23 @@ Addr     Name                Access  Reset     Fields
 0x0D     ``ACT_LINES``       R       0x0008    [9:0] ``L`` of the core copy
 0x0E     ``ACT_RECIP``       R       0x1000    ``RECIP`` of the core copy
 0x0F     ``ACT_GAIN``        R       0x0018    [3:0] ``GAIN``, [4] ``ENABLE`` of the core copy
+0x10     ``FRAMES``          R       0x0000    transfers with ``axis_tlast`` high, wrapping
 =======  ==================  ======  ========  ===========================================
 
 ``RESTART`` and ``CLEAR`` are carried by the next commit and return to 0 when
 it is applied, rejected or dropped. The reset values of the status registers are those
 read before the first status copy arrives.
+
+``FRAMES`` is incremented at every ``clk`` edge at which ``axis_tvalid``,
+``axis_tready`` and ``axis_tlast`` are all high, which includes closing beats.
+It wraps from 0xFFFF to 0x0000. Like ``DROPPED`` and ``GAPS``, it is cleared by
+a core reset and by a commit with ``CLEAR``. A transfer at the clearing edge is
+counted after the clear, so ``FRAMES`` holds 1 after that edge, or 0 when no
+transfer with ``axis_tlast`` falls on it. A read returns the latest status
+copy, which is at most 16 ``ring_clk`` cycles old, and while a new copy is in
+flight it returns the previous one. During a core reset a read returns the
+last copy. After a ring reset it reads 0x0000 until the first copy
+arrives, within 16 ``ring_clk`` cycles of the reset's end.
 
 4.2 Status bits
 ---------------
@@ -195,3 +207,16 @@ Bit    Name                   Set when
 Every bit stays set until a commit with ``CLEAR`` or a core reset.
 ``COMMIT_DROPPED`` set by a core reset is cleared only by a commit with
 ``CLEAR`` or a ring reset.
+
+5. Revisions
+============
+
+The revisions of this document are listed below.
+
+========  ==========================================================  ========
+Revision  Change                                                      Sections
+========  ==========================================================  ========
+1.0       the frozen design, unchanged since RTL freeze
+1.1       ``FRAMES`` status register at 0x10, made as an ECO on the   4.1
+          frozen top
+========  ==========================================================  ========

@@ -642,10 +642,19 @@ its high-water mark. During a core reset the status copy keeps its last value.
 After a ring reset the first copy arrives within 16 ``ring_clk`` cycles of the
 reset's end, and until then the status registers read their reset values.
 
+The counters are ``DROPPED``, ``GAPS`` and ``FRAMES``. ``FRAMES`` counts the
+packets that leave on the AXI4-Stream. It adds one at every ``clk`` edge at
+which ``axis_tvalid``, ``axis_tready`` and ``axis_tlast`` are all high, so a
+packet ended by a closing beat counts too. It wraps from 0xFFFF to 0x0000,
+unlike ``DROPPED`` and ``GAPS``, which saturate. The counters enter the status
+copy at the same edge, so a read never returns a mix of two copies, and while a
+copy is in flight it returns the previous one.
+
 A commit with ``CLEAR`` set clears the sticky bits, the counters and the
 high-water mark at the copy in step 2. A status event or a count at the same
 edge wins over the clear, and the high-water mark restarts from the current
-occupancy.
+occupancy. ``FRAMES`` therefore holds 1 after a clearing edge with a transfer
+that has ``axis_tlast`` high, and 0 after one without.
 
 8.4 Requests that meet
 ----------------------
@@ -696,3 +705,16 @@ behind ``sg13g2_slgcp_1`` clock gates, whose test enable is ``scan_en``. The
 pipeline stages are gated by the valid that travels with the data, and each
 FIFO entry by its write enable. The kernel stages and the valid bits
 themselves are not gated.
+
+11. Revisions
+=============
+
+The revisions of this document are listed below.
+
+========  ==========================================================  ========
+Revision  Change                                                      Sections
+========  ==========================================================  ========
+1.0       the frozen design, unchanged since RTL freeze
+1.1       ``FRAMES`` status register at 0x10, made as an ECO on the   8.3
+          frozen top
+========  ==========================================================  ========

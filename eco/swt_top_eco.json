@@ -1,0 +1,97 @@
+{
+  "top": "swt_top",
+  "files": [
+    "build/eco/src/rtl/swt_pkg.sv",
+    "build/eco/src/rtl/swt_clock_gate.sv",
+    "build/eco/src/rtl/swt_sync.sv",
+    "build/eco/src/rtl/swt_reset_sync.sv",
+    "build/eco/src/rtl/swt_delay.sv",
+    "build/eco/src/rtl/swt_bank.sv",
+    "build/eco/src/rtl/swt_state_path.sv",
+    "build/eco/src/rtl/swt_products.sv",
+    "build/eco/src/rtl/swt_kernel.sv",
+    "build/eco/src/rtl/swt_cordic.sv",
+    "build/eco/src/rtl/swt_correction.sv",
+    "build/eco/src/rtl/swt_integrator.sv",
+    "build/eco/src/rtl/swt_lane.sv",
+    "build/eco/src/rtl/swt_input_stage.sv",
+    "build/eco/src/rtl/swt_transport.sv",
+    "build/eco/src/rtl/swt_sequencer.sv",
+    "build/eco/src/rtl/swt_merge.sv",
+    "build/eco/src/rtl/swt_config.sv",
+    "build/eco/src/rtl/swt_ring_node.sv",
+    "build/eco/src/rtl/swt_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "swt_top_tb",
+    "files": [
+      "build/eco/src/model/swt_model_pkg.sv",
+      "build/eco/src/tb/swt_top_tb_pkg.sv",
+      "build/eco/src/tb/swt_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=region28 +seed=3",
+      "+test=commit +seed=4",
+      "+test=resets +seed=5",
+      "+test=sessions +seed=6",
+      "+test=errors +seed=7",
+      "+test=fullscale +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=ring_reset +seed=10",
+      "+test=silent +seed=11",
+      "+test=packets +seed=12",
+      "+test=frames +seed=13"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/swt_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "swt_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/swt_top/config.mk",
+    "sdc": [
+      "constraints/swt_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,199 @@
+# ----------------------------------------------------------------------------
+# frames_eco.tcl  FRAMES register patched into the routed top
+# ----------------------------------------------------------------------------
+# The netlist edits come from scripts/eco_patch.py (ECO_EDITS). The start
+# database is the frozen top's routed one, and its sign-off parasitics time
+# the nets that the patch leaves alone.
+
+# ----------------------------------------------------------------------------
+# Corners and libraries
+# ----------------------------------------------------------------------------
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ADDITIONAL_FAST_LIBS) { read_liberty -corner fast $lib }
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+read_db $::env(ECO_ODB)
+source [file join [file dirname [info script]] ../lib/spef.tcl]
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(SWT_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+foreach corner {slow fast} {
+    read_spef_checked -corner $corner $::env(ECO_[string toupper $corner]_SPEF)
+}
+
+# Worst setup and hold of each corner, with the endpoint
+proc report_slack {stage} {
+    foreach {side corner} {max slow max fast min slow min fast} {
+        set path [lindex [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack] 0]
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        puts [format "frames_eco %-9s %-5s %-4s %9.4f ns  %s" $stage $check $corner [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+report_slack before
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+remove_fillers
+
+# Cells and nets of the start
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+source $::env(ECO_EDITS)
+
+# ----------------------------------------------------------------------------
+# Placement of new cells
+# ----------------------------------------------------------------------------
+# Start cells are locked, so that the legalizer moves only new ones into the
+# free sites nearest to their estimates, and get their status back after it.
+proc legalize_new {block cells} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells [$inst getName]]} {
+            lappend held $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus [lindex [dict get $cells [$inst getName]] 2]
+    }
+}
+legalize_new $block $cells
+
+# Nets whose pins changed since the start
+proc changed_nets {block pins} {
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set terms [lsort [lmap term [$net getITerms] { $term getName }]]
+        if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $terms} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+# ----------------------------------------------------------------------------
+# Hold of the new paths
+# ----------------------------------------------------------------------------
+# The new flops hang on other clock leaves than the registers that they talk
+# to, so short paths between them, and the scan path into the chain, are
+# repaired here with delay cells that the legalizer places like the patch.
+# Nets without a pin of a new cell are held, so that the repair touches only
+# the patch's paths, with a margin that keeps the frozen top's hold slack
+# (0.052 ns) after extraction. The repair estimates the nets that it changes;
+# the estimator crashes when asked for a net before the first repair.
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set patched 0
+    foreach term [$net getITerms] {
+        if {![dict exists $cells [[$term getInst] getName]]} { set patched 1 }
+    }
+    if {!$patched} {
+        set_dont_touch [sta::find_net [$net getName]]
+        lappend held_nets [$net getName]
+    }
+}
+repair_timing -hold -hold_margin 0.07 -setup_margin 0.05 -verbose
+foreach name $held_nets {
+    unset_dont_touch [sta::find_net $name]
+}
+legalize_new $block $cells
+
+set rerouted [changed_nets $block $pins]
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Changed cells
+# ----------------------------------------------------------------------------
+set added {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        lappend added $name
+    } elseif {[$inst getLocation] ne [lindex [dict get $cells $name] 1]} {
+        lappend moved $name
+    }
+}
+set removed [expr {[dict size $cells] - [llength [$block getInsts]] + [llength $added]}]
+puts "frames_eco: cells added [llength $added], removed $removed, moved [llength $moved]"
+puts "frames_eco: nets rerouted [llength $rerouted]"
+if {[llength $moved]} {
+    error "start cells moved: [lrange $moved 0 9]"
+}
+foreach name $added {
+    set inst [$block findInst $name]
+    puts [format "frames_eco: cell %-48s %-18s %s" $name [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+report_slack placed
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+global_route -end_incremental
+
+set reports $::env(REPORTS_DIR)
+file mkdir $reports
+set route_args [list -output_drc $reports/6_0_frames_drc.rpt -verbose 1]
+
+# Clock nets keep their non-default rules aside while routing, as in the
+# timing ECO, since the rails break their spacing at their own pins.
+set rules {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+if {![design_is_routed]} {
+    error "unrouted nets remain after detailed routing"
+}
+dict for {net rule} $rules { $net setNonDefaultRule $rule }
+
+# ----------------------------------------------------------------------------
+# Fill, supplies and results
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set results $::env(RESULTS_DIR)
+file mkdir $results
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
