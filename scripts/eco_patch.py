@@ -122,19 +122,33 @@ with open(args.liberty) as handle:
 # values, shared by name between the netlists, so that two nets of equal
 # value compute one function with near certainty. Sign-off's equivalence
 # check proves the result.
-draws = random.Random(1)
-cut_values = {}
+# Quarters of the bits are drawn with a one density of 1/2, 1/8, 7/8 and
+# 1/32, so that conditions on wide words are met too. Two independent draws
+# are kept, and a net counts as equal to another only if both agree.
+class Draws:
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.values = {}
+
+    def __call__(self, key):
+        if key not in self.values:
+            words = [self.random.getrandbits(BITS // 4) for _ in range(5)]
+            sparse = words[0] & words[1] & words[2]
+            dense = words[0] | words[1] | words[2]
+            rare = sparse & words[3] & words[4]
+            quarter = BITS // 4
+            self.values[key] = (words[0] | sparse << quarter | dense << (2 * quarter) | rare << (3 * quarter)) & MASK
+        return self.values[key]
 
 
-def cut(key):
-    if key not in cut_values:
-        cut_values[key] = draws.getrandbits(BITS)
-    return cut_values[key]
+cut = Draws(1)
+check_cut = Draws(2)
 
 
 class Simulation:
-    def __init__(self, block):
+    def __init__(self, block, draws):
         self.block = block
+        self.draws = draws
         self.values = {}
 
     def of(self, net):
@@ -148,12 +162,12 @@ class Simulation:
         if source is None:
             value = 0
         elif isinstance(source, odb.dbBTerm):
-            value = cut("port:" + source.getName())
+            value = self.draws("port:" + source.getName())
         else:
             inst = source.getInst()
             output = source.getMTerm().getName()
             if is_state(inst):
-                value = cut("state:" + inst.getName() + "/" + output)
+                value = self.draws("state:" + inst.getName() + "/" + output)
             else:
                 code = functions.get((master_of(inst), output))
                 if code is None:
@@ -170,9 +184,12 @@ class Simulation:
 frozen_db, frozen = load(args.frozen)
 patched_db, patched = load(args.patched)
 routed_db, routed = load(args.routed)
-frozen_values = Simulation(frozen)
-patched_values = Simulation(patched)
-routed_values = Simulation(routed)
+frozen_values = Simulation(frozen, cut)
+patched_values = Simulation(patched, cut)
+routed_values = Simulation(routed, cut)
+frozen_check = Simulation(frozen, check_cut)
+patched_check = Simulation(patched, check_cut)
+routed_check = Simulation(routed, check_cut)
 
 # ----------------------------------------------------------------------------
 # Changed endpoints
@@ -191,14 +208,51 @@ def endpoints(block, simulation):
     return found
 
 
+# A patched net that reads a new register, clock gate or port can equal no
+# old net, whatever the draws say: a difference under a rare condition would
+# otherwise pass for equality.
+new_memo = {}
+
+
+def reads_new(net):
+    if net is None:
+        return False
+    name = net.getName()
+    if name in new_memo:
+        return new_memo[name]
+    new_memo[name] = False
+    source = driver(net)
+    if source is None:
+        result = False
+    elif isinstance(source, odb.dbBTerm):
+        result = frozen.findBTerm(source.getName()) is None
+    else:
+        inst = source.getInst()
+        if is_state(inst):
+            result = frozen.findInst(inst.getName()) is None
+        else:
+            result = any(reads_new(term.getNet()) for term in input_terms(inst))
+    new_memo[name] = result
+    return result
+
+
 frozen_ends = endpoints(frozen, frozen_values)
 patched_ends = endpoints(patched, patched_values)
+frozen_check_ends = endpoints(frozen, frozen_check)
+patched_check_ends = endpoints(patched, patched_check)
 if set(frozen_ends) - set(patched_ends):
     fail(f"the patch removes endpoints: {sorted(set(frozen_ends) - set(patched_ends))[:5]}")
 
 new_states = sorted({end[0] for end in patched_ends if end[0] != "port" and frozen.findInst(end[0]) is None})
+def reads_new_at(end):
+    if end[0] == "port":
+        return reads_new(patched.findBTerm(end[1]).getNet())
+    return reads_new(patched.findInst(end[0]).findITerm(end[1]).getNet())
+
+
 changed = sorted(end for end, value in patched_ends.items()
-                 if end[0] not in new_states and frozen_ends[end] != value)
+                 if end[0] not in new_states and (frozen_ends[end] != value or reads_new_at(end)
+                                                  or frozen_check_ends[end] != patched_check_ends[end]))
 for end in changed:
     if end[0] == "port" or routed.findInst(end[0]) is None:
         fail(f"changed endpoint {end} is no register pin of the routed design")
@@ -206,22 +260,33 @@ for end in changed:
 # The routed design must compute what the frozen netlist computes
 for end in changed:
     routed_term = routed.findInst(end[0]).findITerm(end[1])
-    if routed_values.of(routed_term.getNet()) != frozen_ends[end]:
+    if routed_values.of(routed_term.getNet()) != frozen_ends[end] or \
+            routed_check.of(routed_term.getNet()) != frozen_check_ends[end]:
         fail(f"routed {end[0]}/{end[1]} differs from the frozen netlist")
 
 # ----------------------------------------------------------------------------
 # Routed nets by value
 # ----------------------------------------------------------------------------
-# Clock nets are left out, since clock pins get a leaf of their own tree
+# Clock nets are left out, since clock pins get a leaf of their own tree.
 CLOCK_PINS = {"CLK", "clk", "A_CLK", "B_CLK"}
 clock_nets = set()
 for inst in routed.getInsts():
     for term in input_terms(inst):
         if term.getMTerm().getName() in CLOCK_PINS and term.getNet() is not None:
             clock_nets.add(term.getNet().getName())
+# So are the buffered ways from the chains' last flops to the scan ports,
+# since the stitching below rewires them
+scan_nets = set()
+for bterm in routed.getBTerms():
+    if not bterm.getName().startswith("scan_out") or bterm.getNet() is None:
+        continue
+    net = bterm.getNet()
+    while isinstance(driver(net), odb.dbITerm) and not is_state(driver(net).getInst()):
+        scan_nets.add(net.getName())
+        net = input_terms(driver(net).getInst())[0].getNet()
 by_value = defaultdict(list)
 for net in routed.getNets():
-    if net.getSigType() in ("POWER", "GROUND") or net.getName() in clock_nets:
+    if net.getSigType() in ("POWER", "GROUND") or net.getName() in clock_nets or net.getName() in scan_nets:
         continue
     if driver(net) is None:
         continue
@@ -314,17 +379,21 @@ for name in new_states:
             state_outputs[(name, term.getMTerm().getName())] = output
 
 
+def equal_nets(net):
+    check = patched_check.of(net)
+    return [other for other in by_value.get(patched_values.of(net), []) if routed_check.of(other) == check]
+
+
 def realize(net, near=None):
     """A net of the routed design, old or new, with the value of a patched net."""
     name = net.getName()
     if name in realized:
         return realized[name]
     source = driver(net)
-    value = patched_values.of(net)
     if isinstance(source, odb.dbITerm) and (source.getInst().getName(), source.getMTerm().getName()) in state_outputs:
         result = state_outputs[(source.getInst().getName(), source.getMTerm().getName())]
-    elif by_value.get(value):
-        result = ("old", nearest(by_value[value], near).getName())
+    elif equal_nets(net) and not reads_new(net):
+        result = ("old", nearest(equal_nets(net), near).getName())
     elif source is None or isinstance(source, odb.dbBTerm):
         fail(f"patched net {name} has no counterpart in the routed design")
     elif BUFFER.match(master_of(source.getInst())):
@@ -423,7 +492,7 @@ for inst in patched.getInsts():
     routed_net = routed.findInst(inst.getName()).findITerm("CLK").getNet()
     leaves[(clock_root(term.getNet()), function_class(master_of(inst))[:13])].append(routed_net)
 
-scan_enable = cut("port:scan_en")
+scan_enable = [net for net in by_value[cut("port:scan_en")] if routed_check.of(net) == check_cut("port:scan_en")]
 gated = defaultdict(list)
 flops_by_domain = defaultdict(list)
 for name in new_states:
@@ -442,7 +511,7 @@ for name in new_states:
         connect(ref, "CLK", ("old", nearest(candidates, near).getName()))
     if inst.findITerm("RESET_B") is not None:
         connect(ref, "RESET_B", realize(inst.findITerm("RESET_B").getNet(), near))
-    connect(ref, "SCE", ("old", nearest(by_value[scan_enable], near).getName()))
+    connect(ref, "SCE", ("old", nearest(scan_enable, near).getName()))
     if FLOP.match(master_of(inst)):
         flops_by_domain[domain(clock)].append(ref)
 
@@ -479,11 +548,15 @@ for entry in args.chains.split():
     chains[clock] = [int(index) for index in indexes.split(",")]
 
 
+# The chain's output is rewired at the element nearest its last flop whose
+# way to the port serves the scan path alone, since a repair buffer on the
+# last flop's output may feed functional logic too.
 def chain_end(index):
     port = routed.findBTerm(f"scan_out[{index}]")
     if port is None:
         fail(f"no port scan_out[{index}]")
     element = ("port", port.getName())
+    alone = True
     net = port.getNet()
     while True:
         source = driver(net)
@@ -494,8 +567,10 @@ def chain_end(index):
             return inst, net, element
         if not BUFFER.match(master_of(inst)) and not master_of(inst).startswith("sg13g2_inv"):
             fail(f"scan_out[{index}] passes {master_of(inst)} {inst.getName()}")
-        element = ("term", inst.getName(), input_terms(inst)[0].getMTerm().getName())
+        alone = alone and load_count(net) == 1
         net = input_terms(inst)[0].getNet()
+        if alone:
+            element = ("term", inst.getName(), input_terms(inst)[0].getMTerm().getName(), net)
 
 
 stitched = []
@@ -523,7 +598,7 @@ for clock, refs in sorted(flops_by_domain.items()):
     else:
         edits.append(f"[[$block findInst {tcl(element[1])}] findITerm {element[2]}] disconnect")
         connect(f"[$block findInst {tcl(element[1])}]", element[2], previous)
-        unloaded[last_net.getName()] += 1
+        unloaded[element[3].getName()] += 1
     stitched.append((clock, index, last.getName(), len(order)))
     print(f"eco_patch.py: chain {index} ({clock}) takes {len(order)} flops after {last.getName()}")
 
