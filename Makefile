@@ -605,6 +605,7 @@ eco-route: eco-patch eco-parasitics
 	    -i flow/lib/spef.tcl -i constraints/swt_top.sdc -i flow/swt_top/config.mk \
 	    -o $(FRAMES_OUT)/6_final.odb -o $(FRAMES_OUT)/6_final.gds -- \
 	    bash -c 'env ECO_ODB=$(ROOT)/$(TOP_ECO2)/6_final.odb ECO_EDITS=$(ROOT)/$(FRAMES_OUT)/edits.tcl \
+	        ECO_PORT_REGISTERS=$(ROOT)/$(TOP_ECO2)/port_registers_func.txt \
 	        ECO_SLOW_SPEF=$(ROOT)/$(FRAMES_SPEF)/slow_1p08V_125C.spef ECO_FAST_SPEF=$(ROOT)/$(FRAMES_SPEF)/fast_1p32V_m40C.spef \
 	        SWT_SDC=$(ROOT)/constraints/swt_top.sdc \
 	        $(FRAMES_ORFS) RUN_SCRIPT=$(ROOT)/flow/swt_top/frames_eco.tcl RUN_LOG_NAME_STEM=6_0_frames run && \

@@ -64,13 +64,12 @@
       "+test=commit +seed=4",
       "+test=resets +seed=5",
       "+test=sessions +seed=6",
-      "+test=errors +seed=7",
+      "+test=errors,frames +seed=7",
       "+test=fullscale +seed=8",
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
       "+test=silent +seed=11",
-      "+test=packets +seed=12",
-      "+test=frames +seed=13"
+      "+test=packets +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

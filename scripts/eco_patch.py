@@ -288,6 +288,9 @@ by_value = defaultdict(list)
 for net in routed.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.getName() in clock_nets or net.getName() in scan_nets:
         continue
+    # A port meets only its own buffer
+    if net.getBTerms():
+        continue
     if driver(net) is None:
         continue
     by_value[routed_values.of(net)].append(net)
@@ -318,6 +321,7 @@ added = []
 loaded = defaultdict(int)
 unloaded = defaultdict(int)
 links = defaultdict(list)
+patch_loads = defaultdict(list)
 names = {}
 new_nets = {}
 realized = {}
@@ -339,9 +343,14 @@ def net_ref(net):
     return f"$eco_net({net[1]})" if net[0] == "new" else f"[$block findNet {tcl(net[1])}]"
 
 
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+
+
 def connect(inst_ref, pin, net):
     edits.append(f"[{inst_ref} findITerm {pin}] connect {net_ref(net)}")
     links[inst_ref].append(net)
+    if pin not in OUTPUT_PINS:
+        patch_loads[net].append((inst_ref, pin))
     if net[0] == "new":
         new_nets[net[1]].append((inst_ref, pin))
     else:
@@ -379,9 +388,16 @@ for name in new_states:
             state_outputs[(name, term.getMTerm().getName())] = output
 
 
+def room(net):
+    return FANOUT - load_count(net) - loaded[net.getName()] + unloaded[net.getName()]
+
+
+# An old net is reused only with room for two more loads, which the fanout
+# pass below may need for its buffers; a full net's gate is copied instead
 def equal_nets(net):
     check = patched_check.of(net)
-    return [other for other in by_value.get(patched_values.of(net), []) if routed_check.of(other) == check]
+    return [other for other in by_value.get(patched_values.of(net), [])
+            if routed_check.of(other) == check and room(other) >= 2]
 
 
 def realize(net, near=None):
@@ -540,37 +556,33 @@ for gate, sinks in sorted(gated.items()):
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# New flops join the end of the chain of their domain whose last flop is
-# nearest, in nearest-neighbour order, ahead of the chain's output
+# New flops of a domain go into one of its chains, between the two
+# neighbouring chain flops nearest to them, in nearest-neighbour order. The
+# chain's ends and ports stay as they are.
 chains = {}
 for entry in args.chains.split():
     clock, indexes = entry.split(":")
     chains[clock] = [int(index) for index in indexes.split(",")]
 
 
-# The chain's output is rewired at the element nearest its last flop whose
-# way to the port serves the scan path alone, since a repair buffer on the
-# last flop's output may feed functional logic too.
-def chain_end(index):
+def chain_flops(index):
+    """The flops of a chain from its scan port back, each with its scan input's net."""
     port = routed.findBTerm(f"scan_out[{index}]")
     if port is None:
         fail(f"no port scan_out[{index}]")
-    element = ("port", port.getName())
-    alone = True
+    members = []
     net = port.getNet()
     while True:
         source = driver(net)
+        while isinstance(source, odb.dbITerm) and not FLOP.match(master_of(source.getInst())):
+            if not BUFFER.match(master_of(source.getInst())) and not master_of(source.getInst()).startswith("sg13g2_inv"):
+                fail(f"chain {index} passes {master_of(source.getInst())} {source.getInst().getName()}")
+            net = input_terms(source.getInst())[0].getNet()
+            source = driver(net)
         if not isinstance(source, odb.dbITerm):
-            fail(f"scan_out[{index}] is not driven by a flop")
-        inst = source.getInst()
-        if FLOP.match(master_of(inst)):
-            return inst, net, element
-        if not BUFFER.match(master_of(inst)) and not master_of(inst).startswith("sg13g2_inv"):
-            fail(f"scan_out[{index}] passes {master_of(inst)} {inst.getName()}")
-        alone = alone and load_count(net) == 1
-        net = input_terms(inst)[0].getNet()
-        if alone:
-            element = ("term", inst.getName(), input_terms(inst)[0].getMTerm().getName(), net)
+            return members
+        members.append(source.getInst())
+        net = source.getInst().findITerm("SCD").getNet()
 
 
 stitched = []
@@ -578,30 +590,71 @@ for clock, refs in sorted(flops_by_domain.items()):
     if clock not in chains:
         fail(f"no scan chain of domain {clock}")
     center = (sum(places[ref][0] for ref in refs) // len(refs), sum(places[ref][1] for ref in refs) // len(refs))
-    ends = [(index,) + chain_end(index) for index in chains[clock]]
-    index, last, last_net, element = min(ends, key=lambda end: abs(place_of(end[1])[0] - center[0])
-                                         + abs(place_of(end[1])[1] - center[1]))
+    best = None
+    for index in chains[clock]:
+        members = chain_flops(index)
+        for following, first in zip(members, members[1:]):
+            x, y = place_of(first)
+            distance = abs(x - center[0]) + abs(y - center[1])
+            if best is None or distance < best[0]:
+                best = (distance, index, first, following, len(members))
+    _, index, first, following, length = best
     order = []
-    point = place_of(last)
+    point = place_of(first)
     pool = list(refs)
     while pool:
         ref = min(pool, key=lambda candidate: abs(places[candidate][0] - point[0]) + abs(places[candidate][1] - point[1]))
         pool.remove(ref)
         order.append(ref)
         point = places[ref]
-    previous = ("old", last_net.getName())
+    previous = ("old", first.findITerm("Q").getNet().getName())
     for ref in order:
         connect(ref, "SCD", previous)
         previous = state_outputs[(state_names[ref], "Q")]
-    if element[0] == "port":
-        edits.append(f"[$block findBTerm {tcl(element[1])}] connect {net_ref(previous)}")
-    else:
-        edits.append(f"[[$block findInst {tcl(element[1])}] findITerm {element[2]}] disconnect")
-        connect(f"[$block findInst {tcl(element[1])}]", element[2], previous)
-        unloaded[element[3].getName()] += 1
-    stitched.append((clock, index, last.getName(), len(order)))
-    print(f"eco_patch.py: chain {index} ({clock}) takes {len(order)} flops after {last.getName()}")
+    old_scan = following.findITerm("SCD").getNet()
+    edits.append(f"[[$block findInst {tcl(following.getName())}] findITerm SCD] disconnect")
+    connect(f"[$block findInst {tcl(following.getName())}]", "SCD", previous)
+    swept.append(old_scan)
+    stitched.append((clock, index, first.getName(), following.getName(), len(order)))
+    print(f"eco_patch.py: chain {index} ({clock}, {length} flops) takes {len(order)} flops between "
+          f"{first.getName()} and {following.getName()}")
 
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+# Where the patch's loads take a net over the fanout limit, they move to
+# buffers beside them, and the net keeps its old loads and the buffers
+def place_of_ref(inst_ref):
+    if inst_ref in places:
+        return places[inst_ref]
+    return place_of(routed.findInst(re.search(r"findInst \{(.*)\}\]", inst_ref).group(1)))
+
+
+for net, moved in list(patch_loads.items()):
+    if net[0] == "old":
+        kept = load_count(routed.findNet(net[1])) - unloaded[net[1]]
+    else:
+        kept = 0
+    if kept + len(moved) <= FANOUT:
+        continue
+    if any(pin == "CLK" for _, pin in moved):
+        fail(f"clock net {net[1]} would drive {kept + len(moved)} pins")
+    buffers = math.ceil(len(moved) / FANOUT)
+    if kept + buffers > FANOUT:
+        fail(f"net {net[1]} keeps {kept} loads and has no room for {buffers} buffers")
+    moved = sorted(moved, key=lambda load: place_of_ref(load[0]))
+    for index in range(buffers):
+        group = moved[index * len(moved) // buffers:(index + 1) * len(moved) // buffers]
+        buffer = create_inst("sg13g2_buf_2", new_name("fanout"))
+        connect(buffer, "A", net)
+        branch = create_net(new_name("net"))
+        connect(buffer, "X", branch)
+        for inst_ref, pin in group:
+            edits.append(f"[{inst_ref} findITerm {pin}] disconnect")
+            connect(inst_ref, pin, branch)
+        points = [place_of_ref(inst_ref) for inst_ref, _ in group]
+        places[buffer] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+    print(f"eco_patch.py: {net[1]} gives {len(moved)} new loads to {buffers} buffers beside its {kept} own")
 # ----------------------------------------------------------------------------
 # Dead cells
 # ----------------------------------------------------------------------------

@@ -100,28 +100,112 @@ proc changed_nets {block pins} {
 # ----------------------------------------------------------------------------
 # The new flops hang on other clock leaves than the registers that they talk
 # to, so short paths between them, and the scan path into the chain, are
-# repaired here with delay cells that the legalizer places like the patch.
-# Nets without a pin of a new cell are held, so that the repair touches only
-# the patch's paths, with a margin that keeps the frozen top's hold slack
-# (0.052 ns) after extraction. The repair estimates the nets that it changes;
-# the estimator crashes when asked for a net before the first repair.
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set patched 0
-    foreach term [$net getITerms] {
-        if {![dict exists $cells [[$term getInst] getName]]} { set patched 1 }
+# repaired with delay cells that the legalizer places like the patch. Nets
+# without a pin of a new cell are held, so that the repair touches only the
+# patch's paths, with a margin that keeps the frozen top's hold slack (0.052
+# ns) after extraction. A first repair runs on the start's SPEF alone, since
+# the estimator crashes on a single net before it; the changed nets are then
+# estimated, the port register clocks aligned and the repair run again.
+proc repair_patch_hold {block cells} {
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set patched 0
+        foreach term [$net getITerms] {
+            if {![dict exists $cells [[$term getInst] getName]]} { set patched 1 }
+        }
+        if {!$patched} {
+            set_dont_touch [sta::find_net [$net getName]]
+            lappend held_nets [$net getName]
+        }
     }
-    if {!$patched} {
-        set_dont_touch [sta::find_net [$net getName]]
-        lappend held_nets [$net getName]
+    repair_timing -hold -hold_margin 0.07 -setup_margin 0.05 -verbose
+    foreach name $held_nets {
+        unset_dont_touch [sta::find_net $name]
+    }
+    legalize_new $block $cells
+}
+repair_patch_hold $block $cells
+
+# ----------------------------------------------------------------------------
+# Port register clocks of the patch
+# ----------------------------------------------------------------------------
+# A new register behind an input port counts in the port skew limit (0.5 ns
+# from the mean clock arrival of the port registers), and the new clock gate
+# sits on a leaf, a gate and a buffer deeper than its neighbours. Its clock
+# pin moves up the buffer chain above its leaf to the net that brings its
+# port registers nearest the mean, as the timing ECO does for late leaves.
+proc clock_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    return [expr {[$path arrival] * 1e9}]
+}
+proc db_to_sta {iterm} {
+    return [sta::find_pin [string map {\\ {}} [$iterm getName]]]
+}
+
+foreach net [changed_nets $block $pins] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+sta::worst_slack_cmd max
+set arrivals {}
+set file [open $::env(ECO_PORT_REGISTERS)]
+foreach name [split [string trim [read $file]] "\n"] {
+    if {[string match u_ring/* $name] || [string match u_reset_ring/* $name]} continue
+    set pin [sta::find_pin $name/CLK]
+    if {$pin ne "NULL"} { lappend arrivals [clock_arrival $pin] }
+}
+close $file
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set late {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set data [db_to_sta [$inst findITerm D]]
+    if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $data]] == 0} continue
+    set clock [$inst findITerm CLK]
+    set driver [[$clock getNet] getFirstOutput]
+    while {$driver ne "NULL" && ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+        set up [[$driver getInst] findITerm A]
+        set driver [expr {$up eq "NULL" || [$up getNet] eq "NULL" ? "NULL" : [[$up getNet] getFirstOutput]}]
+    }
+    if {$driver eq "NULL"} continue
+    dict lappend late [[$driver getInst] getName] [clock_arrival [db_to_sta $clock]]
+}
+puts [format "frames_eco: port register clock mean %.3f ns over %d registers" $mean [llength $arrivals]]
+dict for {gate_name times} $late {
+    set gate [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set base [clock_arrival [db_to_sta $input]]
+    set best [$input getNet]
+    set best_time $now
+    set net [$input getNet]
+    for {set depth 0} {$depth < 24} {incr depth} {
+        set up_driver [$net getFirstOutput]
+        if {$up_driver eq "NULL"} break
+        set up_input [[$up_driver getInst] findITerm A]
+        if {$up_input eq "NULL" || [$up_input getNet] eq "NULL"} break
+        set net [$up_input getNet]
+        set loads [llength [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]]
+        if {$loads >= 8} continue
+        set moved [expr {$now - ($base - [clock_arrival [db_to_sta $up_input]])}]
+        if {abs($moved - $mean) < abs($best_time - $mean)} {
+            set best $net
+            set best_time $moved
+        }
+    }
+    puts [format "frames_eco: %s port registers at %.3f ns, clock moved from %s to %s, about %.3f ns" $gate_name \
+        $now [[$input getNet] getName] [$best getName] $best_time]
+    if {$best ne [$input getNet]} {
+        $input disconnect
+        $input connect $best
+        est::estimate_parasitic_net [sta::find_net [$best getName]]
     }
 }
-repair_timing -hold -hold_margin 0.07 -setup_margin 0.05 -verbose
-foreach name $held_nets {
-    unset_dont_touch [sta::find_net $name]
+
+foreach net [changed_nets $block $pins] {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
-legalize_new $block $cells
+repair_patch_hold $block $cells
 
 set rerouted [changed_nets $block $pins]
 foreach net $rerouted {
