@@ -435,7 +435,7 @@ top-early-synth: top-synth
 # Chains that run side by side, each a list of TARGET or TARGET:NEEDED in
 # order. A step whose NEEDED step failed is counted as failed without being run.
 CI_LOGS   := build/ci
-CI_CHAINS := top-coverage top-function lane-function \
+CI_CHAINS := top-coverage top-function lane-function eco-src,eco-coverage:eco-src,eco-function:eco-src \
              check-kit,lane-gpl,ci-floorplan:lane-gpl,ci-placed:lane-gpl,check-floorplan-selftest:lane-gpl,lane-early-gpl:lane-gpl,ci-top-synth:lane-gpl,ci-top-early-synth:ci-top-synth
 
 # The top's synthesis in CI takes the views of the globally placed lane
@@ -561,13 +561,12 @@ FRAMES_LOG  := $(BUILD)/logs/ihp-sg13g2/swt_top/$(FRAMES)
 FRAMES_SPEF := build/signoff/swt_top.eco2/parasitics
 FRAMES_ORFS  = $(TOP_ORFS) FLOW_VARIANT=$(FRAMES)
 
-eco-src: $(wildcard eco/*.patch)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in eco/*.patch; do \
-	    patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+eco-src:
+	$(STAGE_RUN) $(STAMPS)/eco-src -i rtl -i model -i tb $$(printf -- '-i %s ' eco/*.patch) -o $(ECO_SRC)/rtl/swt_top.sv -- \
+	    bash -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
+	        for patch in eco/*.patch; do \
+	            patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	        done'
 
 eco-function: eco-src
 	signoff run -j $(CI_CORES) signoff/swt_top_eco.toml --only lock,design,bench,mutants --out build/signoff/eco.function

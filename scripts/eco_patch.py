@@ -322,6 +322,7 @@ loaded = defaultdict(int)
 unloaded = defaultdict(int)
 links = defaultdict(list)
 patch_loads = defaultdict(list)
+pin_nets = {}
 names = {}
 new_nets = {}
 realized = {}
@@ -349,6 +350,7 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 def connect(inst_ref, pin, net):
     edits.append(f"[{inst_ref} findITerm {pin}] connect {net_ref(net)}")
     links[inst_ref].append(net)
+    pin_nets[(inst_ref, pin)] = net
     if pin not in OUTPUT_PINS:
         patch_loads[net].append((inst_ref, pin))
     if net[0] == "new":
@@ -510,6 +512,7 @@ for inst in patched.getInsts():
 
 scan_enable = [net for net in by_value[cut("port:scan_en")] if routed_check.of(net) == check_cut("port:scan_en")]
 gated = defaultdict(list)
+roots = {}
 flops_by_domain = defaultdict(list)
 for name in new_states:
     inst = patched.findInst(name)
@@ -517,6 +520,7 @@ for name in new_states:
     near = places[ref]
     clock = inst.findITerm("CLK").getNet()
     root = clock_root(clock)
+    roots[ref] = root
     if root[0] == "gate" and root[1] in new_states:
         gated[root[1]].append(ref)
     else:
@@ -531,27 +535,28 @@ for name in new_states:
     if FLOP.match(master_of(inst)):
         flops_by_domain[domain(clock)].append(ref)
 
-# A new clock gate drives at most FANOUT loads, through buffers by location
+# A new clock gate drives at most FANOUT registers. Beyond that it is cloned,
+# one clone a group of registers by location, so that no weak gate drives a
+# long net: clones share the gate's clock, enable and test enable.
 for gate, sinks in sorted(gated.items()):
-    output = state_outputs[(gate, "GCLK")]
+    gate_ref = state_refs[gate]
     groups = math.ceil(len(sinks) / FANOUT)
-    if groups == 1:
-        for sink in sinks:
-            connect(sink, "CLK", output)
-        continue
-    if groups > FANOUT:
-        fail(f"{gate} drives {len(sinks)} registers, over two levels of buffers")
     ordered = sorted(sinks, key=lambda ref: places[ref])
     for index in range(groups):
         group = ordered[index * len(ordered) // groups:(index + 1) * len(ordered) // groups]
-        buffer = create_inst(CLOCK_BUFFER, new_name("clkbuf"))
-        connect(buffer, "A", output)
-        leaf = create_net(new_name("clknet"))
-        connect(buffer, "X", leaf)
+        if index == 0:
+            clone = gate_ref
+            output = state_outputs[(gate, "GCLK")]
+        else:
+            clone = create_inst(master_of(patched.findInst(gate)), f"{names[gate_ref]}_clone{index}")
+            for pin in ("CLK", "GATE", "SCE"):
+                connect(clone, pin, pin_nets[(gate_ref, pin)])
+            output = create_net(new_name("clknet"))
+            connect(clone, "GCLK", output)
         for sink in group:
-            connect(sink, "CLK", leaf)
-        places[buffer] = (sum(places[ref][0] for ref in group) // len(group),
-                          sum(places[ref][1] for ref in group) // len(group))
+            connect(sink, "CLK", output)
+        places[clone] = (sum(places[ref][0] for ref in group) // len(group),
+                         sum(places[ref][1] for ref in group) // len(group))
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -599,11 +604,14 @@ for clock, refs in sorted(flops_by_domain.items()):
             if best is None or distance < best[0]:
                 best = (distance, index, first, following, len(members))
     _, index, first, following, length = best
+    # Flops behind one clock gate follow each other, so that only the hops
+    # between gates need hold delay
     order = []
     point = place_of(first)
     pool = list(refs)
     while pool:
-        ref = min(pool, key=lambda candidate: abs(places[candidate][0] - point[0]) + abs(places[candidate][1] - point[1]))
+        ref = min(pool, key=lambda candidate: (bool(order) and roots[candidate] != roots[order[-1]],
+                                               abs(places[candidate][0] - point[0]) + abs(places[candidate][1] - point[1])))
         pool.remove(ref)
         order.append(ref)
         point = places[ref]

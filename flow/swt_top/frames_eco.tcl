@@ -171,15 +171,23 @@ foreach inst [$block getInsts] {
     dict lappend late [[$driver getInst] getName] [clock_arrival [db_to_sta $clock]]
 }
 puts [format "frames_eco: port register clock mean %.3f ns over %d registers" $mean [llength $arrivals]]
+proc gate_arrival {gate} {
+    set times {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal]} { lappend times [clock_arrival [db_to_sta $term]] }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set align_margin 0.3
 dict for {gate_name times} $late {
     set gate [$block findInst $gate_name]
     set input [$gate findITerm CLK]
-    set now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set now [gate_arrival $gate]
     set base [clock_arrival [db_to_sta $input]]
     set best [$input getNet]
     set best_time $now
     set net [$input getNet]
-    for {set depth 0} {$depth < 24} {incr depth} {
+    for {set depth 0} {$depth < 24 && $now > $mean + $align_margin} {incr depth} {
         set up_driver [$net getFirstOutput]
         if {$up_driver eq "NULL"} break
         set up_input [[$up_driver getInst] findITerm A]
@@ -193,13 +201,13 @@ dict for {gate_name times} $late {
             set best_time $moved
         }
     }
-    puts [format "frames_eco: %s port registers at %.3f ns, clock moved from %s to %s, about %.3f ns" $gate_name \
-        $now [[$input getNet] getName] [$best getName] $best_time]
     if {$best ne [$input getNet]} {
         $input disconnect
         $input connect $best
         est::estimate_parasitic_net [sta::find_net [$best getName]]
     }
+    puts [format "frames_eco: %s port registers at %.3f ns, clock from %s, now about %.3f ns, mean %.3f ns" \
+        $gate_name $now [[[$gate findITerm CLK] getNet] getName] [gate_arrival $gate] $mean]
 }
 
 foreach net [changed_nets $block $pins] {
