@@ -537,7 +537,9 @@ for name in new_states:
 
 # A new clock gate drives at most FANOUT registers. Beyond that it is cloned,
 # one clone a group of registers by location, so that no weak gate drives a
-# long net: clones share the gate's clock, enable and test enable.
+# long net: clones share the gate's clock, enable and test enable. Each
+# drives its registers through one clock buffer, as the tree's leaves do,
+# since a gate alone gives their clock pins over twice the slew limit.
 for gate, sinks in sorted(gated.items()):
     gate_ref = state_refs[gate]
     groups = math.ceil(len(sinks) / FANOUT)
@@ -553,10 +555,15 @@ for gate, sinks in sorted(gated.items()):
                 connect(clone, pin, pin_nets[(gate_ref, pin)])
             output = create_net(new_name("clknet"))
             connect(clone, "GCLK", output)
+        buffer = create_inst(CLOCK_BUFFER, new_name("clkbuf"))
+        connect(buffer, "A", output)
+        leaf = create_net(new_name("clknet"))
+        connect(buffer, "X", leaf)
         for sink in group:
-            connect(sink, "CLK", output)
+            connect(sink, "CLK", leaf)
         places[clone] = (sum(places[ref][0] for ref in group) // len(group),
                          sum(places[ref][1] for ref in group) // len(group))
+        places[buffer] = places[clone]
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -100,7 +100,8 @@ proc changed_nets {block pins} {
 # ----------------------------------------------------------------------------
 # The new flops hang on other clock leaves than the registers that they talk
 # to, so short paths between them, and the scan path into the chain, are
-# repaired with delay cells that the legalizer places like the patch. Nets
+# repaired with delay cells that the legalizer places like the patch, after
+# the patch's slew and load are repaired. Nets
 # without a pin of a new cell are held, so that the repair touches only the
 # patch's paths, with a margin that keeps the frozen top's hold slack (0.052
 # ns) after extraction. A first repair runs on the start's SPEF alone, since
@@ -119,9 +120,22 @@ proc repair_patch_hold {block cells} {
             lappend held_nets [$net getName]
         }
     }
+    # Start cells keep their masters, since a resized one overlaps its
+    # locked neighbours
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+            set_dont_touch [sta::find_instance [string map {\\ {}} [$inst getName]]]
+            lappend held_cells [$inst getName]
+        }
+    }
+    repair_design -slew_margin 10 -cap_margin 20 -verbose
     repair_timing -hold -hold_margin 0.07 -setup_margin 0.05 -verbose
     foreach name $held_nets {
         unset_dont_touch [sta::find_net $name]
+    }
+    foreach name $held_cells {
+        unset_dont_touch [sta::find_instance [string map {\\ {}} $name]]
     }
     legalize_new $block $cells
 }
