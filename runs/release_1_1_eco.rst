@@ -134,7 +134,9 @@ fanout buffers, hold margin 0.07            0.532 (``frames_total[0]`` at 4.435 
                                             enable; 401 cells added (target 400)
 4: a clock buffer after each clone, slew    stopped in the ECO: a start cell that the slew repair resized
 and load repair on the patch's nets         overlapped its locked neighbours (DPL-0033)
-5: start cells held during the repairs      TRIAL5
+5: start cells held during the repairs      stopped in the ECO: the hold repair cannot buffer ahead of a
+                                            held start cell's scan pin (RSZ-3009 at
+                                            ``u_config/stage_lines[9]``, the chain's old successor)
 ==========================================  ===============================================================
 
 The causes, in order: a buffer on chain 19's way to its port also drove
@@ -160,6 +162,11 @@ too. Trial 3 added 401 cells and removed 238.
 5. Not done
 ===========
 
+* No trial closed the new gate's branch. The next step is the one that the
+  trials point to: judge and repair the branch on sign-off's own parasitics
+  of the patched layout (a second round, as the frozen top's timing ECO
+  does), hold the start cells' masters by a check of their own instead of
+  by held instances, and repair the clones' enable net.
 * The ECO is not signed off, and no clean ``make signoff`` has built it:
   ``make signoff`` does not yet run the ECO after the frozen build, and
   neither ``make handoff`` nor ``make check-views`` writes the changed
