@@ -81,6 +81,8 @@ Records of the runs that decided something:
   not find, antenna figures in the abstracts, fill and the density deck's
   misses, the first release run and its fixes (the lane's fill keep-out,
   the lane macro run), and the release run from one clean checkout.
+* "Release 1.1: FRAMES register as an ECO": the patches, the tests, how the
+  ECO is made, and five trial runs of it on release 1.0.1's top.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.

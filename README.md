@@ -113,6 +113,35 @@ products stage and the frequency correction need more logic than the plan
 counted and every flip-flop carries a reset and a scan mux (nothing was
 padded or cut); the open items below stand.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds a read-only status register `FRAMES` at ring address 0x10,
+which counts the AXI4-Stream transfers with `axis_tlast` high for the
+frame-buffer DMA (specification and interface specification, revision
+1.1). It is made as an ECO on release 1.0.1's routed top, and is neither
+signed off nor released. What stands:
+
+- eco/ holds the change as patches of the RTL (`eco/frames_rtl.patch`,
+  48 flops and one clock gate) and of the top bench (`eco/frames_bench.patch`),
+  which `make eco-src` applies to a copy; rtl/, model/ and tb/ are unchanged.
+- `signoff/swt_top_eco.toml` signs off the changed top with the same limits,
+  a `[frozen]` table whose start is release 1.0.1's routed top (ports, pins,
+  pin order, outline and placement kept) and its own targets on the frozen
+  figures. On the patched sources the bench passes (12 runs, the new test
+  `frames` in one with `errors`), and so do mutants (29 of 30, 20 of 20
+  control) and coverage (99.738 % lines, 99.349 % branches). CI runs them.
+- `make eco-fill` synthesizes the patched top, patches its changed cones into
+  the routed database (`scripts/eco_patch.py`), places the new cells in free
+  sites with every start cell locked, stitches the new flops into a chain of
+  their domain, routes incrementally (`flow/swt_top/frames_eco.tcl`) and
+  fills. In the trial runs the patched layout is equivalent to the patched
+  synthesis and keeps every start cell in place, but the new clock gate's
+  branch still misses hold, clock slew or port skew, and its enable's slew
+  (run record "Release 1.1: FRAMES register as an ECO", Section 4).
+- Open: the new gate's clock branch and enable, drc, lvs, gatesim, power and
+  ir of the changed top, `make signoff` running the ECO after the frozen
+  build, the changed top's views, and the release.
+
 ## RTL freeze
 
 The RTL is frozen. The last change was the merge's 33rd FIFO slot (design
@@ -137,6 +166,9 @@ the lane, two on the top) and full sign-off, the project's own checks, and
 the hand-off views with their read-back check.
 
 Open and weak points:
+
+- Release 1.1 (the `FRAMES` register as an ECO) is in progress and not
+  signed off (section above).
 
 - The top's flow still leaves its last setup misses to the ECO: before the
   ECO, sign-off read -0.196 ns on 7 endpoints of the merge's read
@@ -176,8 +208,8 @@ Open and weak points:
   sign-off run meets the case; a run of `stalls` after `errors` in one
   simulation showed it.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI takes 16 to 26 minutes, depending on the machine's load (26 beside a running sign-off deck); the top's
-  coverage step is the longest.
+- CI takes about 33 minutes beside a running release (1,952 s at a4768e6,
+  the release 1.1 chain added); the coverage steps are the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
 change the result), 90 and 109 (bank write enable stuck or without reset:
@@ -195,11 +227,12 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs four chains side by side: the top's coverage, the top's other
+It runs five chains side by side: the top's coverage, the top's other
 function checks (lock, design, bench, mutants), the lane's function checks
-with coverage, and the lane's flow through global placement with the kit and
-floorplan checks, the early sign-off of both levels and the placed-design
-checks. It ends with a line `N passed, N failed`.
+with coverage, the release 1.1 patches applied to a copy with the patched
+top's coverage and function checks, and the lane's flow through global
+placement with the kit and floorplan checks, the early sign-off of both
+levels and the placed-design checks. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels from the RTL to GDS, runs the ECO stage
 (one round on the lane, two on the top), `signoff run --record` on both
