@@ -208,7 +208,7 @@ Open and weak points:
   sign-off run meets the case; a run of `stalls` after `errors` in one
   simulation showed it.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI takes about 33 minutes beside a running release (1,952 s at a4768e6,
+- CI takes about 31 minutes alone (1,837 s at 9003ca4; 1,952 s beside a running release at a4768e6,
   the release 1.1 chain added); the coverage steps are the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
