@@ -24,7 +24,7 @@ TOP_CORES         := 6
 SIGNOFF_CORES     := 8
 TOP_SIGNOFF_CORES := 14
 
-.PHONY: all kit ci eco-src eco-function eco-coverage eco-synth eco-parasitics eco-patch eco-route eco-fill top-coverage ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
+.PHONY: all kit ci top-coverage ci-flow ci-floorplan ci-placed check check-kit check-floorplan check-floorplan-selftest \
         check-placed lane-synth lane-outline lane-floorplan lane-gpl lane-place lane-cts lane-grt lane-route \
         lane-final lane-abstract lane-early top-cts top-grt top-route top-final \
         lane-early-gpl lane-function top-synth top-outline top-floorplan top-gpl top-place top-early \
@@ -435,7 +435,7 @@ top-early-synth: top-synth
 # Chains that run side by side, each a list of TARGET or TARGET:NEEDED in
 # order. A step whose NEEDED step failed is counted as failed without being run.
 CI_LOGS   := build/ci
-CI_CHAINS := top-coverage top-function lane-function eco-src,eco-coverage:eco-src,eco-function:eco-src \
+CI_CHAINS := top-coverage top-function lane-function \
              check-kit,lane-gpl,ci-floorplan:lane-gpl,ci-placed:lane-gpl,check-floorplan-selftest:lane-gpl,lane-early-gpl:lane-gpl,ci-top-synth:lane-gpl,ci-top-early-synth:ci-top-synth
 
 # The top's synthesis in CI takes the views of the globally placed lane
@@ -546,79 +546,3 @@ fourstate-selftest: kit
 
 level-figures-selftest:
 	tests/level_figures/faults.sh build/signoff/swt_lane build/signoff/swt_top
-
-# ----------------------------------------------------------------------------
-# Release 1.1: FRAMES register as an ECO on the frozen top
-# ----------------------------------------------------------------------------
-# The patches in eco/ apply to a copy of the frozen RTL, model and benches.
-# The patched top is synthesized like the frozen one, its changed cones are
-# patched into the frozen top's routed database (flow variant eco2), and the
-# result is routed incrementally, filled and streamed as flow variant frames.
-ECO_SRC     := build/eco/src
-FRAMES      := frames
-FRAMES_OUT  := $(BUILD)/results/ihp-sg13g2/swt_top/$(FRAMES)
-FRAMES_LOG  := $(BUILD)/logs/ihp-sg13g2/swt_top/$(FRAMES)
-FRAMES_SPEF := build/signoff/swt_top.eco2/parasitics
-FRAMES_ORFS  = $(TOP_ORFS) FLOW_VARIANT=$(FRAMES)
-
-eco-src:
-	$(STAGE_RUN) $(STAMPS)/eco-src -i rtl -i model -i tb $$(printf -- '-i %s ' eco/*.patch) -o $(ECO_SRC)/rtl/swt_top.sv -- \
-	    bash -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	        for patch in eco/*.patch; do \
-	            patch -d $(ECO_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
-	        done'
-
-eco-function: eco-src
-	signoff run -j $(CI_CORES) signoff/swt_top_eco.toml --only lock,design,bench,mutants --out build/signoff/eco.function
-
-eco-coverage: eco-src
-	signoff run -j $(CI_CORES) signoff/swt_top_eco.toml --only coverage --out build/signoff/eco.coverage
-
-eco-synth: eco-src top-synth
-	rtl=$$(scripts/rtl_files.py swt_top rtl/swt_lane.sv=$(TOP_REPORTS)/swt_lane_stub.sv | sed "s|$(ROOT)/rtl/|$(ROOT)/$(ECO_SRC)/rtl/|g"); \
-	$(STAGE_RUN) $(STAMPS)/eco-synth -i $(KIT_KEY) -i $(STAMPS)/top-synth $(TOP_SYNTH) $$(printf -- '-i %s ' $$rtl) \
-	    -o $(FRAMES_OUT)/1_synth.odb -- \
-	    $(FRAMES_ORFS) VERILOG_FILES="$$rtl" do-yosys-canonicalize do-yosys do-1_synth
-
-# Sign-off's own parasitics of the frozen top time the nets that the patch
-# leaves alone
-eco-parasitics: top-eco
-	$(STAGE_RUN) $(STAMPS)/eco-parasitics -i $(STAMPS)/swt_top-eco2 \
-	    -o $(FRAMES_SPEF)/slow_1p08V_125C.spef -o $(FRAMES_SPEF)/fast_1p32V_m40C.spef -- \
-	    signoff run -j $(SIGNOFF_CORES) signoff/swt_top.toml -D variant=eco2 --only parasitics \
-	        --out build/signoff/swt_top.eco2
-
-eco-patch: eco-synth top-eco
-	mkdir -p $(FRAMES_LOG)
-	$(STAGE_RUN) $(STAMPS)/eco-patch -i $(STAMPS)/eco-synth -i $(STAMPS)/swt_top-eco2 -i scripts/eco_patch.py \
-	    -o $(FRAMES_OUT)/edits.tcl -- \
-	    bash -c '$(OPENROAD) -python -no_init -exit -threads 1 scripts/eco_patch.py \
-	        --routed $(TOP_ECO2)/6_final.odb --frozen $(TOP_RESULTS)/1_synth.odb --patched $(FRAMES_OUT)/1_synth.odb \
-	        --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	        --chains "clk:16,17,18 ring_clk:19" --prefix eco_frames --edits $(FRAMES_OUT)/edits.tcl \
-	        > $(FRAMES_LOG)/6_0_patch.log 2>&1 || { tail -20 $(FRAMES_LOG)/6_0_patch.log; exit 1; }'
-	grep -E "^eco_patch.py: [0-9]+ pins|^eco_patch.py: chain|^eco_patch.py: added" $(FRAMES_LOG)/6_0_patch.log
-
-eco-route: eco-patch eco-parasitics
-	$(STAGE_RUN) $(STAMPS)/eco-route -i $(STAMPS)/eco-patch -i $(STAMPS)/eco-parasitics -i flow/swt_top/frames_eco.tcl \
-	    -i flow/lib/spef.tcl -i constraints/swt_top.sdc -i flow/swt_top/config.mk \
-	    -o $(FRAMES_OUT)/6_final.odb -o $(FRAMES_OUT)/6_final.gds -- \
-	    bash -c 'env ECO_ODB=$(ROOT)/$(TOP_ECO2)/6_final.odb ECO_EDITS=$(ROOT)/$(FRAMES_OUT)/edits.tcl \
-	        ECO_PORT_REGISTERS=$(ROOT)/$(TOP_ECO2)/port_registers_func.txt \
-	        ECO_SLOW_SPEF=$(ROOT)/$(FRAMES_SPEF)/slow_1p08V_125C.spef ECO_FAST_SPEF=$(ROOT)/$(FRAMES_SPEF)/fast_1p32V_m40C.spef \
-	        SWT_SDC=$(ROOT)/constraints/swt_top.sdc \
-	        $(FRAMES_ORFS) RUN_SCRIPT=$(ROOT)/flow/swt_top/frames_eco.tcl RUN_LOG_NAME_STEM=6_0_frames run && \
-	        $(FRAMES_ORFS) do-6_report do-gds && cp $(FRAMES_OUT)/6_1_fill.sdc $(FRAMES_OUT)/6_final.sdc'
-	scripts/parasitics_log.sh $(FRAMES_LOG)/6_0_frames.log $(FRAMES_LOG)/6_report.log
-	grep -E "^frames_eco" $(FRAMES_LOG)/6_0_frames.log | grep -v "^frames_eco: cell "
-
-eco-fill: eco-route lane-fill
-	outline=$$(env DESIGN_ODB=$(FRAMES_OUT)/6_final.odb $(OPENROAD) -no_init -exit -threads 1 flow/lib/outline.tcl \
-	    | sed -n 's/^outline //p'); \
-	[ -n "$$outline" ] || { echo "no outline of swt_top" >&2; exit 1; }; \
-	$(STAGE_RUN) $(STAMPS)/eco-fill -i $(STAMPS)/eco-route -i $(FRAMES_OUT)/6_final.gds \
-	    -i $(LANE_ECO)/6_filled.gds -i flow/lib/fill.py \
-	    -o $(FRAMES_OUT)/6_filled.gds -- \
-	    $(PYTHON_EXE) flow/lib/fill.py $(FRAMES_OUT)/6_final.gds $(FRAMES_OUT)/6_filled.gds \
-	        --layers "Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2" \
-	        --keep-out swt_lane --lane-fill $(LANE_ECO)/6_filled.gds --outline "$$outline"

@@ -24,6 +24,7 @@ module swt_config (
     output logic [8:0]  hold_status,
     output logic [15:0] hold_dropped,
     output logic [15:0] hold_gaps,
+    output logic [15:0] hold_frames,
     output logic [5:0]  hold_level,
     output logic [5:0]  hold_peak,
     output logic [9:0]  hold_depth,
@@ -52,6 +53,7 @@ module swt_config (
     input  logic        disp_sat,
     input  logic        sample_dropped,
     input  logic        gap_counted,
+    input  logic        frame_sent,
     input  logic [5:0]  fifo_level,
     input  logic [5:0]  fifo_peak,
     output logic        peak_clear
@@ -96,10 +98,12 @@ module swt_config (
     logic [15:0] gaps_base;
     logic [15:0] dropped_total;
     logic [15:0] gaps_total;
+    logic [15:0] frames_total;
     logic        hold_load;
     logic        clk_copy;
     logic        clk_apply;
     logic        clk_hold;
+    logic        clk_frames;
 
     logic        stage_enable;
     logic        stage_restart;
@@ -345,6 +349,25 @@ module swt_config (
         end
     end
 
+    // A transfer is counted at its own edge, unlike the events above, which
+    // pass a register first. The gate opens only for a transfer or a clear,
+    // which keeps the late axis_tready out of the carry chain.
+    swt_clock_gate u_frames_gate (
+        .clk       (clk),
+        .enable    (frame_sent | clear | !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_frames)
+    );
+
+    always_ff @(posedge clk_frames or negedge rst_n) begin
+        if (!rst_n)
+            frames_total <= '0;
+        else if (clear)
+            frames_total <= {15'd0, frame_sent};
+        else
+            frames_total <= frames_total + 16'd1;
+    end
+
     assign peak_clear = clear;
 
     // ------------------------------------------------------------------------
@@ -372,6 +395,7 @@ module swt_config (
             hold_status  <= '0;
             hold_dropped <= '0;
             hold_gaps    <= '0;
+            hold_frames  <= '0;
             hold_level   <= '0;
             hold_peak    <= '0;
             hold_depth   <= 10'd64;
@@ -383,6 +407,7 @@ module swt_config (
             hold_status  <= sticky;
             hold_dropped <= dropped_total;
             hold_gaps    <= gaps_total;
+            hold_frames  <= frames_total;
             hold_level   <= fifo_level;
             hold_peak    <= fifo_peak;
             hold_depth   <= core_depth;

@@ -29,6 +29,7 @@ module swt_ring_node (
     input  logic [8:0]  hold_status,
     input  logic [15:0] hold_dropped,
     input  logic [15:0] hold_gaps,
+    input  logic [15:0] hold_frames,
     input  logic [5:0]  hold_level,
     input  logic [5:0]  hold_peak,
     input  logic [9:0]  hold_depth,
@@ -81,6 +82,7 @@ module swt_ring_node (
     logic [8:0]  copy_status;
     logic [15:0] copy_dropped;
     logic [15:0] copy_gaps;
+    logic [15:0] copy_frames;
     logic [5:0]  copy_level;
     logic [5:0]  copy_peak;
     logic [9:0]  copy_depth;
@@ -141,7 +143,7 @@ module swt_ring_node (
 
     assign shadow_hit = address <= ADDR_GAIN;
     assign commit_hit = address == ADDR_COMMIT;
-    assign status_hit = address[4:3] == 2'b01;
+    assign status_hit = (address[4:3] == 2'b01) | (address == 5'h10);
     assign refused    = !(shadow_hit | commit_hit | status_hit)
                       | (write & status_hit)
                       | (write & (shadow_hit | commit_hit) & pending)
@@ -165,6 +167,7 @@ module swt_ring_node (
             5'h0D:   read_data = {6'd0, copy_lines};
             5'h0E:   read_data = copy_recip;
             5'h0F:   read_data = {11'd0, copy_enable, copy_gain};
+            5'h10:   read_data = copy_frames;
             default: read_data = 16'd0;
         endcase
     end
@@ -360,6 +363,7 @@ module swt_ring_node (
             copy_status  <= '0;
             copy_dropped <= '0;
             copy_gaps    <= '0;
+            copy_frames  <= '0;
             copy_level   <= '0;
             copy_peak    <= '0;
             copy_depth   <= 10'd64;
@@ -371,6 +375,7 @@ module swt_ring_node (
             copy_status  <= hold_status;
             copy_dropped <= hold_dropped;
             copy_gaps    <= hold_gaps;
+            copy_frames  <= hold_frames;
             copy_level   <= hold_level;
             copy_peak    <= hold_peak;
             copy_depth   <= hold_depth;

@@ -125,6 +125,7 @@ module swt_top (
     logic [8:0]             hold_status;
     logic [15:0]            hold_dropped;
     logic [15:0]            hold_gaps;
+    logic [15:0]            hold_frames;
     logic [5:0]             hold_level;
     logic [5:0]             hold_peak;
     logic [9:0]             hold_depth;
@@ -414,6 +415,7 @@ module swt_top (
         .hold_status     (hold_status),
         .hold_dropped    (hold_dropped),
         .hold_gaps       (hold_gaps),
+        .hold_frames     (hold_frames),
         .hold_level      (hold_level),
         .hold_peak       (hold_peak),
         .hold_depth      (hold_depth),
@@ -440,6 +442,7 @@ module swt_top (
         .disp_sat        (disp_sat),
         .sample_dropped  (long_frame[0]),
         .gap_counted     (line_gap[0]),
+        .frame_sent      (axis_tvalid & axis_tready & axis_tlast),
         .fifo_level      (fifo_level),
         .fifo_peak       (fifo_peak),
         .peak_clear      (peak_clear)
@@ -473,6 +476,7 @@ module swt_top (
         .hold_status    (hold_status),
         .hold_dropped   (hold_dropped),
         .hold_gaps      (hold_gaps),
+        .hold_frames    (hold_frames),
         .hold_level     (hold_level),
         .hold_peak      (hold_peak),
         .hold_depth     (hold_depth),

@@ -37,6 +37,7 @@ package swt_top_tb_pkg;
   localparam logic [4:0] REG_ACT_LINES = 5'h0D;
   localparam logic [4:0] REG_ACT_RECIP = 5'h0E;
   localparam logic [4:0] REG_ACT_GAIN  = 5'h0F;
+  localparam logic [4:0] REG_FRAMES    = 5'h10;
 
   localparam logic [15:0] CTRL_ENABLE  = 16'h0001;
   localparam logic [15:0] CTRL_RESTART = 16'h0002;
@@ -154,6 +155,8 @@ package swt_top_tb_pkg;
 
   typedef enum int {
     STEP_BRING_UP,
+    STEP_FRESH_START,
+    STEP_END_TEST,
     STEP_STREAM,
     STEP_PUSH_FRAME,
     STEP_PUSH_IDLE,
@@ -169,6 +172,7 @@ package swt_top_tb_pkg;
     STEP_SINK,
     STEP_SINK_HOLD,
     STEP_SINK_FREE,
+    STEP_SINK_AT_CLEAR,
     STEP_WAIT_STALLS,
     STEP_REGISTER,
     STEP_CONFIG,
@@ -193,6 +197,7 @@ package swt_top_tb_pkg;
     STEP_CHECK_DROPS,
     STEP_CHECK_SATURATED,
     STEP_CHECK_PACKETS,
+    STEP_CHECK_RELEASED,
     STEP_FIGURE
   } step_kind_t;
 
@@ -317,6 +322,7 @@ package swt_top_tb_pkg;
         "ring_reset": plan_ring_reset();
         "silent":     plan_silent();
         "packets":    plan_packets();
+        "frames":     plan_frames();
         default:      ;
       endcase
 
@@ -324,6 +330,9 @@ package swt_top_tb_pkg;
       ring_wait_all();
       wait_quiet();
       wait_ring(4);
+      settle();
+      reg_expect_model(REG_FRAMES);
+      add(STEP_END_TEST);
     endfunction
 
     function void add(input step_kind_t kind, input int count = 0);
@@ -339,6 +348,14 @@ package swt_top_tb_pkg;
 
     function void bring_up();
       add(STEP_BRING_UP);
+    endfunction
+
+    // Both domains go back into reset and the bench back to its state at
+    // time 0, so that the next test of the run starts as it would alone.
+    function void fresh_start();
+      core_reset_assert();
+      ring_reset_assert();
+      add(STEP_FRESH_START);
     endfunction
 
     function void start_stream(input int frames, input frame_options_t options);
@@ -431,6 +448,16 @@ package swt_top_tb_pkg;
 
     function void sink_free();
       add(STEP_SINK_FREE);
+    endfunction
+
+    // axis_tready high from an edge next to the clearing edge of the next
+    // commit with CLEAR, with offset -1, 0 or 1
+    function void release_at_clear(input int offset);
+      add(STEP_SINK_AT_CLEAR, offset);
+    endfunction
+
+    function void check_released();
+      add(STEP_CHECK_RELEASED);
     endfunction
 
     function void wait_stalls();
@@ -659,6 +686,7 @@ package swt_top_tb_pkg;
       wait_quiet();
       report_figure(5 * 512);
       status_expect(16'h0000);
+      reg_expect(REG_FRAMES, 16'd5);
       reg_expect(REG_FIFO, 16'h0000);
       reg_expect(REG_ACT_GAIN, 16'h0018);
     endfunction
@@ -1105,7 +1133,7 @@ package swt_top_tb_pkg;
       bring_up();
 
       // reads of unmapped addresses
-      unmapped = '{5'h06, 5'h07, 5'h10, 5'h1F};
+      unmapped = '{5'h06, 5'h07, 5'h11, 5'h1F};
       foreach (unmapped[i])
         ring_frame(ring_word(4'd0, 1'b0, 1'b0, unmapped[i], 16'hA5A5), 28'h060_0000, 28'h060_FFFF);
 
@@ -1619,6 +1647,160 @@ package swt_top_tb_pkg;
       status_expect((16'h0001 << ST_OVERFLOW) | (16'h0001 << ST_SHORT));
       reg_expect(REG_FIFO, 16'h2000);
       reg_expect(REG_CTRL, 16'h0001);
+    endfunction
+
+    function void plan_frames();
+      frame_options_t cut;
+      frame_options_t single;
+      bring_up();
+
+      // complete frames
+      reg_expect(REG_FRAMES, 16'h0000);
+      start_stream(3, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      check_packets(3, 0);
+      settle();
+      reg_expect(REG_FRAMES, 16'd3);
+
+      // refused writes, and the addresses above FRAMES
+      reg_write(REG_FRAMES, 16'h5A5A, 1'b1);
+      reg_write(5'h11, 16'h0001, 1'b1);
+      ring_frame(ring_word(4'd0, 1'b0, 1'b0, 5'h11, 16'hA5A5), 28'h060_0000, 28'h060_FFFF);
+      ring_frame(ring_word(4'd0, 1'b0, 1'b0, 5'h1F, 16'hA5A5), 28'h060_0000, 28'h060_FFFF);
+      reg_expect(REG_FRAMES, 16'd3);
+
+      // frames cut short after 300 samples and after pixel 0
+      cut       = plain_frame(64, 8);
+      cut.count = 300;
+      queue_frame(cut);
+      cut.count = 1;
+      queue_frame(cut);
+      start_stream(1, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      check_packets(1, 2, 1);
+      settle();
+      reg_expect(REG_FRAMES, 16'd6);
+
+      // CLEAR with the output idle
+      clear_status();
+      settle();
+      reg_expect(REG_FRAMES, 16'h0000);
+
+      // The last beat of a frame waits in the output register until
+      // axis_tready rises one edge before, at or one edge after the clearing
+      // edge. Only the first case loses the count.
+      for (int offset = -1; offset <= 1; offset++) begin
+        start_stream(1, plain_frame(64, 8));
+        wait_frames(1);
+        stall_at_pixel(512, 0);
+        wait_delivered();
+        wait_commit_done();
+        check_backlog(0);
+        release_at_clear(offset);
+        commit(CONFIG_DEFAULT, 3'b100);
+        settle();
+        check_released();
+        reg_expect(REG_FRAMES, (offset < 0) ? 16'h0000 : 16'h0001);
+      end
+      check_packets(3, 0);
+
+      // Core reset in mid-frame. The copy keeps the count during the reset,
+      // and the first read after it must find the count cleared.
+      start_stream(-1, plain_frame(64, 8));
+      wait_frames(3);
+      wait_cycles(200);
+      core_reset_assert();
+      reg_expect(REG_FRAMES, 16'd3);
+      drop_stimulus();
+      queue_idle(2);
+      start_stream(2, plain_frame(64, 8));
+      core_reset_release();
+      reg_expect(REG_FRAMES, 16'h0000);
+      wait_stream();
+      wait_quiet();
+      check_packets(4, 0);
+      settle();
+      reg_expect(REG_FRAMES, 16'd2);
+
+      // ring reset, read in the first frame the node can take
+      ring_reset_assert();
+      wait_ring(4);
+      ring_reset_release(1'b0);
+      ring_idle(2);
+      ring_frame(ring_word(4'd0, 1'b0, 1'b0, REG_FRAMES, 16'h0000), ring_word(4'd0, 1'b0, 1'b1, REG_FRAMES, 16'd2));
+
+      // the same in mid-traffic
+      start_stream(4, plain_frame(64, 8));
+      wait_frames(2);
+      ring_reset_assert();
+      wait_ring(4);
+      ring_reset_release(1'b0);
+      ring_idle(2);
+      ring_frame(ring_word(4'd0, 1'b0, 1'b0, REG_FRAMES, 16'h0000), 28'h040_0000, 28'h060_0000);
+      wait_stream();
+      wait_quiet();
+      check_packets(4, 0);
+      settle();
+      reg_expect(REG_FRAMES, 16'd6);
+
+      // A ring reset inside a core reset leaves the copy at its reset value,
+      // since no copy is taken while the core is in reset.
+      core_reset_assert();
+      reg_expect(REG_FRAMES, 16'd6);
+      ring_reset_pulse(4);
+      reg_expect(REG_FRAMES, 16'h0000);
+      core_reset_release();
+      settle();
+      reg_expect(REG_FRAMES, 16'h0000);
+
+      // frames that lose beats at the full FIFO
+      stalled_stream(2, 200, 40);
+      check_drops(1, 232);
+      check_packets(1, 1, 232);
+      settle();
+      reg_expect(REG_FRAMES, 16'd2);
+      stalled_stream(3, 480, 40);
+      check_drops(1, 0);
+      check_packets(2, 0);
+      settle();
+      reg_expect(REG_FRAMES, 16'd2);
+      stalled_stream(3, 472, 40);
+      check_drops(2, 32);
+      check_packets(1, 2, 32);
+      settle();
+      reg_expect(REG_FRAMES, 16'd3);
+
+      // Wrap. Each frame is cut short after pixel 0 by the next one, two
+      // cycles later, so every frame start but the first sends a closing
+      // beat. The idle cycle is a line gap, and GAPS saturates on the way.
+      // One stall leaves a beat of backlog, and the FIFO then holds one beat
+      // throughout instead of changing at every edge, which keeps the
+      // register history of the bench short.
+      clear_status();
+      single           = plain_frame(64, 8);
+      single.count     = 1;
+      single.frame_gap = 1;
+      start_stream(65536, single);
+      wait_cycles(100);
+      sink(READY_PERIODIC, 2, 100, 1);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      settle();
+      reg_expect(REG_FRAMES, 16'hFFFF);
+      queue_frame(single);
+      wait_quiet();
+      settle();
+      reg_expect(REG_FRAMES, 16'h0000);
+      queue_frame(plain_frame(64, 8));
+      wait_quiet();
+      check_packets(1, 65537, 1);
+      settle();
+      reg_expect(REG_FRAMES, 16'h0002);
+      reg_expect(REG_GAPS, 16'hFFFF);
+      status_expect((16'h0001 << ST_SHORT) | (16'h0001 << ST_GAP));
     endfunction
 
     function void plan_silent();
