@@ -130,11 +130,13 @@ Frame received                 Frame sent
                                returns ``DATA`` = 0
 =============================  =================================================
 
-A write takes effect at edge ``k + 1``, and a read returns the value at edge
-``k``. An access sets ``ERROR`` when its address is not in the map, when it
-writes a read-only register, when it writes a shadow register or ``COMMIT``
-while ``PENDING`` is set, and when it writes ``COMMIT`` while the ring domain
-sees a core reset (Section 8.2 of the specification). A refused write changes nothing. During a ring reset the node
+An access is taken or refused by the state after edge ``k``. A write takes
+effect at edge ``k + 1``, and a read returns the value after edge ``k``. An
+access sets ``ERROR`` when its address is not in the map, when it writes a
+read-only register, when it writes a shadow register or ``COMMIT`` while
+``PENDING`` is set, and when it writes ``COMMIT`` while the ring domain sees a
+core reset after edge ``k`` (Section 8.2 of the specification). A refused write
+changes nothing. During a ring reset the node
 takes no frame, and ``ring_out_frame`` and ``ring_out_data`` are low. The
 first frame that can be taken starts at edge ``j + 2`` after ``ring_rst_n``
 rises between edges ``j - 1`` and ``j``.
@@ -217,6 +219,7 @@ The revisions of this document are listed below.
 Revision  Change                                                      Sections
 ========  ==========================================================  ========
 1.0       the frozen design, unchanged since RTL freeze
-1.1       ``FRAMES`` status register at 0x10, made as an ECO on the   4.1
-          frozen top
+1.1       ``FRAMES`` status register at 0x10                          4.1
+1.2       refusal of a ``COMMIT`` write for a core reset by the       3.2
+          state after edge ``k``
 ========  ==========================================================  ========

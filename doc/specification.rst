@@ -468,7 +468,8 @@ are not specified either. A frame start is a
 sample with ``iqK_valid`` and ``iqK_sof`` high. With ``ENABLE`` at 0 every
 sample is ignored, no frame is open, and the first frame after ``ENABLE`` is
 set again is a tracking start. Frame starts are still detected with ``ENABLE``
-at 0, so a commit can be applied (Section 8.1).
+at 0, so a commit can be applied (Section 8.1). A frame start that applies
+``ENABLE`` = 0 ends the open frame without ``SHORT_FRAME``.
 
 7. Output merge
 ===============
@@ -561,7 +562,7 @@ other pixel of an admitted frame, FIFO has    admitted, pixel ``N - 1`` ends the
 room
 other pixel of an admitted frame, FIFO full   dropped, ``FIFO_OVERFLOW``, the rest of the frame
                                               is discarded and the packet stays open
-pixel ``N - 1`` of a discarded frame, while   replaced by a closing beat, which is admitted if
+pixel ``N - 1`` of a discarded frame, while   replaced by a closing beat, which is admitted when
 a packet is open                              the FIFO has room and ends the packet
 any other beat of a discarded frame, or a     discarded, no status
 beat while no frame is admitted
@@ -570,12 +571,19 @@ beat while no frame is admitted
 The FIFO has room when the output register takes the beat or the FIFO holds
 fewer than 32 beats. A marked beat at the head of the FIFO is not taken
 while its closing beat goes out, so that edge leaves no room in a full FIFO.
-A closing beat that replaces pixel ``N - 1`` and finds the FIFO full is not
-written and sets no status. The packet stays open and is ended by the closing
-beat ahead of the next pixel-0 beat that is admitted. A short frame is ended in
-the same way, ahead of the first beat of the frame that cut it short. Note that
-a frame cut short by a frame start with ``ENABLE`` at 0 leaves its packet open
-until the first beat of the next processed frame.
+A short frame is ended by the closing beat ahead of the first beat of the
+frame that cut it short.
+
+A frame start that applies ``ENABLE`` = 0 cuts the open frame and sends
+nothing to the lanes. If the cut frame's packet is open, it is ended by a
+closing beat that arrives at the FIFO at edge ``c + 25 + S`` (``c + 29``) for a
+frame start taken at the pins at edge ``c``, which is the edge at which its
+pixel-0 beat would have arrived, and it is transferred as in Section 7.3.
+
+A closing beat that finds the FIFO full sets no status and is written at the
+first later edge at which the FIFO has room and no other beat arrives. If a
+pixel-0 beat is admitted first, the closing beat goes out ahead of it as its
+mark instead.
 
 8. Configuration and status
 ===========================
@@ -608,21 +616,41 @@ rejected or dropped. A commit waits in step 3 for as long as no frame starts.
 8.2 Resets and the commit
 -------------------------
 
-Each domain sees the other domain's reset through a two-stage synchronizer of
-its own clock, whose stages the other domain's reset clears asynchronously. A
-reset of any width is therefore seen, from its assertion until the second
-edge of the receiving clock after the other domain leaves reset.
+Each domain sees the other domain's reset through four stages of its own
+clock. The other domain's reset clears the first two asynchronously, so a reset
+of any width is caught. The last two change only at edges of the receiving
+clock, so every register that depends on the other domain's reset takes it at
+the same edge.
+
+A ring reset asserted between ``clk`` edges ``e - 1`` and ``e`` is seen by the
+core domain after edge ``e + 1``, until the fourth ``clk`` edge after the ring
+domain leaves reset. The core domain registers its apply decision, so a commit
+can still be applied at a frame start up to edge ``e + 2``, and a commit that
+still waits is dropped at edge ``e + 3``. A core reset asserted between
+``ring_clk`` edges ``r - 1`` and ``r`` is seen by the ring domain after edge
+``r + 1``, until the fourth ``ring_clk`` edge after the core domain leaves
+reset. A commit that is pending then is dropped at edge ``r + 2``, where
+``COMMIT_DROPPED`` is set and ``PENDING`` clears, and a ``COMMIT`` write is
+refused while the reset is seen.
+
+While the ring domain sees a core reset, it takes no status copy and withdraws
+its status request. After a core reset the core domain takes a new snapshot
+only for a request that it has seen low, and its holding register is not
+reset, so the status copy keeps its last value through the reset and its next
+value is a whole snapshot taken after it.
 
 =====================================================  =====================================================
 Case                                                   Outcome
 =====================================================  =====================================================
 ring reset before the shadow set is copied (less than  the commit is lost, with no status bit
 four ``clk`` cycles after the ``COMMIT`` write)
-ring reset after the copy and before the apply edge    the commit is dropped, ``COMMIT_DROPPED`` is set in the
-                                                       core domain, and the core copy keeps its value
-ring reset after the apply edge                        the commit stands, and the core copy keeps the new values
-core reset while ``PENDING`` is set                    the commit is dropped, ``PENDING`` clears and the ring
-                                                       domain sets ``COMMIT_DROPPED``; the core copy returns to
+ring reset after the copy, asserted between ``clk``    the commit is dropped at edge ``e + 3``,
+edges ``e - 1`` and ``e``, with no apply edge up to    ``COMMIT_DROPPED`` is set in the core domain, and the
+``e + 2``                                              core copy keeps its value
+ring reset asserted between ``clk`` edges ``e - 1``    the commit stands, and the core copy keeps the new values
+and ``e``, with the apply edge at ``e + 2`` or before
+core reset seen by the ring domain while ``PENDING``   the commit is dropped, ``PENDING`` clears and the ring
+is set                                                 domain sets ``COMMIT_DROPPED``; the core copy returns to
                                                        its defaults
 ``COMMIT`` write while the ring domain sees a core     refused with ``ERROR``
 reset
@@ -638,7 +666,10 @@ Sticky status bits and counters are kept in the ``clk`` domain, apart from
 domain reads them through a status copy that is renewed continuously by a
 handshake, and that is at most 16 ``ring_clk`` cycles old. The status copy
 also holds the active configuration (the core copy), the FIFO occupancy and
-its high-water mark. During a core reset the status copy keeps its last value.
+its high-water mark. The high-water mark is the largest occupancy after any
+``clk`` edge since the last clearing commit, the edge that the copy takes
+included, so it is never below the occupancy of the same copy. During a core
+reset the status copy keeps its last value.
 After a ring reset the first copy arrives within 16 ``ring_clk`` cycles of the
 reset's end, and until then the status registers read their reset values.
 
@@ -652,8 +683,8 @@ copy is in flight it returns the previous one.
 
 A commit with ``CLEAR`` set clears the sticky bits, the counters and the
 high-water mark at the copy in step 2. A status event or a count at the same
-edge wins over the clear, and the high-water mark restarts from the current
-occupancy. ``FRAMES`` therefore holds 1 after a clearing edge with a transfer
+edge wins over the clear, and the high-water mark restarts from the occupancy
+after that edge. ``FRAMES`` therefore holds 1 after a clearing edge with a transfer
 that has ``axis_tlast`` high, and 0 after one without.
 
 8.4 Requests that meet
@@ -715,6 +746,8 @@ The revisions of this document are listed below.
 Revision  Change                                                      Sections
 ========  ==========================================================  ========
 1.0       the frozen design, unchanged since RTL freeze
-1.1       ``FRAMES`` status register at 0x10, made as an ECO on the   8.3
-          frozen top
+1.1       ``FRAMES`` status register at 0x10                          8.3
+1.2       high-water mark after the edge, closing beat of a frame     6.3, 7.4,
+          cut by ``ENABLE`` = 0, closing beats wait for room, resets  8.2, 8.3
+          seen through synchronizing stages
 ========  ==========================================================  ========

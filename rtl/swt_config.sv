@@ -73,7 +73,13 @@ module swt_config (
 
     logic        commit_seen;
     logic        status_seen;
+    logic        ring_release;
     logic        ring_up;
+    logic        live;
+    logic        settle_done;
+    logic [2:0]  settle_next;
+    logic [1:0]  refill;
+    logic        armed;
     logic        copy;
     logic        legal;
     logic        apply;
@@ -135,12 +141,20 @@ module swt_config (
         .q     (status_seen)
     );
 
-    // Cleared at once by a ring reset, so no commit is applied after it
+    // The first stages catch a ring reset of any width. The core logic sees
+    // it only through the two stages after them, which change at clk edges.
     swt_reset_sync u_ring_reset_sync (
         .clk       (clk),
         .rst_n_in  (ring_rst_n),
         .scan_mode (scan_mode),
-        .rst_n_out (ring_up)
+        .rst_n_out (ring_release)
+    );
+
+    swt_sync u_ring_up_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (ring_release),
+        .q     (ring_up)
     );
 
     // ------------------------------------------------------------------------
@@ -207,21 +221,32 @@ module swt_config (
     // Commit sequence
     // ------------------------------------------------------------------------
 
+    assign settle_done = settle == 3'd7;
+    assign settle_next = copy ? 3'd0 : settle + {2'd0, !settle_done};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             settle <= '0;
-        else if (copy)
-            settle <= '0;
-        else if (settle != 3'd7)
-            settle <= settle + 3'd1;
+        else
+            settle <= settle_next;
     end
 
-    // Ready is formed from registers alone, so the frame start is the last input
-    assign apply_ready = (state == WAIT) & commit_seen & ring_up & (settle == 3'd7);
-    assign apply       = apply_ready & frame_start;
+    // One registered decision drives the core copy and all four sequencer
+    // channels, so they apply or drop at the same edge. live is the request
+    // and the ring's state one edge late, as the ready register sees them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            live        <= 1'b0;
+            apply_ready <= 1'b0;
+        end else begin
+            live        <= commit_seen & ring_up;
+            apply_ready <= (state_next == WAIT) & (settle_next == 3'd7) & commit_seen & ring_up;
+        end
+    end
 
+    assign apply  = apply_ready & frame_start;
     assign reject = (state == CHECK) & !legal;
-    assign drop   = (state == WAIT) & !(commit_seen & ring_up);
+    assign drop   = (state == WAIT) & !live;
     assign clear  = (state == PRODUCT) & stage_clear;
 
     always_comb begin
@@ -374,48 +399,49 @@ module swt_config (
     // Status snapshot
     // ------------------------------------------------------------------------
 
-    assign hold_load = status_seen & !status_ack;
+    // After a core reset a snapshot is taken only for a request that was seen
+    // low first, because the ring can still be taking the last one. refill
+    // waits out the synchronizer's reset value.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refill <= '0;
+            armed  <= 1'b0;
+        end else begin
+            refill <= {refill[0], 1'b1};
+            armed  <= armed | (refill[1] & !status_seen);
+        end
+    end
+
+    assign hold_load = status_seen & !status_ack & armed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             status_ack <= 1'b0;
         else
-            status_ack <= status_seen;
+            status_ack <= status_seen & (status_ack | armed);
     end
 
+    // The holding registers have no reset, so a core reset never changes
+    // them under the ring's copy. They load only inside the handshake.
     swt_clock_gate u_hold_gate (
         .clk       (clk),
-        .enable    (hold_load | !rst_n),
+        .enable    (hold_load),
         .scan_en   (scan_en),
         .clk_gated (clk_hold)
     );
 
-    always_ff @(posedge clk_hold or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_status  <= '0;
-            hold_dropped <= '0;
-            hold_gaps    <= '0;
-            hold_frames  <= '0;
-            hold_level   <= '0;
-            hold_peak    <= '0;
-            hold_depth   <= 10'd64;
-            hold_lines   <= 10'd8;
-            hold_recip   <= 16'h1000;
-            hold_gain    <= 4'd8;
-            hold_enable  <= 1'b1;
-        end else begin
-            hold_status  <= sticky;
-            hold_dropped <= dropped_total;
-            hold_gaps    <= gaps_total;
-            hold_frames  <= frames_total;
-            hold_level   <= fifo_level;
-            hold_peak    <= fifo_peak;
-            hold_depth   <= core_depth;
-            hold_lines   <= core_lines;
-            hold_recip   <= cfg_recip;
-            hold_gain    <= cfg_gain;
-            hold_enable  <= core_enable;
-        end
+    always_ff @(posedge clk_hold) begin
+        hold_status  <= sticky;
+        hold_dropped <= dropped_total;
+        hold_gaps    <= gaps_total;
+        hold_frames  <= frames_total;
+        hold_level   <= fifo_level;
+        hold_peak    <= fifo_peak;
+        hold_depth   <= core_depth;
+        hold_lines   <= core_lines;
+        hold_recip   <= cfg_recip;
+        hold_gain    <= cfg_gain;
+        hold_enable  <= core_enable;
     end
 
 endmodule

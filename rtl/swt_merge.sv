@@ -2,7 +2,9 @@
 // swt_merge.sv  Output merge, beat FIFO and AXI4-Stream master
 // ----------------------------------------------------------------------------
 
-module swt_merge (
+module swt_merge #(
+    parameter int CUT_DELAY = 26
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -19,6 +21,7 @@ module swt_merge (
     output logic        axis_tlast,
     input  logic        axis_tready,
 
+    input  logic        frame_cut,
     input  logic        peak_clear,
     output logic [5:0]  fifo_level,
     output logic [5:0]  fifo_peak,
@@ -38,6 +41,14 @@ module swt_merge (
     logic             beat_other;
     logic             beat_last;
     logic             beat_close;
+    logic             beat_cut;
+    logic             beat_end;
+    logic             ending;
+    logic [4:0]       cut_wait;
+    logic             cut_due;
+    logic             close_due;
+    logic             due_hold;
+    logic             due_pass;
     logic             arrival_valid;
     logic [66:0]      arrival;
     logic [66:0]      entry [SLOTS];
@@ -70,6 +81,10 @@ module swt_merge (
     logic             admitted_pass;
     logic             overflow_hold;
     logic             overflow_pass;
+    logic [5:0]       level_hold;
+    logic [5:0]       level_pass;
+    logic [5:0]       peak_hold;
+    logic [5:0]       peak_pass;
     logic             push;
     logic             pop;
     logic             load;
@@ -128,17 +143,21 @@ module swt_merge (
     assign beat_other    = beat_valid & !beat[65] & frame_admitted;
     assign beat_last     = beat_valid & !beat[65] & beat[64];
     assign beat_close    = beat_last & !frame_admitted & packet_open;
-    assign arrival_valid = beat_first | beat_other | beat_close;
+    assign beat_cut      = close_due & packet_open & !(beat_first | beat_other | beat_close);
+    assign beat_end      = beat_last | beat_cut;
+    assign ending        = beat_close | beat_cut;
+    assign arrival_valid = beat_first | beat_other | ending;
 
     // Entry word. A pixel-0 beat that finds a packet open carries the mark in
-    // bit 66, and pixel N-1 of a discarded frame becomes a closing beat.
-    assign arrival = {beat_first & packet_open, beat[65] | beat_close, beat[64] | beat_close, beat[63:0]};
+    // bit 66. Pixel N-1 of a discarded frame and a due close become closing
+    // beats.
+    assign arrival = {beat_first & packet_open, beat[65] | ending, beat[64] | ending, beat[63:0]};
 
     // Packet and frame state
-    assign open_hold     = beat_first ? packet_open | room_hold : packet_open & !(beat_last & room_hold);
-    assign open_pass     = beat_first ? packet_open | room_pass : packet_open & !(beat_last & room_pass);
-    assign admitted_hold = beat_first ? room_hold : frame_admitted & !(beat_valid & (beat[64] | !room_hold));
-    assign admitted_pass = beat_first ? room_pass : frame_admitted & !(beat_valid & (beat[64] | !room_pass));
+    assign open_hold     = beat_first ? packet_open | room_hold : packet_open & !(beat_end & room_hold);
+    assign open_pass     = beat_first ? packet_open | room_pass : packet_open & !(beat_end & room_pass);
+    assign admitted_hold = beat_first ? room_hold : frame_admitted & !(beat_valid & (beat[64] | !room_hold)) & !beat_cut;
+    assign admitted_pass = beat_first ? room_pass : frame_admitted & !(beat_valid & (beat[64] | !room_pass)) & !beat_cut;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,6 +167,36 @@ module swt_merge (
             packet_open    <= axis_tready ? open_pass : open_hold;
             frame_admitted <= axis_tready ? admitted_pass : admitted_hold;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Closing beats due
+    // ------------------------------------------------------------------------
+
+    // A frame start that applies ENABLE at 0 sends nothing down the lanes, so
+    // the close of the frame that it cuts is timed here. It falls due at the
+    // edge at which that frame start's pixel-0 beat would have arrived.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            cut_wait <= '0;
+        else if (frame_cut)
+            cut_wait <= 5'(CUT_DELAY);
+        else if (cut_wait != 5'd0)
+            cut_wait <= cut_wait - 5'd1;
+    end
+
+    assign cut_due = cut_wait == 5'd1;
+
+    // A close that finds no room waits for it, unless an admitted pixel-0 beat
+    // takes the mark first, so that no packet is left open.
+    assign due_hold = open_hold & !(beat_first & room_hold) & (cut_due | close_due | beat_close);
+    assign due_pass = open_pass & !(beat_first & room_pass) & (cut_due | close_due | beat_close);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            close_due <= 1'b0;
+        else
+            close_due <= axis_tready ? due_pass : due_hold;
     end
 
     // ------------------------------------------------------------------------
@@ -234,11 +283,18 @@ module swt_merge (
             read_index <= read_index + 6'd1;
     end
 
+    // High-water mark of the occupancy after the edge, so that it is never
+    // below the occupancy that the status copy takes with it
+    assign level_hold = fifo_level + {5'd0, grow_hold} - {5'd0, shrink_hold};
+    assign level_pass = fifo_level + {5'd0, grow_pass} - {5'd0, shrink_pass};
+    assign peak_hold  = (peak_clear | (level_hold > fifo_peak)) ? level_hold : fifo_peak;
+    assign peak_pass  = (peak_clear | (level_pass > fifo_peak)) ? level_pass : fifo_peak;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             fifo_peak <= '0;
-        else if (peak_clear | (fifo_level > fifo_peak))
-            fifo_peak <= fifo_level;
+        else
+            fifo_peak <= axis_tready ? peak_pass : peak_hold;
     end
 
     // ------------------------------------------------------------------------

@@ -69,6 +69,7 @@ module swt_ring_node (
     logic [27:0] response;
 
     logic        ack_seen;
+    logic        core_release;
     logic        core_up;
     logic        pending;
     logic        commit_start;
@@ -306,12 +307,21 @@ module swt_ring_node (
         .q     (ack_seen)
     );
 
-    // Asserted at once by a core reset, so even a short one drops the commit
+    // The first stages catch a core reset of any width, so even a short one
+    // drops the commit. The ring logic sees it only through the two stages
+    // after them, which change at ring_clk edges.
     swt_reset_sync u_core_reset_sync (
         .clk       (ring_clk),
         .rst_n_in  (core_rst_n),
         .scan_mode (scan_mode),
-        .rst_n_out (core_up)
+        .rst_n_out (core_release)
+    );
+
+    swt_sync u_core_up_sync (
+        .clk   (ring_clk),
+        .rst_n (rst_n),
+        .d     (core_release),
+        .q     (core_up)
     );
 
     assign pending      = commit_req | ack_seen;
@@ -341,14 +351,16 @@ module swt_ring_node (
         .q     (status_seen)
     );
 
-    // The core's holding register is reset with the core, so no copy is taken then
+    // No copy is taken and the request is withdrawn while the core is seen in
+    // reset. The core then waits for the request to fall before it takes a
+    // new snapshot, so the copy never meets a changing holding register.
     assign copy_load = status_req & status_seen & core_up;
 
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n)
             status_req <= 1'b0;
         else
-            status_req <= !status_seen;
+            status_req <= !status_seen & core_up;
     end
 
     swt_clock_gate u_copy_gate (

@@ -32,6 +32,7 @@ module swt_sequencer (
     output logic        seq_tail,
     output logic        seq_last,
     output logic [1:0]  seq_hist,
+    output logic        seq_cut,
 
     output logic        short_frame,
     output logic        long_frame,
@@ -51,6 +52,7 @@ module swt_sequencer (
     logic       apply;
     logic       enable;
     logic       track_start;
+    logic       cut;
     logic       sample;
     logic       start;
     logic       follow;
@@ -69,6 +71,10 @@ module swt_sequencer (
     assign apply       = apply_ready & lead_valid & lead_sof;
     assign enable      = apply ? apply_enable : cfg_enable;
     assign track_start = apply & apply_track;
+
+    // A frame start that applies ENABLE at 0 ends the open frame here, with no
+    // SHORT_FRAME, since software asked for it
+    assign cut = apply & !apply_enable & frame_open & !frame_full;
 
     // Sample classification
     assign sample  = enable & pin_valid;
@@ -112,12 +118,14 @@ module swt_sequencer (
             in_line     <= 1'b0;
             restart_due <= 1'b1;
             seq_valid   <= 1'b0;
+            seq_cut     <= 1'b0;
         end else begin
             frame_open  <= enable & (start | frame_open);
             frame_full  <= (accept & frame_end) | (frame_full & !start);
             in_line     <= accept & !line_end & !frame_end;
             restart_due <= (restart_due & !start) | marker_error | line_gap | (track_start & !start);
             seq_valid   <= accept;
+            seq_cut     <= cut;
         end
     end
 

@@ -47,6 +47,12 @@ module swt_top (
     localparam int SAMPLE = 39;
     localparam int RESULT = 19;
 
+    // swt_lane's latency from in_ to out_, 17 + CORDIC_ITER / 2 with its
+    // CORDIC_ITER of 8. A cut frame's close waits for the two transport
+    // stages each way and the merge register.
+    localparam int LANE_LATENCY = 21;
+    localparam int CUT_DELAY    = LANE_LATENCY + 5;
+
     logic                   core_reset_n;
     logic                   ring_reset_n;
 
@@ -61,6 +67,9 @@ module swt_top (
     logic [3:0]             pin_sol;
 
     logic [3:0]             seq_valid;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]             seq_cut;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [3:0][SAMPLE-1:0] seq_sample;
     logic [3:0]             near_valid;
     logic [3:0][SAMPLE-1:0] near_sample;
@@ -201,6 +210,7 @@ module swt_top (
             .seq_tail        (seq_sample[lane][3]),
             .seq_last        (seq_sample[lane][2]),
             .seq_hist        (seq_sample[lane][1:0]),
+            .seq_cut         (seq_cut[lane]),
             .short_frame     (short_frame[lane]),
             .long_frame      (long_frame[lane]),
             .line_gap        (line_gap[lane]),
@@ -369,7 +379,9 @@ module swt_top (
     // Output merge
     // ------------------------------------------------------------------------
 
-    swt_merge u_merge (
+    swt_merge #(
+        .CUT_DELAY (CUT_DELAY)
+    ) u_merge (
         .clk            (clk),
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
@@ -383,6 +395,7 @@ module swt_top (
         .axis_tuser     (axis_tuser),
         .axis_tlast     (axis_tlast),
         .axis_tready    (axis_tready),
+        .frame_cut      (seq_cut[0]),
         .peak_clear     (peak_clear),
         .fifo_level     (fifo_level),
         .fifo_peak      (fifo_peak),
