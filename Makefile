@@ -301,9 +301,10 @@ define handoff_level
 
 endef
 
-# Each view read back by the tool that takes it
+# Each view read back by the tool that takes it, the top's abstract against
+# the L of its database
 check-views:
-	scripts/check_views.sh $(HANDOFF)
+	scripts/check_views.sh $(HANDOFF) build/kit/sram $(call HANDOFF_ODB,swt_top).odb
 
 # ----------------------------------------------------------------------------
 # Timing ECO of a routed level, LEVEL = swt_lane or swt_top

@@ -333,12 +333,24 @@ the views, and on a signal pin of an abstract without antenna figures.
 View       Level                       Corner or mode                   Source
 =========  ==========================  ===============================  =======================================
 GDS        ``swt_top``, ``swt_lane``   all                              routed database with fill, the top with its lanes
-LEF        ``swt_top``, ``swt_lane``   all                              abstract with antenna figures
+LEF        ``swt_top``, ``swt_lane``   all                              abstract with antenna figures, the top's cut to its L
 Liberty    ``swt_top``, ``swt_lane``   slow, typ, fast                  routed database with sign-off's SPEF
 netlist    ``swt_top``, ``swt_lane``   all                              sign-off's layout netlist
 SPEF       ``swt_top``, ``swt_lane``   slow, typ, fast                  sign-off's extraction
 SDC        ``swt_top``, ``swt_lane``   ``func``, ``shift``              project SDC as read in that mode
 =========  ==========================  ===============================  =======================================
+
+The top's abstract keeps the bounding box of the L as its ``SIZE`` and gives
+the L itself as two rectangles on the ``OVERLAP`` layer, the long and the
+short arm of Section 6. Its obstructions, written over the occupied layers
+by OpenROAD's ``write_abstract_lef``, are cut to the L, so the keep-out holds
+no obstruction or pin shape on any layer. ``make check-views`` takes the L
+from the top's routed database and fails unless the ``OVERLAP`` rectangles
+cover exactly that L and every other shape of the abstract lies inside it.
+OpenROAD's detailed placement reads the ``OVERLAP`` rectangles and places
+cells in the keep-out, but its ``check_placement`` then reports the block in
+its padding check (DPL-0011). A tool that ignores the ``OVERLAP`` layer takes
+the whole ``SIZE`` box as the block.
 
 13. What was not checked
 ========================

@@ -2,16 +2,19 @@
 # ----------------------------------------------------------------------------
 # check_views.sh  Read each hand-off view back in the tool that takes it
 # ----------------------------------------------------------------------------
-# Usage: check_views.sh HANDOFF_DIR [KIT_DIR]
+# Usage: check_views.sh HANDOFF_DIR [KIT_DIR [TOP_ODB]]
 # LEF and Liberty go to OpenROAD, each netlist with its SPEF and SDC to
 # OpenSTA, and each GDS to KLayout. A missing file, an error, a warning or an
 # object that a tool does not take fails the view, as does a warning in the
-# logs of the sessions that wrote the views or a signal pin of an abstract
-# without antenna figures.
+# logs of the sessions that wrote the views, a signal pin of an abstract
+# without antenna figures, or a top abstract whose OVERLAP outline is not the
+# L of the top's database or that has a shape in the keep-out.
 set -uo pipefail
 
+root=$(cd "$(dirname "$0")/.." && pwd)
 views=$(cd "$1" && pwd)
 kit=$(cd "${2:-build/kit/sram}" && pwd)
+top_odb=${3:-build/flow/results/ihp-sg13g2/swt_top/eco2/6_final.odb}
 platform=${FLOW_HOME:?}/platforms/ihp-sg13g2
 logs=$views/check
 rm -rf "$logs"
@@ -130,6 +133,148 @@ EOF
 openroad -no_init -exit -threads 1 "$logs/lef_lib.tcl" > "$logs/lef_lib.log" 2>&1
 detail=$(judge_log $? "$logs/lef_lib.log" "views read")
 report $? lef_lib "$detail"
+
+# ----------------------------------------------------------------------------
+# Outline of the top's abstract
+# ----------------------------------------------------------------------------
+# The L comes from the routed database through outline.tcl, as for the fill.
+# The abstract as OpenROAD reads it must give the L as OVERLAP rectangles
+# that tile it exactly, and no obstruction or pin shape may leave it.
+outline_log=$logs/outline_swt_top.log
+if [ ! -s "$top_odb" ]; then
+    report 1 outline_swt_top "no database $top_odb to take the L from"
+else
+    env DESIGN_ODB="$top_odb" openroad -no_init -exit -threads 1 "$root/flow/lib/outline.tcl" \
+        > "$logs/outline_odb.log" 2>&1
+    outline=$(sed -n 's/^outline //p' "$logs/outline_odb.log")
+    if [ -z "$outline" ]; then
+        report 1 outline_swt_top "outline.tcl gave no outline of $top_odb (log $logs/outline_odb.log)"
+    else
+        cat > "$logs/outline_lef.tcl" <<'EOF'
+read_lef $::env(TECH_LEF)
+read_lef $::env(ABSTRACT)
+set master [[ord::get_db] findMaster swt_top]
+if {$master eq "NULL"} { error "no macro swt_top in $::env(ABSTRACT)" }
+set scale [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# The L as rectangles, one band between each pair of corner ys
+set corners {}
+foreach point $::env(OUTLINE) {
+    lassign [split $point ,] x y
+    lappend corners [list [expr {round($x * $scale)}] [expr {round($y * $scale)}]]
+}
+set count [llength $corners]
+set ys [lsort -integer -unique [lmap corner $corners {lindex $corner 1}]]
+set outline {}
+foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set xs {}
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $corners $i] ax ay
+        lassign [lindex $corners [expr {($i + 1) % $count}]] bx by
+        if {$ax == $bx && min($ay, $by) < $middle && $middle < max($ay, $by)} { lappend xs $ax }
+    }
+    foreach {x0 x1} [lsort -integer $xs] { lappend outline [list $x0 $y0 $x1 $y1] }
+}
+
+proc common {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set width [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    expr {$width > 0 && $height > 0 ? wide($width) * $height : 0}
+}
+
+proc area {box} {
+    lassign $box x0 y0 x1 y1
+    expr {wide($x1 - $x0) * ($y1 - $y0)}
+}
+
+proc inside {box} {
+    set covered 0
+    foreach rect $::outline { incr covered [common $box $rect] }
+    expr {$covered == [area $box]}
+}
+
+proc um {box} {
+    join [lmap value $box {format %g [expr {$value / double($::scale)}]}]
+}
+
+# Macro size against the L's box
+set xs [lmap corner $corners {lindex $corner 0}]
+set ys [lmap corner $corners {lindex $corner 1}]
+set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set size [list 0 0 [$master getWidth] [$master getHeight]]
+set problems {}
+if {$box ne $size || [$master getOrigin] ne "0 0"} {
+    lappend problems "macro size [um $size] at origin [$master getOrigin] is not the L's box [um $box]"
+}
+
+# OVERLAP rectangles tile the L
+set overlap {}
+set shapes {}
+foreach shape [$master getObstructions] {
+    set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[[$shape getTechLayer] getType] eq "OVERLAP"} {
+        lappend overlap $rect
+    } else {
+        lappend shapes [list "[[$shape getTechLayer] getName] obstruction" $rect]
+    }
+}
+set covered 0
+foreach rect $overlap {
+    if {![inside $rect]} { lappend problems "OVERLAP rectangle [um $rect] leaves the L" }
+    incr covered [area $rect]
+}
+for {set i 0} {$i < [llength $overlap]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $overlap]} {incr j} {
+        if {[common [lindex $overlap $i] [lindex $overlap $j]]} {
+            lappend problems "OVERLAP rectangles [um [lindex $overlap $i]] and [um [lindex $overlap $j]] overlap"
+        }
+    }
+}
+set target 0
+foreach rect $outline { incr target [area $rect] }
+if {$target == 0} { lappend problems "the outline $::env(OUTLINE) encloses no area" }
+if {$covered != $target} {
+    lappend problems "OVERLAP rectangles cover [expr {$covered / double($scale) / $scale}] um2 of the L's [expr {$target / double($scale) / $scale}] um2"
+}
+
+# Nothing else leaves the L
+if {[llength [$master getPolygonObstructions]]} { lappend problems "polygon obstructions, which this check does not read" }
+foreach term [$master getMTerms] {
+    foreach pin [$term getMPins] {
+        if {[llength [$pin getPolygonGeometry]]} { lappend problems "pin [$term getName] has polygons, which this check does not read" }
+        foreach shape [$pin getGeometry] {
+            lappend shapes [list "pin [$term getName]" [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+    }
+}
+set outside {}
+foreach shape $shapes {
+    lassign $shape owner rect
+    if {![inside $rect]} { lappend outside "$owner [um $rect]" }
+}
+if {[llength $outside]} {
+    lappend problems "[llength $outside] of [llength $shapes] shapes leave the L, first: [join [lrange $outside 0 2] {, }]"
+}
+if {[llength $problems]} { error [join $problems ", "] }
+puts "outline [llength $overlap] OVERLAP rectangles tile the L of $count corners, [llength $shapes] shapes inside it"
+puts "outline read"
+EOF
+        env TECH_LEF="$platform/lef/sg13g2_tech.lef" ABSTRACT="$views/lef/swt_top.lef" OUTLINE="$outline" \
+            openroad -no_init -exit -threads 1 "$logs/outline_lef.tcl" > "$outline_log" 2>&1
+        detail=$(judge_log $? "$outline_log" "outline read")
+        outcome=$?
+        if [ "$outcome" = 0 ]; then
+            detail=$(sed -n 's/^outline //p' "$outline_log" | head -1)
+        else
+            reason=$(grep -m1 -E '^(Error|\[ERROR)' "$outline_log")
+            detail="${reason:-$detail} (log $outline_log)"
+        fi
+        report $outcome outline_swt_top "$detail"
+    fi
+fi
 
 # ----------------------------------------------------------------------------
 # Antenna figures of the abstracts

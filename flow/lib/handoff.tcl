@@ -31,4 +31,18 @@ if {$corner eq "slow"} {
     set antenna [file join [file dirname [info script]] .. .. scripts antenna_lef.py]
     puts [exec [info nameofexecutable] -python -no_splash -no_init -exit -threads 1 \
         $antenna $::env(DESIGN_ODB) $views/lef/$level.lef 2>@1]
+
+    # L outline of the top
+    # write_abstract_lef takes the die's box as the macro and obstructs every
+    # layer over the memory controller's keep-out, so the abstract is cut to
+    # the L of outline.tcl, which also gives it as OVERLAP rectangles.
+    if {$level eq "swt_top"} {
+        set printed [exec [info nameofexecutable] -no_init -exit -threads 1 \
+            [file join [file dirname [info script]] outline.tcl] 2>@1]
+        if {![regexp -line {^outline (.+)$} $printed -> outline]} {
+            error "outline.tcl gave no outline of $level: $printed"
+        }
+        set cut [file join [file dirname [info script]] .. .. scripts outline_lef.py]
+        puts [exec python3 $cut $views/lef/$level.lef {*}$outline 2>@1]
+    }
 }
