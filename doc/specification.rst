@@ -457,17 +457,20 @@ any lane's valid, sof or sol differs       none                                 
 from lane 0's in the same cycle
 =========================================  ==========================================  =====================================
 
-A gap counts once, however many cycles it lasts. ``DROPPED`` and ``GAPS`` count
-the events of lane 0's channel only, so a long frame on all four lanes adds
-one per dropped cycle. After a ``LOCKSTEP`` error the results of lanes 1 to 3
+Samples dropped after pixel ``N - 1`` are not checked for markers.
+
+A gap counts once, however many cycles it lasts. ``SHORT_FRAME``,
+``LONG_FRAME``, ``LINE_GAP`` and ``MARKER`` are set by the checks of every
+lane's channel, while ``DROPPED`` and ``GAPS`` count the events of lane 0's
+channel only, so a long frame on all four lanes adds one per dropped cycle. After a ``LOCKSTEP`` error the results of lanes 1 to 3
 are not specified until the next tracking start. Samples of a frame with a
 marker error or a gap inside a line are processed by their count, and their
 results are sent, but their values are not specified. In a short frame the
 windows of the last three samples reach past the frame's end, so their values
 are not specified either. A frame start is a
 sample with ``iqK_valid`` and ``iqK_sof`` high. With ``ENABLE`` at 0 every
-sample is ignored, no frame is open, and the first frame after ``ENABLE`` is
-set again is a tracking start. Frame starts are still detected with ``ENABLE``
+sample is ignored and no check is made, ``LOCKSTEP`` included, and no frame is
+open. The first frame after ``ENABLE`` is set again is a tracking start. Frame starts are still detected with ``ENABLE``
 at 0, so a commit can be applied (Section 8.1). A frame start that applies
 ``ENABLE`` = 0 ends the open frame without ``SHORT_FRAME``.
 
@@ -608,7 +611,8 @@ whole shadow set into a ``clk``-domain staging register in one handshake:
    ``ENABLE`` at 1 or 0. The frame that starts uses the new configuration
    throughout. The apply edge is the commit point.
 4. The core domain acknowledges, and ``PENDING`` clears once the
-   acknowledge has crossed back and fallen again.
+   acknowledge has crossed back and fallen again. ``PENDING`` clears within
+   6 ``ring_clk`` cycles of the apply edge or of the rejection.
 
 ``RESTART`` and ``CLEAR`` return to 0 in the shadow when a commit is applied,
 rejected or dropped. A commit waits in step 3 for as long as no frame starts.
@@ -684,7 +688,10 @@ copy is in flight it returns the previous one.
 A commit with ``CLEAR`` set clears the sticky bits, the counters and the
 high-water mark at the copy in step 2. A status event or a count at the same
 edge wins over the clear, and the high-water mark restarts from the occupancy
-after that edge. ``FRAMES`` therefore holds 1 after a clearing edge with a transfer
+after that edge. A sequencer event is at edge ``c + 2`` for a sample taken at
+the pins at edge ``c``, ``DISP_SAT`` and a result ``LOCKSTEP`` at the arrival
+edge of their beat at the FIFO (Section 7.3), ``FIFO_OVERFLOW`` one edge after
+it, and a ``FRAMES`` count at its transfer edge. ``FRAMES`` therefore holds 1 after a clearing edge with a transfer
 that has ``axis_tlast`` high, and 0 after one without.
 
 8.4 Requests that meet
