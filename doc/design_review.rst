@@ -419,3 +419,71 @@ implemented. Each is recorded in the run record named.
      - A trunk through the rows with balanced taps (Floorplan 3.2).
      - top clock-tree runs
      - closed: branches within 0.4 ns
+
+5. Defects of the laid-out top
+==============================
+
+The defects below were found in the top level after its layout, against the
+specification, the interface specification, the integration notes and the
+statement of work. The top was laid out again with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - T-1
+     - minor
+     - The occupancy rises by one at every edge while ``axis_tready`` is
+       low, and ``FIFO`` reads 0x0F10 (high-water mark 15 below an
+       occupancy of 16), because the mark loads the occupancy before the
+       edge.
+     - The mark loads the occupancy after the edge, and a clear restarts it
+       from there (Spec. 8.3).
+     - top run ``fifo_mark``
+     - see README
+   * - T-2
+     - serious
+     - A frame start that applies ``ENABLE`` = 0 cuts a frame after 300
+       samples, and no beat with ``axis_tlast`` follows for as long as
+       ``ENABLE`` stays 0, so the DMA never completes the frame.
+     - The sequencer passes the cut to the merge, which sends a closing beat
+       where the next frame's pixel-0 beat would arrive. A closing beat that
+       finds the FIFO full waits for room (Spec. 7.4).
+     - top run ``disable_cut``
+     - see README
+   * - T-3
+     - serious
+     - A ring reset that falls just before the ``clk`` edge of a frame start
+       reaches the core copy's clock gate, ``COMMIT_DROPPED`` and the four
+       sequencer channels over different paths, so one lane can take the
+       new region while the others keep the old one.
+     - Two synchronizing stages after the core's ring reset synchronizer,
+       and one registered apply decision for the core copy and all channels
+       (Spec. 8.2).
+     - sign-off crossings check, with the waiver limited to the four stages
+     - see README
+   * - T-4
+     - serious
+     - A core reset inside the setup window of a ``ring_clk`` edge clears
+       ``PENDING`` without ``COMMIT_DROPPED``, or the status copy takes
+       holding registers that the reset is clearing.
+     - Two synchronizing stages after the ring's core reset synchronizer.
+       The holding registers are not reset, and after a core reset the core
+       takes a snapshot only for a request that it has seen low (Spec. 8.2).
+     - sign-off crossings check, as for T-3
+     - see README
+   * - T-5
+     - serious
+     - The top's LEF abstract has the bounding box as its outline and
+       obstructs every layer over the memory controller's keep-out, so the
+       SoC can neither place the controller nor route to it.
+     - The hand-off cuts the abstract to the L and gives the L as OVERLAP
+       rectangles (Integration notes, Section 12).
+     - ``make check-views``, fault case ``bbox_abstract``
+     - see README
