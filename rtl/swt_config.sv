@@ -6,7 +6,6 @@ module swt_config (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        scan_mode,
     input  logic        ring_rst_n,
 
     input  logic        commit_req,
@@ -143,10 +142,12 @@ module swt_config (
 
     // The first stages catch a ring reset of any width. The core logic sees
     // it only through the two stages after them, which change at clk edges.
+    // No scan bypass, since the result is data: a short ring reset in scan
+    // mode would pass between two edges unseen.
     swt_reset_sync u_ring_reset_sync (
         .clk       (clk),
         .rst_n_in  (ring_rst_n),
-        .scan_mode (scan_mode),
+        .scan_mode (1'b0),
         .rst_n_out (ring_release)
     );
 

@@ -6,7 +6,6 @@ module swt_ring_node (
     input  logic        ring_clk,
     input  logic        rst_n,
     input  logic        scan_en,
-    input  logic        scan_mode,
     input  logic        core_rst_n,
 
     input  logic        ring_in_data,
@@ -309,11 +308,12 @@ module swt_ring_node (
 
     // The first stages catch a core reset of any width, so even a short one
     // drops the commit. The ring logic sees it only through the two stages
-    // after them, which change at ring_clk edges.
+    // after them, which change at ring_clk edges. No scan bypass, since the
+    // result is data.
     swt_reset_sync u_core_reset_sync (
         .clk       (ring_clk),
         .rst_n_in  (core_rst_n),
-        .scan_mode (scan_mode),
+        .scan_mode (1'b0),
         .rst_n_out (core_release)
     );
 

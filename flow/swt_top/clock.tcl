@@ -133,7 +133,9 @@ proc ::swt_clock_buffer {net loads master name} {
 # ----------------------------------------------------------------------------
 # The tree builder gives a root up to 16 branches, twice IHP's fanout limit.
 # Such a net's loads are split by position into groups of at most 8, each
-# behind a buffer of the driver's own master.
+# behind a buffer of the driver's own master. A clock gate that drives more
+# than 8 registers itself takes sg13g2_buf_8 buffers, since a gate is no
+# buffer.
 set split 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -142,6 +144,9 @@ foreach net [$block getNets] {
         continue
     }
     set master [[[$driver getInst] getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+        set master sg13g2_buf_8
+    }
     set loads [lsort -command {apply {{a b} {
         expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
     }}} $loads]
