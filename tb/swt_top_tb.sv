@@ -109,6 +109,8 @@ module swt_top_tb;
   int unsigned    seed;
   int unsigned    random_state;
   int             errors;
+  int             first_error;
+  int             last_error;
   int             cycle;
   int             ring_cycle;
   event           core_tick;
@@ -192,6 +194,9 @@ module swt_top_tb;
   bit             packet_open;
   int             merge_frame;
   bit             mark_held;
+  bit             close_owed;
+  beat_t          owed_beat;
+  int             cut_edge;
   bit             axis_checking;
   int             transfers;
   int             first_transfer;
@@ -207,6 +212,8 @@ module swt_top_tb;
   int             packets_complete;
   int             packets_closed;
   int             closed_beats;
+  int             sink_close_edge;
+  int             frame_seen_edge;
   int             complete_checked;
   int             closed_checked;
 
@@ -220,7 +227,9 @@ module swt_top_tb;
   int             dropped_count;
   int             gap_count;
   int             fifo_high;
-  int             fifo_before;
+  bit             high_clear_wanted;
+  int             busy_clears;
+  int             climb_reads;
   logic [15:0]    status_care;
   value_history   reg_history [17];
 
@@ -275,9 +284,14 @@ module swt_top_tb;
     return low + int'(random32() % (high - low + 1));
   endfunction
 
-  function automatic void fail(input string message);
+  // The first 25 mismatches are printed, and those of the closing checks
+  // always.
+  function automatic void fail(input string message, input bit loud = 1'b0);
     errors++;
-    if (errors <= 25)
+    if (errors == 1)
+      first_error = cycle;
+    last_error = cycle;
+    if (errors <= 25 || loud)
       $display("MISMATCH clk %0d ring %0d (%0t): %s", cycle, ring_cycle, $realtime, message);
   endfunction
 
@@ -468,15 +482,15 @@ module swt_top_tb;
     ring_dropped_known = 1'b1;
     dropped_count      = 0;
     gap_count          = 0;
-    fifo_high          = fifo_q.size();
+    high_clear_wanted  = 1'b1;
     status_care        = '1;
     clear_from         = $realtime;
     clear_until        = t + clk_time(COPY_BOUND + 1);
 
     // The specification bounds the copy only to four cycles. The bench takes
-    // the design's timing for FRAMES, which clears at the fourth clk edge
-    // after the write takes effect: two synchronizer stages, the copy and the
-    // clear. Edge e rises at (e - 0.5) periods.
+    // the design's timing for FRAMES and the high-water mark, which clear at
+    // the fourth clk edge after the write takes effect: two synchronizer
+    // stages, the copy and the clear. Edge e rises at (e - 0.5) periods.
     clear_wanted = 1'b1;
     clear_edge   = int'($floor(t / period_ns + 0.5)) + 4;
     if (release_armed)
@@ -923,17 +937,21 @@ module swt_top_tb;
         bench_fault("a frame start falls where the copy of a commit may be less than eight cycles old");
     end
 
-    // length of the open frame
+    // A start that applies ENABLE = 0 ends the open frame without
+    // SHORT_FRAME. Its closing beat takes the place of the pixel-0 beat.
     short_frame = frame_open && pixel_next < frame_pixels;
-    if (short_frame)
-      raise(ST_SHORT, t);
-
     if (!core_cfg.enable) begin
+      if (short_frame) begin
+        arrivals[e + ARRIVAL] = cut_beat(e + ARRIVAL);
+        cut_edge              = e;
+      end
       frame_open     = 1'b0;
       next_start     = 1'b1;
       silent_session = 1'b0;
       return;
     end
+    if (short_frame)
+      raise(ST_SHORT, t);
 
     // frame history
     if (restart || next_start || short_frame)
@@ -1074,6 +1092,18 @@ module swt_top_tb;
     return c;
   endfunction
 
+  function automatic beat_t cut_beat(input int arrival);
+    beat_t c;
+    c         = '0;
+    c.care    = 4'hF;
+    c.user    = 1'b1;
+    c.last    = 1'b1;
+    c.arrival = arrival;
+    c.frame   = frame_id;
+    c.pixel   = -1;
+    return c;
+  endfunction
+
   // A mark still in the FIFO will cost an output cycle, so it counts in the
   // backlog of every beat behind it.
   function automatic int marks_waiting();
@@ -1119,10 +1149,14 @@ module swt_top_tb;
     bit    marked;
     bit    taken;
     bit    admitted;
+    bit    retry;
+    int    occupied;
 
+    occupied = fifo_q.size();
     arriving = arrivals.exists(e);
     closing  = 1'b0;
     marked   = 1'b0;
+    retry    = 1'b0;
     if (arriving) begin
       b         = arrivals[e];
       b.backlog = fifo_q.size() + marks_waiting();
@@ -1134,7 +1168,10 @@ module swt_top_tb;
         status_care[ST_SAT] = 1'b0;
 
       // packet rules
-      if (b.user) begin
+      if (b.pixel < 0) begin
+        closing  = packet_open;
+        arriving = packet_open;
+      end else if (b.user) begin
         marked = packet_open;
         b.mark = marked;
         if (marked)
@@ -1147,6 +1184,17 @@ module swt_top_tb;
         if (b.last)
           merge_frame = MERGE_IDLE;
       end
+    end
+
+    // A closing beat that found the FIFO full is tried again at every edge
+    // at which no other beat arrives. The bench does not count a beat of a
+    // discarded frame as arriving, since it is not written to the FIFO.
+    if (!arriving && close_owed) begin
+      b         = closing_beat(owed_beat, fifo_q.size() + marks_waiting());
+      b.arrival = e;
+      arriving  = 1'b1;
+      closing   = 1'b1;
+      retry     = 1'b1;
     end
 
     // output register, FIFO, arriving beat
@@ -1190,24 +1238,28 @@ module swt_top_tb;
     end
 
     // Section 7.4 does not say whether the mark of a dropped pixel-0 beat still
-    // applies once a closing beat in place of pixel N - 1 has ended the
-    // packet. The bench takes the mark as spent, so that no closing beat
-    // stands outside a packet, and prints a note where this happens.
+    // applies once a closing beat has ended the packet. The bench takes the
+    // mark as spent, so that no closing beat stands outside a packet, and
+    // prints a note where this happens.
     if (arriving) begin
       if (closing) begin
+        close_owed = !admitted;
+        owed_beat  = b;
         if (admitted) begin
           packet_open = 1'b0;
           if (mark_held)
-            $display("NOTE clk %0d: a closing beat in place of pixel N - 1 ends a packet whose mark was dropped",
-                     e);
+            $display("NOTE clk %0d: a closing beat ends a packet whose mark was dropped", e);
           mark_held = 1'b0;
         end
-        merge_frame = MERGE_IDLE;
+        if (!retry)
+          merge_frame = MERGE_IDLE;
       end else if (b.user) begin
         merge_frame = admitted ? MERGE_ADMITTED : MERGE_DISCARDED;
         mark_held   = !admitted && (marked || mark_held);
-        if (admitted)
+        if (admitted) begin
           packet_open = 1'b1;
+          close_owed  = 1'b0;
+        end
       end else begin
         if (!admitted)
           merge_frame = MERGE_DISCARDED;
@@ -1219,10 +1271,14 @@ module swt_top_tb;
       end
     end
 
-    // the high-water mark restarts from the occupancy at the copy of a CLEAR
-    if (fifo_q.size() != fifo_before)
-      note_event(t);
-    fifo_before = fifo_q.size();
+    // The high-water mark restarts from the occupancy after the clearing
+    // edge, and takes the occupancy after every later edge.
+    if (high_clear_wanted && e >= clear_edge) begin
+      high_clear_wanted = 1'b0;
+      fifo_high         = fifo_q.size();
+      if (occupied > 0 && fifo_q.size() != occupied)
+        busy_clears++;
+    end
     if (fifo_q.size() > fifo_high)
       fifo_high = fifo_q.size();
     publish(REG_FIFO, fifo_value(), t, t + copy_window());
@@ -1255,7 +1311,7 @@ module swt_top_tb;
 
   // Reads the AXI pins alone. Each packet must hold one frame, pixel 0 to
   // N - 1, or end with a closing beat.
-  function automatic void packet_beat(input logic user, input logic last, input logic [63:0] data);
+  function automatic void packet_beat(input int e, input logic user, input logic last, input logic [63:0] data);
     int found;
 
     // closing beat
@@ -1267,8 +1323,9 @@ module swt_top_tb;
         return;
       end
       packets_closed++;
-      closed_beats = sink_beats;
-      sink_open    = 1'b0;
+      closed_beats    = sink_beats;
+      sink_close_edge = e;
+      sink_open       = 1'b0;
       return;
     end
 
@@ -1326,8 +1383,8 @@ module swt_top_tb;
     packet_open    = 1'b0;
     merge_frame    = MERGE_IDLE;
     mark_held      = 1'b0;
+    close_owed     = 1'b0;
     last_transfer  = -1;
-    fifo_before    = 0;
     frame_sizes.delete();
 
     // sequencer state
@@ -1352,6 +1409,7 @@ module swt_top_tb;
     dropped_count      = 0;
     gap_count          = 0;
     fifo_high          = 0;
+    high_clear_wanted  = 1'b0;
     clear_from         = 0.0;
     clear_until        = 0.0;
     frames_count       = 0;
@@ -1543,7 +1601,7 @@ module swt_top_tb;
       if (reset_now)
         sink_open = 1'b0;
       else if (sink_valid === 1'b1 && ready)
-        packet_beat(sink_user, sink_last, sink_data);
+        packet_beat(e, sink_user, sink_last, sink_data);
     end
     if (!reset_now && !core_down)
       frames_step(e, t, sink_valid === 1'b1 && ready && sink_last === 1'b1);
@@ -1654,6 +1712,13 @@ module swt_top_tb;
     if (((x.reply ^ x.expected) & x.care) != '0)
       fail($sformatf("ring reply 0x%07h, expected 0x%07h under mask 0x%07h (frame 0x%07h)", x.reply, x.expected,
                      x.care, x.word));
+    if (addr == REG_FIFO && !x.word[23] && x.reply[22] && !x.reply[21]) begin
+      if (x.reply[13:8] < x.reply[5:0])
+        fail($sformatf("FIFO read 0x%04h: high-water mark %0d below occupancy %0d", x.reply[15:0], x.reply[13:8],
+                       x.reply[5:0]));
+      if (x.reply[5:0] >= 6'd2 && x.reply[5:0] < 6'd32 && x.reply[13:8] < 6'd32)
+        climb_reads++;
+    end
     if (x.history != null && x.reply[22] && !x.reply[21]) begin
       if (!x.history.accepts(x.reply[15:0], x.data_mask, x.read_time, clk_time(4)))
         fail($sformatf("register 0x%02h read 0x%04h, expected %s under mask 0x%04h", addr, x.reply[15:0],
@@ -1891,6 +1956,7 @@ module swt_top_tb;
   // start must also fall between low and high cycles after it.
   task automatic commit_write(input real low, input real high, input int mode);
     ring_transfer x;
+    ring_transfer probe;
     realtime      effect;
     real          offsets [$];
     real          target;
@@ -1935,7 +2001,20 @@ module swt_top_tb;
         break;
     end
 
-    ring_access(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001), x);
+    if (mode == COMMIT_PROBE) begin
+      x     = ring_transmit(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
+      probe = ring_transmit(ring_word(4'd0, 1'b0, 1'b0, REG_COMMIT, 16'h0000));
+      ring_wait(x);
+      ring_wait(probe);
+      if (x.lost || !x.taken || probe.lost || !probe.taken)
+        fail("COMMIT write or the read behind it was lost");
+      else if (probe.read_time >= apply_time && apply_time >= commit_written)
+        bench_fault("the read of PENDING came after the apply");
+      else if (probe.reply[0] !== 1'b1)
+        fail("PENDING read 0 while the commit waited for its frame start");
+    end else begin
+      ring_access(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001), x);
+    end
     if (x.taken && !x.lost && x.reply[21] !== 1'b0)
       fail("COMMIT write was refused");
     if (x.taken && commit_written != effect)
@@ -2051,6 +2130,7 @@ module swt_top_tb;
           target = sof_count + s.count;
           while (sof_count < target)
             @(core_tick);
+          frame_seen_edge = cycle + 1;
         end
         STEP_WAIT_STREAM:
           while (stream_left != 0)
@@ -2183,19 +2263,22 @@ module swt_top_tb;
             bench_fault($sformatf("the sink held %0d beats in the FIFO, not %0d", fifo_q.size(), s.count));
         STEP_CHECK_DROPS: begin
           if (drops - drops_checked != s.count)
-            fail($sformatf("%0d beats dropped, %0d expected", drops - drops_checked, s.count));
+            fail($sformatf("%0d beats dropped, %0d expected", drops - drops_checked, s.count), 1'b1);
           else if (s.length >= 0 && dropped_pixel != s.length)
-            fail($sformatf("the beat of pixel %0d was dropped, pixel %0d expected", dropped_pixel, s.length));
+            fail($sformatf("the beat of pixel %0d was dropped, pixel %0d expected", dropped_pixel, s.length),
+                 1'b1);
           drops_checked = drops;
         end
         STEP_CHECK_PACKETS: begin
           if (s.count >= 0 && packets_complete - complete_checked != s.count)
-            fail($sformatf("%0d complete packets, %0d expected", packets_complete - complete_checked, s.count));
+            fail($sformatf("%0d complete packets, %0d expected", packets_complete - complete_checked, s.count),
+                 1'b1);
           if (packets_closed - closed_checked != s.length)
             fail($sformatf("%0d packets ended by a closing beat, %0d expected", packets_closed - closed_checked,
-                           s.length));
+                           s.length), 1'b1);
           else if (s.length > 0 && s.mode >= 0 && closed_beats != s.mode)
-            fail($sformatf("closing beat after %0d beats of its packet, %0d expected", closed_beats, s.mode));
+            fail($sformatf("closing beat after %0d beats of its packet, %0d expected", closed_beats, s.mode),
+                 1'b1);
           complete_checked = packets_complete;
           closed_checked   = packets_closed;
         end
@@ -2204,6 +2287,26 @@ module swt_top_tb;
             bench_fault("axis_tready found no clearing edge");
             release_armed = 1'b0;
           end
+        STEP_CHECK_CLOSING: begin
+          target = (s.mode != 0) ? cut_edge : frame_seen_edge;
+          if (target < 0)
+            bench_fault("no frame start to time the closing beat from");
+          else if (sink_close_edge < target)
+            fail($sformatf("no closing beat after the frame start at clk %0d, expected at %0d", target,
+                           target + s.count), 1'b1);
+          else if (sink_close_edge != target + s.count)
+            fail($sformatf("closing beat left at clk %0d, %0d edges after the frame start, expected %0d",
+                           sink_close_edge, sink_close_edge - target, s.count), 1'b1);
+          sink_close_edge = -1;
+        end
+        STEP_CHECK_FIFO_READS: begin
+          if (climb_reads < s.count)
+            bench_fault($sformatf("%0d FIFO reads returned a climbing occupancy, %0d wanted", climb_reads, s.count));
+          if (busy_clears < s.length)
+            bench_fault($sformatf("%0d clearing edges met a draining FIFO, %0d wanted", busy_clears, s.length));
+          $display("FIFO reads of a climbing occupancy: %0d, clearing edges in a drain: %0d", climb_reads,
+                   busy_clears);
+        end
         STEP_CHECK_SATURATED:
           if (!sticky[ST_SAT])
             bench_fault("the frames did not saturate the displacement");
@@ -2224,10 +2327,12 @@ module swt_top_tb;
   // ==========================================================================
 
   task automatic init_bench();
-    errors     = 0;
-    cycle      = 0;
-    ring_cycle = 0;
-    test_index = 0;
+    errors      = 0;
+    first_error = 0;
+    last_error  = 0;
+    cycle       = 0;
+    ring_cycle  = 0;
+    test_index  = 0;
 
     clk           = 1'b0;
     ring_clk      = 1'b0;
@@ -2331,6 +2436,9 @@ module swt_top_tb;
     packet_open    = 1'b0;
     merge_frame    = MERGE_IDLE;
     mark_held      = 1'b0;
+    close_owed     = 1'b0;
+    owed_beat      = '0;
+    cut_edge       = -1;
     axis_checking  = 1'b0;
     transfers      = 0;
     first_transfer = 0;
@@ -2345,6 +2453,8 @@ module swt_top_tb;
     packets_complete = 0;
     packets_closed   = 0;
     closed_beats     = -1;
+    sink_close_edge  = -1;
+    frame_seen_edge  = -1;
     complete_checked = 0;
     closed_checked   = 0;
 
@@ -2357,7 +2467,9 @@ module swt_top_tb;
     dropped_count      = 0;
     gap_count          = 0;
     fifo_high          = 0;
-    fifo_before        = 0;
+    high_clear_wanted  = 1'b0;
+    busy_clears        = 0;
+    climb_reads        = 0;
     status_care        = '1;
 
     frames_count    = 0;
@@ -2475,7 +2587,7 @@ module swt_top_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "workload", "stalls", "region28", "commit", "resets", "sessions", "errors", "fullscale", "core_reset",
-        "ring_reset", "silent", "packets", "frames": ;
+        "ring_reset", "silent", "packets", "frames", "fifo_mark", "disable_cut": ;
         default:
           fail({"unknown test ", tests[i]});
       endcase
@@ -2497,7 +2609,7 @@ module swt_top_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d mismatches)", errors);
+      $display("BENCH FAIL (%0d mismatches, clk %0d to %0d)", errors, first_error, last_error);
     $finish;
   end
 

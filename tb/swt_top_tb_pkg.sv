@@ -198,6 +198,8 @@ package swt_top_tb_pkg;
     STEP_CHECK_SATURATED,
     STEP_CHECK_PACKETS,
     STEP_CHECK_RELEASED,
+    STEP_CHECK_CLOSING,
+    STEP_CHECK_FIFO_READS,
     STEP_FIGURE
   } step_kind_t;
 
@@ -211,6 +213,7 @@ package swt_top_tb_pkg;
   // modes of a STEP_COMMIT step
   localparam int COMMIT_WINDOW  = 0;
   localparam int COMMIT_AT_MARK = 1;
+  localparam int COMMIT_PROBE   = 2;
 
   // modes of a STEP_RING_SEND step
   localparam int REPLY_ANY   = 0;
@@ -323,6 +326,8 @@ package swt_top_tb_pkg;
         "silent":     plan_silent();
         "packets":    plan_packets();
         "frames":     plan_frames();
+        "fifo_mark":  plan_fifo_mark();
+        "disable_cut": plan_disable_cut();
         default:      ;
       endcase
 
@@ -519,6 +524,17 @@ package swt_top_tb_pkg;
       steps.push_back(s);
     endfunction
 
+    // A read of COMMIT follows the write on the ring with no gap, and must
+    // find PENDING set.
+    function void send_commit_probed(input real low, input real high);
+      step_t s;
+      s      = blank_step(STEP_COMMIT);
+      s.mode = COMMIT_PROBE;
+      s.low  = low;
+      s.high = high;
+      steps.push_back(s);
+    endfunction
+
     // applied at the first stream frame that carries a mark
     function void commit_at_mark();
       step_t s;
@@ -674,6 +690,27 @@ package swt_top_tb_pkg;
 
     function void check_saturated();
       add(STEP_CHECK_SATURATED);
+    endfunction
+
+    // The last closing beat at the sink, in cycles from the frame start that
+    // cut a frame with ENABLE = 0, or else from the one that wait_frames()
+    // saw last.
+    function void check_closing(input int offset, input bit from_cut);
+      step_t s;
+      s       = blank_step(STEP_CHECK_CLOSING);
+      s.count = offset;
+      s.mode  = from_cut;
+      steps.push_back(s);
+    endfunction
+
+    // FIFO reads that returned a copy taken while the occupancy climbed above
+    // the restarted mark, and clearing edges that met a draining FIFO
+    function void check_fifo_reads(input int climbs, input int clears);
+      step_t s;
+      s        = blank_step(STEP_CHECK_FIFO_READS);
+      s.count  = climbs;
+      s.length = clears;
+      steps.push_back(s);
     endfunction
 
     function void report_figure(input int beats);
@@ -1829,6 +1866,137 @@ package swt_top_tb_pkg;
       wait_quiet();
       wait_commit_done();
       reg_expect(REG_CTRL, 16'h0001);
+    endfunction
+
+    // Frames of 150 samples with 90 idle cycles after each. Every frame is cut
+    // short by the next, so its pixel-0 beat carries a mark, and axis_tready
+    // low for 32 cycles from that beat's arrival lifts the occupancy by one
+    // at every edge from 0 to 32. Each round clears in the drain of one such
+    // frame and reads a copy of a later one while it climbs.
+    function void plan_fifo_mark();
+      frame_options_t options;
+      int             period;
+      bring_up();
+
+      clear_status();
+      options           = plain_frame(64, 8);
+      options.count     = 150;
+      options.frame_gap = 90;
+      period            = options.count + options.frame_gap;
+      start_stream(-1, options);
+      wait_commit_done();
+
+      // Each round moves the frames by three cycles against the status
+      // handshake, so that the copies meet the climb at other points.
+      for (int round = 0; round < 12; round++) begin
+        queue_idle(3);
+
+        // clearing edge 2 to 8 edges before the FIFO has drained
+        write_config(CONFIG_DEFAULT, 3'b100);
+        wait_frames(1);
+        stall_at_pixel(0, 32);
+        send_commit(38, 46);
+        reg_read(REG_FIFO);
+        wait_commit_done();
+
+        // climb of the frame after the next one, read later in each round
+        wait_frames(1);
+        sink_hold(1 + period + ARRIVAL, 32);
+        wait_cycles(170);
+        reg_read(REG_FIFO);
+      end
+      stop_stream();
+      wait_quiet();
+      check_fifo_reads(6, 12);
+      status_expect((16'h0001 << ST_SHORT) | (16'h0001 << ST_GAP));
+      reg_expect_model(REG_GAPS);
+    endfunction
+
+    function void plan_disable_cut();
+      config_t        off;
+      frame_options_t cut;
+      frame_options_t spaced;
+      bring_up();
+
+      start_stream(1, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      check_packets(1, 0);
+
+      // Frame A of 300 samples, then frame B with no gap, whose start applies
+      // ENABLE = 0. The commit takes effect while A streams. A's packet ends
+      // with a closing beat that arrives where B's pixel 0 would have, and
+      // nothing follows while ENABLE stays 0.
+      off              = CONFIG_DEFAULT;
+      off.enable       = 1'b0;
+      cut              = plain_frame(64, 8);
+      cut.count        = 300;
+      spaced           = plain_frame(64, 8);
+      spaced.frame_gap = 20;
+      write_config(off);
+      queue_idle(60);
+      queue_frame(cut);
+      start_stream(16, spaced);
+      send_commit_probed(180, 288);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_closing(ARRIVAL + 1, 1);
+      check_packets(0, 1, 300);
+      status_expect(16'h0000);
+      reg_expect(REG_ACT_GAIN, 16'h0008);
+      reg_expect(REG_FRAMES, 16'd2);
+
+      // enabled again, the first packet opens with its pixel-0 beat
+      commit(CONFIG_DEFAULT);
+      wait_copy_window();
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_packets(2, 0);
+
+      // The same cut with axis_tready low from 32 edges before the closing
+      // beat's arrival to 10 edges after it. The FIFO is full at the arrival,
+      // and the closing beat is written at the first edge with axis_tready
+      // high, behind 32 beats.
+      write_config(off);
+      queue_frame(cut);
+      start_stream(4, spaced);
+      wait_frames(1);
+      stall_at_pixel(cut.count - 32, 32 + 11);
+      send_commit(COPY_BOUND + APPLY_DELAY + 8, 288);
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_closing(ARRIVAL + 12 + 32, 1);
+      check_drops(0);
+      check_packets(0, 1, 300);
+      status_expect(16'h0000);
+
+      commit(CONFIG_DEFAULT);
+      wait_copy_window();
+      start_stream(2, plain_frame(64, 8));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_packets(2, 0);
+
+      // Pixel N - 1 of a frame discarded at the full FIFO, with axis_tready
+      // low up to its arrival. Its closing beat finds no room, and is written
+      // at the next edge, in the gap before the next frame. The gap outlasts
+      // the drain of the FIFO, so that a mark on the next pixel-0 beat would
+      // send the closing beat later.
+      spaced.frame_gap = 60;
+      start_stream(3, spaced);
+      wait_frames(1);
+      stall_at_pixel(472, 40);
+      wait_stream();
+      wait_quiet();
+      check_closing(ARRIVAL + 512 + 1 + 32, 0);
+      check_drops(1, 504);
+      check_packets(2, 1, 504);
+      status_expect(16'h0001 << ST_OVERFLOW);
     endfunction
   endclass
 
