@@ -18,10 +18,10 @@ module swt_top_tb;
   localparam real RING_PHASE    = 13.3;
   localparam int  FIFO_DEPTH    = 32;
 
-  // Allow 20 ring_clk cycles for PENDING to clear after a commit is applied,
-  // rejected or dropped, which the specification does not bound. A ring write
-  // inside this window is reported as a fault of the scenario.
-  localparam int  PENDING_SPREAD = 20;
+  // PENDING clears within 6 ring_clk cycles of the apply edge or the
+  // rejection. A ring write inside this window is reported as a fault of the
+  // scenario.
+  localparam int  PENDING_SPREAD = 6;
 
   localparam int  PENDING_NONE     = 0;
   localparam int  PENDING_SET      = 1;
@@ -183,6 +183,7 @@ module swt_top_tb;
   bit             commit_restart;
   bit             commit_clear;
   realtime        apply_time;
+  realtime        ring_drop_time;
   realtime        clear_from;
   realtime        clear_until;
 
@@ -465,12 +466,15 @@ module swt_top_tb;
     return pending_state;
   endfunction
 
-  // The ring domain sees a core reset from its assertion until the second
-  // ring_clk edge after the core domain leaves reset.
+  // The ring domain sees a core reset from the second ring_clk edge after its
+  // assertion until the fourth ring_clk edge after the core domain leaves
+  // reset. Outside those bounds it is 1 for seen and 2 for not known.
   function automatic int core_reset_seen(input realtime t);
+    if (t < core_assert_time + ring_time(2))
+      return 2;
     if (core_down)
       return 1;
-    if (t < core_release_time + clk_time(2) + ring_time(3))
+    if (t < core_release_time + clk_time(2) + ring_time(5))
       return 2;
     return 0;
   endfunction
@@ -514,10 +518,11 @@ module swt_top_tb;
       clear_status(t);
     if (!config_legal(staged))
       sticky[ST_REJECTED] = 1'b1;
+    // The design checks the set three edges after the copy.
     if (shadow_ctrl[2] || !config_legal(staged))
-      publish_status(t, t + clk_time(COPY_BOUND) + copy_window());
+      publish_status(t, t + clk_time(COPY_BOUND + 3) + copy_window());
     if (!config_legal(staged)) begin
-      pending_clearing(t, clk_time(COPY_BOUND));
+      pending_clearing(t, clk_time(COPY_BOUND + 3));
       return;
     end
 
@@ -936,6 +941,8 @@ module swt_top_tb;
       else if (start > commit_time + clk_time(APPLY_DELAY))
         bench_fault("a frame start falls where the copy of a commit may be less than eight cycles old");
     end
+    if (start > ring_drop_time && start < ring_drop_time + clk_time(4))
+      bench_fault("a frame start falls where a commit that a ring reset drops may still be applied");
 
     // A start that applies ENABLE = 0 ends the open frame without
     // SHORT_FRAME. Its closing beat takes the place of the pixel-0 beat.
@@ -1055,18 +1062,17 @@ module swt_top_tb;
   endfunction
 
   // Lane 0's channel goes first, since its frame start applies a commit for
-  // all four channels at the same edge.
+  // all four channels at the same edge. With ENABLE at 0 no check is made.
   function automatic void seq_step(input int e, input realtime t, input word_t w);
-    for (int k = 1; k < 4; k++)
-      if (w.lane[k].valid !== w.lane[0].valid || w.lane[k].sof !== w.lane[0].sof ||
-          w.lane[k].sol !== w.lane[0].sol) begin
+    lead_step(e, t, w);
+    for (int k = 1; k < 4; k++) begin
+      if (core_cfg.enable && (w.lane[k].valid !== w.lane[0].valid || w.lane[k].sof !== w.lane[0].sof ||
+                              w.lane[k].sol !== w.lane[0].sol)) begin
         raise(ST_LOCKSTEP, t);
         poison_lane(k);
       end
-
-    lead_step(e, t, w);
-    for (int k = 1; k < 4; k++)
       channel_step(k, t, w.lane[k]);
+    end
   endfunction
 
   // ==========================================================================
@@ -1423,8 +1429,8 @@ module swt_top_tb;
         commit_active    = 1'b0;
         core_drop_recent = 1'b1;
         ring_dropped     = 1'b1;
-        publish(REG_STATUS, status_value(), t, t + ring_time(2));
-        pending_clearing(t, 0.0);
+        publish(REG_STATUS, status_value(), t, t + ring_time(3));
+        pending_clearing(t, ring_time(3));
       end
       PENDING_CLEARING:
         ring_dropped_known = 1'b0;
@@ -1454,7 +1460,8 @@ module swt_top_tb;
     // A commit that the core has copied is dropped there. Before the copy it
     // may be lost with no status bit.
     if (commit_active) begin
-      commit_active = 1'b0;
+      commit_active  = 1'b0;
+      ring_drop_time = t;
       if (t > commit_time + clk_time(COPY_BOUND) + 1.0) begin
         sticky[ST_DROPPED] = 1'b1;
       end else begin
@@ -2021,6 +2028,42 @@ module swt_top_tb;
       bench_fault($sformatf("COMMIT took effect at %0t, not at %0t", commit_written, effect));
   endtask
 
+  // The node takes a frame sent now 28.5 ring_clk cycles later.
+  task automatic pending_read(input int cycles);
+    ring_transfer x;
+    real          offsets [$];
+    realtime      apply_at;
+    int           guard;
+
+    guard = 0;
+    forever begin
+      @(ring_tick);
+      guard++;
+      if (!commit_active || guard > 400) begin
+        bench_fault("no frame start left to time the read of PENDING from");
+        return;
+      end
+      if (tx_frame_q.size() != 0)
+        continue;
+      start_offsets($realtime, offsets);
+      apply_at = -1.0;
+      foreach (offsets[i])
+        if (apply_at < 0.0 && $realtime + clk_time(offsets[i]) >= commit_time + clk_time(COPY_BOUND + APPLY_DELAY))
+          apply_at = $realtime + clk_time(offsets[i]);
+      if (apply_at >= 0.0 && $realtime + ring_time(28.5) >= apply_at + ring_time(cycles))
+        break;
+    end
+
+    ring_access(ring_word(4'd0, 1'b0, 1'b0, REG_COMMIT, 16'h0000), x);
+    if (x.lost || !x.taken)
+      return;
+    if (x.read_time < apply_time + ring_time(cycles) || x.read_time >= apply_time + ring_time(cycles + 1))
+      bench_fault($sformatf("the read of PENDING came %0.2f ring_clk cycles after the apply edge, not %0d",
+                            (x.read_time - apply_time) / RING_PERIOD, cycles));
+    else if (x.reply[0] !== 1'b0)
+      fail($sformatf("PENDING still set %0d ring_clk cycles after the apply edge", cycles), 1'b1);
+  endtask
+
   task automatic commit_poll();
     ring_transfer x;
     int           polls;
@@ -2186,6 +2229,8 @@ module swt_top_tb;
         end
         STEP_WAIT_DONE:
           commit_poll();
+        STEP_PENDING_READ:
+          pending_read(s.count);
 
         // ring frames
         STEP_RING_SEND: begin
@@ -2425,6 +2470,7 @@ module swt_top_tb;
     commit_restart = 1'b0;
     commit_clear   = 1'b0;
     apply_time     = -1.0e9;
+    ring_drop_time = -1.0e9;
     clear_from     = 0.0;
     clear_until    = 0.0;
 

@@ -180,6 +180,7 @@ package swt_top_tb_pkg;
     STEP_WAIT_COPY,
     STEP_WAIT_APPLIED,
     STEP_WAIT_DONE,
+    STEP_PENDING_READ,
     STEP_RING_SEND,
     STEP_RING_IDLE,
     STEP_RING_WAIT,
@@ -564,6 +565,12 @@ package swt_top_tb_pkg;
 
     function void wait_commit_done();
       add(STEP_WAIT_DONE);
+    endfunction
+
+    // a read of COMMIT that the node takes the given ring_clk cycles after
+    // the apply edge of the waiting commit, which must find PENDING clear
+    function void read_pending_after_apply(input int cycles);
+      add(STEP_PENDING_READ, cycles);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1916,6 +1923,7 @@ package swt_top_tb_pkg;
       config_t        off;
       frame_options_t cut;
       frame_options_t spaced;
+      frame_options_t skewed;
       bring_up();
 
       start_stream(1, plain_frame(64, 8));
@@ -1926,17 +1934,22 @@ package swt_top_tb_pkg;
       // Frame A of 300 samples, then frame B with no gap, whose start applies
       // ENABLE = 0. The commit takes effect while A streams. A's packet ends
       // with a closing beat that arrives where B's pixel 0 would have, and
-      // nothing follows while ENABLE stays 0.
+      // nothing follows while ENABLE stays 0. The frame after B has lane 3
+      // one sample late, which no check may see with ENABLE at 0.
       off              = CONFIG_DEFAULT;
       off.enable       = 1'b0;
       cut              = plain_frame(64, 8);
       cut.count        = 300;
       spaced           = plain_frame(64, 8);
       spaced.frame_gap = 20;
+      skewed           = spaced;
+      skewed.skew_lane = 3;
       write_config(off);
       queue_idle(60);
       queue_frame(cut);
-      start_stream(16, spaced);
+      queue_frame(spaced);
+      queue_frame(skewed);
+      start_stream(14, spaced);
       send_commit_probed(180, 288);
       wait_stream();
       wait_quiet();
@@ -1947,10 +1960,13 @@ package swt_top_tb_pkg;
       reg_expect(REG_ACT_GAIN, 16'h0008);
       reg_expect(REG_FRAMES, 16'd2);
 
-      // enabled again, the first packet opens with its pixel-0 beat
+      // Enabled again, the first packet opens with its pixel-0 beat. PENDING
+      // must clear within 6 ring_clk cycles of the apply edge.
       commit(CONFIG_DEFAULT);
       wait_copy_window();
+      queue_idle(200);
       start_stream(2, plain_frame(64, 8));
+      read_pending_after_apply(7);
       wait_stream();
       wait_quiet();
       wait_commit_done();
