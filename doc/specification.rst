@@ -110,7 +110,8 @@ Mode       ``scan_en``   ``scan_mode``   Use
 =========  ============  ==============  =====================================
 
 With ``scan_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` and
-``ring_rst_n`` reach the flip-flops directly. With ``scan_en`` at 1 every clock
+``ring_rst_n`` reach the flip-flops directly. The stages through which each
+domain sees the other domain's reset (Section 8.2) are not bypassed. With ``scan_en`` at 1 every clock
 gate is open and the banks are disabled (``MEN`` low).
 
 3. Tracking region
