@@ -81,6 +81,10 @@ module swt_merge #(
     logic             admitted_pass;
     logic             overflow_hold;
     logic             overflow_pass;
+    logic [5:0]       level_up;
+    logic [5:0]       level_down;
+    logic [5:0]       peak_up;
+    logic             at_peak;
     logic [5:0]       level_hold;
     logic [5:0]       level_pass;
     logic [5:0]       peak_hold;
@@ -284,11 +288,17 @@ module swt_merge #(
     end
 
     // High-water mark of the occupancy after the edge, so that it is never
-    // below the occupancy that the status copy takes with it
-    assign level_hold = fifo_level + {5'd0, grow_hold} - {5'd0, shrink_hold};
-    assign level_pass = fifo_level + {5'd0, grow_pass} - {5'd0, shrink_pass};
-    assign peak_hold  = (peak_clear | (level_hold > fifo_peak)) ? level_hold : fifo_peak;
-    assign peak_pass  = (peak_clear | (level_pass > fifo_peak)) ? level_pass : fifo_peak;
+    // below the occupancy that the status copy takes with it. The mark is
+    // never below the occupancy, so it can only rise with it, by one. Both
+    // sums are formed early and the late push and pop decisions only select.
+    assign level_up   = fifo_level + 6'd1;
+    assign level_down = fifo_level - 6'd1;
+    assign peak_up    = fifo_peak + 6'd1;
+    assign at_peak    = fifo_level == fifo_peak;
+    assign level_hold = grow_hold ? level_up : shrink_hold ? level_down : fifo_level;
+    assign level_pass = grow_pass ? level_up : shrink_pass ? level_down : fifo_level;
+    assign peak_hold  = peak_clear ? level_hold : (grow_hold & at_peak) ? peak_up : fifo_peak;
+    assign peak_pass  = peak_clear ? level_pass : (grow_pass & at_peak) ? peak_up : fifo_peak;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
