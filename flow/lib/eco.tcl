@@ -268,6 +268,41 @@ foreach pin_name $short_pins {
 }
 puts "eco: $skewed clock pins skewed, $port_held short port registers left as they are"
 
+# Clock gate enables. A gating check short of the margin whose enable comes
+# over a long wire from a small driver (a NAND2 of 0.60 ns into 144 fF, slew
+# 0.72 ns, at the top's output register gate) is not mended by sizing alone,
+# and the gate's setup time grows with that slew. Where the level names a
+# buffer, one is put beside the driver of each such enable slower than
+# ECO_GATE_SLEW to take the wire.
+set gate_buffer [env_or ECO_GATE_BUFFER ""]
+set gate_slew [env_or ECO_GATE_SLEW 0.4]
+set gate_buffered 0
+if {$gate_buffer ne ""} {
+    set gate_pins {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+        set pin [get_property $path endpoint]
+        if {[string match *lgcp* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]
+            && [get_property $pin slew_max] > $gate_slew} {
+            lappend gate_pins [get_full_name $pin]
+        }
+    }
+    foreach pin_name $gate_pins {
+        set pin [get_pins $pin_name]
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+        insert_buffer -buffer_cell $gate_buffer -net $net -load_pins $pin \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_gate_$gate_buffered -net_name eco_gate_net_$gate_buffered
+        puts "eco: enable of $pin_name buffered beside [get_full_name $driver]"
+        incr gate_buffered
+    }
+}
+puts "eco: $gate_buffered clock gate enables buffered"
+
 repair_timing -setup -setup_margin $setup_margin {*}$moves -skip_pin_swap {*}$footprint -verbose
 repair_timing -setup -setup_margin $setup_margin {*}$moves {*}$footprint -verbose
 

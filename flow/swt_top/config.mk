@@ -139,3 +139,8 @@ export ADDITIONAL_GDS = $(SWT_ROOT)/build/flow/results/ihp-sg13g2/swt_lane/eco/6
 export ECO_REPAIR_DESIGN = 1
 export ECO_SETUP_MARGIN  = 0.2
 export ECO_HOLD_MARGIN   = 0.05
+
+# The output register's gate took its enable from a NAND2 across the merge
+# (slew 0.72 ns, -0.015 ns at sign-off), which sizing cannot mend
+export ECO_GATE_BUFFER = sg13g2_buf_8
+export ECO_GATE_SLEW   = 0.4
