@@ -44,7 +44,10 @@ active low, asserted asynchronously and released through a synchronizer of
 their own domain, so the domain's clock must run for the release to take
 effect. The two resets need no order, and either can be applied alone. The
 first edge at which a domain accepts a transfer after its reset rises is given
-in the Lighter-SWT specification, section 2.2.
+in the Lighter-SWT specification, section 2.2. Each domain sees the other
+domain's reset two edges of its own clock after the assertion, through
+stages that catch a reset of any width and are not bypassed in scan mode
+(specification, section 8.2).
 
 The defaults of the core configuration are legal, so the block tracks the
 first frame after a core reset without any ring access. A reset of one
