@@ -113,34 +113,36 @@ products stage and the frequency correction need more logic than the plan
 counted and every flip-flop carries a reset and a scan mux (nothing was
 padded or cut); the open items below stand.
 
-## Release 1.1 (in progress)
+## Top revision 1.2
 
-Release 1.1 adds a read-only status register `FRAMES` at ring address 0x10,
-which counts the AXI4-Stream transfers with `axis_tlast` high for the
-frame-buffer DMA (specification and interface specification, revision
-1.1). It is made as an ECO on release 1.0.1's routed top, and is neither
-signed off nor released. What stands:
+The top's RTL now holds the `FRAMES` status register of revision 1.1 and the
+fixes of five defects found in the laid-out top (design review, Section 5),
+and the top was laid out again from its synthesis. The lane is unchanged.
 
-- eco/ holds the change as patches of the RTL (`eco/frames_rtl.patch`,
-  48 flops and one clock gate) and of the top bench (`eco/frames_bench.patch`),
-  which `make eco-src` applies to a copy; rtl/, model/ and tb/ are unchanged.
-- `signoff/swt_top_eco.toml` signs off the changed top with the same limits,
-  a `[frozen]` table whose start is release 1.0.1's routed top (ports, pins,
-  pin order, outline and placement kept) and its own targets on the frozen
-  figures. On the patched sources the bench passes (12 runs, the new test
-  `frames` in one with `errors`), and so do mutants (29 of 30, 20 of 20
-  control) and coverage (99.738 % lines, 99.349 % branches). CI runs them.
-- `make eco-fill` synthesizes the patched top, patches its changed cones into
-  the routed database (`scripts/eco_patch.py`), places the new cells in free
-  sites with every start cell locked, stitches the new flops into a chain of
-  their domain, routes incrementally (`flow/swt_top/frames_eco.tcl`) and
-  fills. In the trial runs the patched layout is equivalent to the patched
-  synthesis and keeps every start cell in place, but the new clock gate's
-  branch still misses hold, clock slew or port skew, and its enable's slew
-  (run record "Release 1.1: FRAMES register as an ECO", Section 4).
-- Open: the new gate's clock branch and enable, drc, lvs, gatesim, power and
-  ir of the changed top, `make signoff` running the ECO after the frozen
-  build, the changed top's views, and the release.
+- The FIFO register's high-water mark follows the occupancy after each edge,
+  so a copy never reads a mark below its occupancy (test `fifo_mark`).
+- A frame start that applies `ENABLE` = 0 ends the cut frame's packet with a
+  closing beat where its pixel-0 beat would have arrived, and a closing beat
+  that finds the FIFO full waits for room (test `disable_cut`).
+- Each domain sees the other domain's reset only through two more stages of
+  its own clock, with no scan bypass, and one registered apply decision
+  drives the core copy and the four sequencer channels. The status holding
+  registers are not reset, and the handshake restarts after a core reset.
+  The top's crossing waiver names the two synchronizers and asks for four
+  stages, so sign-off's crossings check fails on logic that the other
+  domain's reset reaches.
+- The top's LEF abstract is cut to the L, which it gives as two `OVERLAP`
+  rectangles, and `make check-views` compares it with the L of the database.
+- The timing ECO buffers a clock gate's enable that arrives late with a slow
+  edge (`ECO_GATE_BUFFER`, set for the top only).
+
+The run record "Defects of the top and its new run" gives the failing cases
+on the old design and the run's figures. The release 1.1 ECO (patches in
+eco/, `scripts/eco_patch.py`, `flow/swt_top/frames_eco.tcl` and
+`signoff/swt_top_eco.toml`) patched `FRAMES` into release 1.0.1's routed
+top. The new layout does not need it, so it is no longer built or run in CI.
+Its Makefile targets (`make eco-fill` and the steps before it) run at commit
+c1c481d (run record "Release 1.1: FRAMES register as an ECO").
 
 ## RTL freeze
 
@@ -227,12 +229,11 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs five chains side by side: the top's coverage, the top's other
+It runs four chains side by side: the top's coverage, the top's other
 function checks (lock, design, bench, mutants), the lane's function checks
-with coverage, the release 1.1 patches applied to a copy with the patched
-top's coverage and function checks, and the lane's flow through global
-placement with the kit and floorplan checks, the early sign-off of both
-levels and the placed-design checks. It ends with a line `N passed, N failed`.
+with coverage, and the lane's flow through global placement with the kit and
+floorplan checks, the early sign-off of both levels and the placed-design
+checks. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels from the RTL to GDS, runs the ECO stage
 (one round on the lane, two on the top), `signoff run --record` on both
@@ -260,8 +261,9 @@ then `make handoff` and `make check-views`.
 build/handoff (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC
 per mode), and `make check-views` reads each back in OpenROAD, OpenSTA or
 KLayout. It fails on any error or warning there or in the logs of the
-sessions that wrote the views, and on a signal pin of an abstract without
-antenna figures.
+sessions that wrote the views, on a signal pin of an abstract without
+antenna figures, and on a top abstract whose outline is not the L of its
+database or that holds a shape in the keep-out.
 
 Stage targets: `lane-synth` to `lane-place`, `lane-cts`, `lane-grt`,
 `lane-route`, `lane-final`, `lane-eco`, `lane-fill`, `lane-abstract`, and
