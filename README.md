@@ -169,9 +169,6 @@ the hand-off views with their read-back check.
 
 Open and weak points:
 
-- Release 1.1 (the `FRAMES` register as an ECO) is in progress and not
-  signed off (section above).
-
 - The top's flow still leaves its last setup misses to the ECO: before the
   ECO, sign-off read -0.196 ns on 7 endpoints of the merge's read
   multiplexer (target -0.10 ns), and a port register skew of 0.668 ns that
@@ -204,11 +201,8 @@ Open and weak points:
 - The top's deck runs without the kit's extra rule decks (a release run
   leaves them out above 10,000 cells). Four of the six ran on the filled top
   at fa3ec0c with no marker; two did not end there.
-- The FIFO register's copy can show a high-water mark one below the
-  occupancy (0x090A), since `fifo_peak` trails `fifo_level` by one edge.
-  The specification does not say that both come from one edge, and no
-  sign-off run meets the case; a run of `stalls` after `errors` in one
-  simulation showed it.
+- The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
+  tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
 - CI takes about 31 minutes alone (1,837 s at 9003ca4; 1,952 s beside a running release at a4768e6,
   the release 1.1 chain added); the coverage steps are the longest.
@@ -219,7 +213,11 @@ rewrites of the last written word, which a tracking start overwrites), 106
 (GAIN reload in frames whose results are not specified); top 15 (a FIFO
 entry's clock gate on the inverted clock writes the same word half a cycle
 early into the slot under the write pointer, which is never read in that
-cycle, so no port can show it).
+cycle, so no port can show it), and 18 (the first stage of
+`u_config.u_ring_up_sync` stuck at 1: a ring reset also clears the commit
+request, which reaches the core through a synchronizer of the same depth, so
+the core drops or refuses the commit at the same edge without the ring
+reset's own stages, and no port can show the difference).
 
 ## Running
 
