@@ -16,27 +16,29 @@ ring.
 
 The routed lane is in runs/img/swt_lane_route.png.
 
-Release 1.0.1 is not signed off. Its one release run (`make release` at
-commit d4af39e, in a checkout cloned with an empty build folder) met every
-timing, electrical, clock, power, IR, LVS and function check of both levels
-with release 1.0's figures to the last digit, and every rule of the kit's
-deck but its density rules. Those stand open in two cases that the block
-cannot meet alone, both listed in signoff/pending with a 'tool:' reason:
-the lane alone holds no TopMetal2, which it leaves to the top's grid, and
-the top's 800 um windows across the memory controller's keep-out are marked
-although the deck's own figures read them above the minimum inside the
-outline. The project's density check stands in and passes. The lane's
-configuration without the density rules, which the top takes for its lane
-macro, gives SIGNOFF PASS. Release 1.0 (tag `v1.0`, run record "Release
-1.0 sign-off") stays the last signed-off release. The RTL and both outlines
-are frozen.
+The design is not signed off. The top's RTL is at revision 1.2: it holds
+the `FRAMES` register and the fixes of five defects of the laid-out top, and
+the top was laid out again (section "Top revision 1.2"). One `make signoff`
+at commit c5f95df met every timing, electrical, clock, power, IR, LVS,
+crossing and function check of both levels, and every rule of the kit's deck
+but its density rules. Those stand open in two cases that the block cannot
+meet alone, both listed in signoff/pending with a 'tool:' reason: the lane
+alone holds no TopMetal2, which it leaves to the top's grid, and the top's
+800 um windows across the memory controller's keep-out are marked although
+the deck's own figures read them above the minimum inside the outline. The
+project's density check stands in and passes. The lane's configuration
+without the density rules, which the top takes for its lane macro, gives
+SIGNOFF PASS. Release 1.0 (tag `v1.0`, run record "Release 1.0 sign-off")
+stays the last signed-off release, and release 1.0.1 (tag `v1.0.1`) the last
+release. The lane's RTL and both outlines are frozen.
 
 ## Targets and measured results
 
-Figures come from `make release` at commit d4af39e in a checkout cloned
-with an empty build folder (run record "Release 1.0.1 sign-off"). Every
-timing figure equals that of release 1.0 (`make signoff` at 875c261), and
-the levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
+Figures come from `make signoff` at commit c5f95df (run record "Defects of
+the top and its new run"), in a checkout whose build folder was empty at the
+start of the session and in which every stage was built from this tree's
+commits. The lane's figures equal those of releases 1.0 and 1.0.1 to the
+last digit, and the levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
 extracted parasitics, 5 % OCV, slow corner 1.08 V 125 C for setup and every
 corner for hold, modes `func` and `shift`.
 
@@ -44,25 +46,25 @@ corner for hold, modes `func` and `shift`.
 |---|---|---|---|
 | Core clock, lane | 7.5 ns, 225 ps setup uncertainty | setup slack +0.070 ns (slow, func), every mode and corner met | lane sign-off |
 | Hold, lane | 50 ps uncertainty, slow and fast | +0.050 ns worst (fast corner) | lane sign-off |
-| Core clock, top | as above | setup slack +0.217 ns (slow, func), every mode and corner met | top sign-off |
-| Hold, top | as above | +0.052 ns worst (fast corner) | top sign-off |
-| Flat timing across the hierarchy | as above | setup +0.070 ns flat and hierarchical (func, slow), +2.301 ns flat against +2.117 (func, fast); hold +0.050 ns flat and hierarchical (fast), +0.081 (slow); shift met with room | `make flat-timing` |
+| Core clock, top | as above | setup slack +0.225 ns (slow, func), every mode and corner met | top sign-off |
+| Hold, top | as above | +0.056 ns worst (fast corner) | top sign-off |
+| Flat timing across the hierarchy | as above | setup +0.070 ns flat and hierarchical (func, slow), +2.150 ns flat against +2.117 (func, fast); hold +0.050 ns flat and hierarchical (fast), +0.152 (slow); shift met with room | `make flat-timing` |
 | Bank clock lead (DR-9) | 0.8 to 1.0 ns ahead of the registers | 0.999 ns (slow, after the tree) | run record "Lane clock tree, routing and first full sign-off" |
 | Throughput | 4 pixels per cycle | 4.000 (`FIGURE pixels_per_cycle`, top bench workload run) | top bench |
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
 | Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.4 % routed (cells and macros) | lane sign-off |
-| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.5 % routed (cells and macros) | top sign-off |
-| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top 3.89 ns, 0.88 ns | sign-off `clocks` |
-| Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.451 ns | sign-off `clocks` |
-| Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 388.1 mW | sign-off `power` |
+| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.7 % routed (cells and macros); the LEF abstract gives the L as `OVERLAP` rectangles | top sign-off, `make check-views` |
+| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top port registers at 3.711 ns on average (slow) | sign-off `clocks` |
+| Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.364 ns | sign-off `clocks` |
+| Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 386.7 mW | sign-off `power` |
 | Channels between partitions | 40 um at most | 40 um | floorplan and clocking plan, Section 2.1 |
-| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.99 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % and 1.22 % | sign-off, `make level-figures` |
+| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.98 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % and 1.21 % | sign-off, `make level-figures` |
 | DRC, LVS, antennas | clean | lane: LVS and antennas clean, DRC clean but for the kit's global TopMetal2 density (0 % in the lane, 26 to 27 % over each lane in the top), open, and clean without the density rules; top: LVS and antennas clean, DRC clean but for 89 density windows across the keep-out's edges, open | sign-off, `make density-check` |
 | Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,766 placed with scan, tree and repair) | lane sign-off |
-| Top cells of its own | about 11,000 (estimate) | 8,546 logic cells (15,581 placed with the tree, repair and port buffers) | top sign-off |
-| Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.3 % | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivor 15 | sign-off `mutants` |
-| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,883 of 18,883 flops chained, every chain shifts in its length | `make scan-shift` |
+| Top cells of its own | about 11,000 (estimate) | 8,869 logic cells (9,350 with the synthesis buffers and ties) | top sign-off |
+| Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.4 % | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivors 15 and 18 (28 of 30, 20 of 20 control) | sign-off `mutants` |
+| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,947 of 18,947 flops chained, every chain shifts in its length | `make scan-shift` |
 | Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
 ## Release 1.0.1
