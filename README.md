@@ -16,27 +16,29 @@ ring.
 
 The routed lane is in runs/img/swt_lane_route.png.
 
-Release 1.0.1 is not signed off. Its one release run (`make release` at
-commit d4af39e, in a checkout cloned with an empty build folder) met every
-timing, electrical, clock, power, IR, LVS and function check of both levels
-with release 1.0's figures to the last digit, and every rule of the kit's
-deck but its density rules. Those stand open in two cases that the block
-cannot meet alone, both listed in signoff/pending with a 'tool:' reason:
-the lane alone holds no TopMetal2, which it leaves to the top's grid, and
-the top's 800 um windows across the memory controller's keep-out are marked
-although the deck's own figures read them above the minimum inside the
-outline. The project's density check stands in and passes. The lane's
-configuration without the density rules, which the top takes for its lane
-macro, gives SIGNOFF PASS. Release 1.0 (tag `v1.0`, run record "Release
-1.0 sign-off") stays the last signed-off release. The RTL and both outlines
-are frozen.
+The design is not signed off. The top's RTL is at revision 1.2: it holds
+the `FRAMES` register and the fixes of five defects of the laid-out top, and
+the top was laid out again (section "Top revision 1.2"). One `make signoff`
+at commit c5f95df met every timing, electrical, clock, power, IR, LVS,
+crossing and function check of both levels, and every rule of the kit's deck
+but its density rules. Those stand open in two cases that the block cannot
+meet alone, both listed in signoff/pending with a 'tool:' reason: the lane
+alone holds no TopMetal2, which it leaves to the top's grid, and the top's
+800 um windows across the memory controller's keep-out are marked although
+the deck's own figures read them above the minimum inside the outline. The
+project's density check stands in and passes. The lane's configuration
+without the density rules, which the top takes for its lane macro, gives
+SIGNOFF PASS. Release 1.0 (tag `v1.0`, run record "Release 1.0 sign-off")
+stays the last signed-off release, and release 1.0.1 (tag `v1.0.1`) the last
+release. The lane's RTL and both outlines are frozen.
 
 ## Targets and measured results
 
-Figures come from `make release` at commit d4af39e in a checkout cloned
-with an empty build folder (run record "Release 1.0.1 sign-off"). Every
-timing figure equals that of release 1.0 (`make signoff` at 875c261), and
-the levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
+Figures come from `make signoff` at commit c5f95df (run record "Defects of
+the top and its new run"), in a checkout whose build folder was empty at the
+start of the session and in which every stage was built from this tree's
+commits. The lane's figures equal those of releases 1.0 and 1.0.1 to the
+last digit, and the levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
 extracted parasitics, 5 % OCV, slow corner 1.08 V 125 C for setup and every
 corner for hold, modes `func` and `shift`.
 
@@ -44,25 +46,25 @@ corner for hold, modes `func` and `shift`.
 |---|---|---|---|
 | Core clock, lane | 7.5 ns, 225 ps setup uncertainty | setup slack +0.070 ns (slow, func), every mode and corner met | lane sign-off |
 | Hold, lane | 50 ps uncertainty, slow and fast | +0.050 ns worst (fast corner) | lane sign-off |
-| Core clock, top | as above | setup slack +0.217 ns (slow, func), every mode and corner met | top sign-off |
-| Hold, top | as above | +0.052 ns worst (fast corner) | top sign-off |
-| Flat timing across the hierarchy | as above | setup +0.070 ns flat and hierarchical (func, slow), +2.301 ns flat against +2.117 (func, fast); hold +0.050 ns flat and hierarchical (fast), +0.081 (slow); shift met with room | `make flat-timing` |
+| Core clock, top | as above | setup slack +0.225 ns (slow, func), every mode and corner met | top sign-off |
+| Hold, top | as above | +0.056 ns worst (fast corner) | top sign-off |
+| Flat timing across the hierarchy | as above | setup +0.070 ns flat and hierarchical (func, slow), +2.150 ns flat against +2.117 (func, fast); hold +0.050 ns flat and hierarchical (fast), +0.152 (slow); shift met with room | `make flat-timing` |
 | Bank clock lead (DR-9) | 0.8 to 1.0 ns ahead of the registers | 0.999 ns (slow, after the tree) | run record "Lane clock tree, routing and first full sign-off" |
 | Throughput | 4 pixels per cycle | 4.000 (`FIGURE pixels_per_cycle`, top bench workload run) | top bench |
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
 | Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.4 % routed (cells and macros) | lane sign-off |
-| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.5 % routed (cells and macros) | top sign-off |
-| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top 3.89 ns, 0.88 ns | sign-off `clocks` |
-| Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.451 ns | sign-off `clocks` |
-| Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 388.1 mW | sign-off `power` |
+| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.7 % routed (cells and macros); the LEF abstract gives the L as `OVERLAP` rectangles | top sign-off, `make check-views` |
+| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top port registers at 3.711 ns on average (slow) | sign-off `clocks` |
+| Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.364 ns | sign-off `clocks` |
+| Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 386.7 mW | sign-off `power` |
 | Channels between partitions | 40 um at most | 40 um | floorplan and clocking plan, Section 2.1 |
-| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.99 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % and 1.22 % | sign-off, `make level-figures` |
+| Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.98 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % and 1.21 % | sign-off, `make level-figures` |
 | DRC, LVS, antennas | clean | lane: LVS and antennas clean, DRC clean but for the kit's global TopMetal2 density (0 % in the lane, 26 to 27 % over each lane in the top), open, and clean without the density rules; top: LVS and antennas clean, DRC clean but for 89 density windows across the keep-out's edges, open | sign-off, `make density-check` |
 | Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,766 placed with scan, tree and repair) | lane sign-off |
-| Top cells of its own | about 11,000 (estimate) | 8,546 logic cells (15,581 placed with the tree, repair and port buffers) | top sign-off |
-| Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.3 % | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivor 15 | sign-off `mutants` |
-| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,883 of 18,883 flops chained, every chain shifts in its length | `make scan-shift` |
+| Top cells of its own | about 11,000 (estimate) | 8,869 logic cells (9,350 with the synthesis buffers and ties) | top sign-off |
+| Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.4 % | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivors 15 and 18 (28 of 30, 20 of 20 control) | sign-off `mutants` |
+| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,947 of 18,947 flops chained, every chain shifts in its length | `make scan-shift` |
 | Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
 ## Release 1.0.1
@@ -113,34 +115,36 @@ products stage and the frequency correction need more logic than the plan
 counted and every flip-flop carries a reset and a scan mux (nothing was
 padded or cut); the open items below stand.
 
-## Release 1.1 (in progress)
+## Top revision 1.2
 
-Release 1.1 adds a read-only status register `FRAMES` at ring address 0x10,
-which counts the AXI4-Stream transfers with `axis_tlast` high for the
-frame-buffer DMA (specification and interface specification, revision
-1.1). It is made as an ECO on release 1.0.1's routed top, and is neither
-signed off nor released. What stands:
+The top's RTL now holds the `FRAMES` status register of revision 1.1 and the
+fixes of five defects found in the laid-out top (design review, Section 5),
+and the top was laid out again from its synthesis. The lane is unchanged.
 
-- eco/ holds the change as patches of the RTL (`eco/frames_rtl.patch`,
-  48 flops and one clock gate) and of the top bench (`eco/frames_bench.patch`),
-  which `make eco-src` applies to a copy; rtl/, model/ and tb/ are unchanged.
-- `signoff/swt_top_eco.toml` signs off the changed top with the same limits,
-  a `[frozen]` table whose start is release 1.0.1's routed top (ports, pins,
-  pin order, outline and placement kept) and its own targets on the frozen
-  figures. On the patched sources the bench passes (12 runs, the new test
-  `frames` in one with `errors`), and so do mutants (29 of 30, 20 of 20
-  control) and coverage (99.738 % lines, 99.349 % branches). CI runs them.
-- `make eco-fill` synthesizes the patched top, patches its changed cones into
-  the routed database (`scripts/eco_patch.py`), places the new cells in free
-  sites with every start cell locked, stitches the new flops into a chain of
-  their domain, routes incrementally (`flow/swt_top/frames_eco.tcl`) and
-  fills. In the trial runs the patched layout is equivalent to the patched
-  synthesis and keeps every start cell in place, but the new clock gate's
-  branch still misses hold, clock slew or port skew, and its enable's slew
-  (run record "Release 1.1: FRAMES register as an ECO", Section 4).
-- Open: the new gate's clock branch and enable, drc, lvs, gatesim, power and
-  ir of the changed top, `make signoff` running the ECO after the frozen
-  build, the changed top's views, and the release.
+- The FIFO register's high-water mark follows the occupancy after each edge,
+  so a copy never reads a mark below its occupancy (test `fifo_mark`).
+- A frame start that applies `ENABLE` = 0 ends the cut frame's packet with a
+  closing beat where its pixel-0 beat would have arrived, and a closing beat
+  that finds the FIFO full waits for room (test `disable_cut`).
+- Each domain sees the other domain's reset only through two more stages of
+  its own clock, with no scan bypass, and one registered apply decision
+  drives the core copy and the four sequencer channels. The status holding
+  registers are not reset, and the handshake restarts after a core reset.
+  The top's crossing waiver names the two synchronizers and asks for four
+  stages, so sign-off's crossings check fails on logic that the other
+  domain's reset reaches.
+- The top's LEF abstract is cut to the L, which it gives as two `OVERLAP`
+  rectangles, and `make check-views` compares it with the L of the database.
+- The timing ECO buffers a clock gate's enable that arrives late with a slow
+  edge (`ECO_GATE_BUFFER`, set for the top only).
+
+The run record "Defects of the top and its new run" gives the failing cases
+on the old design and the run's figures. The release 1.1 ECO (patches in
+eco/, `scripts/eco_patch.py`, `flow/swt_top/frames_eco.tcl` and
+`signoff/swt_top_eco.toml`) patched `FRAMES` into release 1.0.1's routed
+top. The new layout does not need it, so it is no longer built or run in CI.
+Its Makefile targets (`make eco-fill` and the steps before it) run at commit
+c1c481d (run record "Release 1.1: FRAMES register as an ECO").
 
 ## RTL freeze
 
@@ -166,9 +170,6 @@ the lane, two on the top) and full sign-off, the project's own checks, and
 the hand-off views with their read-back check.
 
 Open and weak points:
-
-- Release 1.1 (the `FRAMES` register as an ECO) is in progress and not
-  signed off (section above).
 
 - The top's flow still leaves its last setup misses to the ECO: before the
   ECO, sign-off read -0.196 ns on 7 endpoints of the merge's read
@@ -202,11 +203,8 @@ Open and weak points:
 - The top's deck runs without the kit's extra rule decks (a release run
   leaves them out above 10,000 cells). Four of the six ran on the filled top
   at fa3ec0c with no marker; two did not end there.
-- The FIFO register's copy can show a high-water mark one below the
-  occupancy (0x090A), since `fifo_peak` trails `fifo_level` by one edge.
-  The specification does not say that both come from one edge, and no
-  sign-off run meets the case; a run of `stalls` after `errors` in one
-  simulation showed it.
+- The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
+  tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
 - CI takes about 31 minutes alone (1,837 s at 9003ca4; 1,952 s beside a running release at a4768e6,
   the release 1.1 chain added); the coverage steps are the longest.
@@ -217,7 +215,11 @@ rewrites of the last written word, which a tracking start overwrites), 106
 (GAIN reload in frames whose results are not specified); top 15 (a FIFO
 entry's clock gate on the inverted clock writes the same word half a cycle
 early into the slot under the write pointer, which is never read in that
-cycle, so no port can show it).
+cycle, so no port can show it), and 18 (the first stage of
+`u_config.u_ring_up_sync` stuck at 1: a ring reset also clears the commit
+request, which reaches the core through a synchronizer of the same depth, so
+the core drops or refuses the commit at the same edge without the ring
+reset's own stages, and no port can show the difference).
 
 ## Running
 
@@ -227,12 +229,11 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs five chains side by side: the top's coverage, the top's other
+It runs four chains side by side: the top's coverage, the top's other
 function checks (lock, design, bench, mutants), the lane's function checks
-with coverage, the release 1.1 patches applied to a copy with the patched
-top's coverage and function checks, and the lane's flow through global
-placement with the kit and floorplan checks, the early sign-off of both
-levels and the placed-design checks. It ends with a line `N passed, N failed`.
+with coverage, and the lane's flow through global placement with the kit and
+floorplan checks, the early sign-off of both levels and the placed-design
+checks. It ends with a line `N passed, N failed`.
 
 `make signoff` builds both levels from the RTL to GDS, runs the ECO stage
 (one round on the lane, two on the top), `signoff run --record` on both
@@ -260,8 +261,9 @@ then `make handoff` and `make check-views`.
 build/handoff (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC
 per mode), and `make check-views` reads each back in OpenROAD, OpenSTA or
 KLayout. It fails on any error or warning there or in the logs of the
-sessions that wrote the views, and on a signal pin of an abstract without
-antenna figures.
+sessions that wrote the views, on a signal pin of an abstract without
+antenna figures, and on a top abstract whose outline is not the L of its
+database or that holds a shape in the keep-out.
 
 Stage targets: `lane-synth` to `lane-place`, `lane-cts`, `lane-grt`,
 `lane-route`, `lane-final`, `lane-eco`, `lane-fill`, `lane-abstract`, and
