@@ -446,7 +446,7 @@ statement of work. The top was laid out again with their fixes.
      - The mark loads the occupancy after the edge, and a clear restarts it
        from there (Spec. 8.3).
      - top run ``fifo_mark``
-     - see README
+     - closed: passes, fails at 6d46ba6
    * - T-2
      - serious
      - A frame start that applies ``ENABLE`` = 0 cuts a frame after 300
@@ -456,7 +456,7 @@ statement of work. The top was laid out again with their fixes.
        where the next frame's pixel-0 beat would arrive. A closing beat that
        finds the FIFO full waits for room (Spec. 7.4).
      - top run ``disable_cut``
-     - see README
+     - closed: passes, fails at 6d46ba6
    * - T-3
      - serious
      - A ring reset that falls just before the ``clk`` edge of a frame start
@@ -467,7 +467,7 @@ statement of work. The top was laid out again with their fixes.
        and one registered apply decision for the core copy and all channels
        (Spec. 8.2).
      - sign-off crossings check, with the waiver limited to the four stages
-     - see README
+     - closed: 7 of 7, fails at 6d46ba6
    * - T-4
      - serious
      - A core reset inside the setup window of a ``ring_clk`` edge clears
@@ -477,7 +477,7 @@ statement of work. The top was laid out again with their fixes.
        The holding registers are not reset, and after a core reset the core
        takes a snapshot only for a request that it has seen low (Spec. 8.2).
      - sign-off crossings check, as for T-3
-     - see README
+     - closed: as T-3
    * - T-5
      - serious
      - The top's LEF abstract has the bounding box as its outline and
@@ -486,4 +486,4 @@ statement of work. The top was laid out again with their fixes.
      - The hand-off cuts the abstract to the L and gives the L as OVERLAP
        rectangles (Integration notes, Section 12).
      - ``make check-views``, fault case ``bbox_abstract``
-     - see README
+     - closed: passes, fault case fails

@@ -166,32 +166,33 @@ outline, where the SoC grid must join it, and at no other point of the
 straps. The static drop limit of 3 % per rail counts from these feeds, so
 the SoC grid must hold its own drop up to them. The limit is shared between
 the levels, whose drops add, as below; the measured drops come from the
-sign-off of the release run (``make release`` at d4af39e) with the top
-workload's activity at the typical corner.
+sign-off of ``make signoff`` at c5f95df with the top workload's activity
+at the typical corner.
 
 ==========  ========  =====================================  ==========================
 Level       Share     Feed                                   Measured (VDD, VSS)
 ==========  ========  =====================================  ==========================
 lane        1.0 %     over its whole TopMetal1 grid          0.20 %, 0.23 %
-top         2.0 %     at the TopMetal2 strap ends            1.01 %, 0.99 %
-sum         3.0 %                                            1.21 %, 1.22 %
+top         2.0 %     at the TopMetal2 strap ends            1.01 %, 0.98 %
+sum         3.0 %                                            1.21 %, 1.21 %
 ==========  ========  =====================================  ==========================
 
-The block draws 388.1 mW at the typical corner with the top workload (sign-off
+The block draws 386.7 mW at the typical corner with the top workload (sign-off
 ``power``, four lanes included).
 
 8. Clocks at the ports and timing views
 =======================================
 
 Port budgets (interface specification, Section 1) count from the mean clock
-arrival at the port registers. The clock figures of the release run's
-sign-off (d4af39e) are as follows.
+arrival at the port registers. The clock figures of the sign-off at
+c5f95df are as follows. The lane's equal those of release 1.0.1.
 
 ==========  ===================  ==============  =====================
 Level       Insertion, slow      Skew            Port register skew
 ==========  ===================  ==============  =====================
 lane        2.14 ns              0.33 ns         0.196 ns
-top         3.89 ns              0.88 ns         0.451 ns
+top         3.71 ns (mean at     not measured    0.364 ns
+            the port registers)  in this run
 ==========  ===================  ==============  =====================
 
 The top's tree is balanced to the lanes' insertion delay from their timing
@@ -208,14 +209,14 @@ level's netlist and parasitics are read, the lane's under each lane instance.
 =======================
 
 Every flip-flop is on one of 20 scan chains, assigned as follows; the lengths
-are those of the scan flush of the release run's netlists (d4af39e).
+are those of the scan flush of the netlists of ``make signoff`` at c5f95df.
 
 =================================  ====================  ==============  ==============
 ``scan_in`` and ``scan_out`` bits  Chains                Clock           Length
 =================================  ====================  ==============  ==============
 ``4K+3`` to ``4K``                 ``u_laneK``           ``clk``         946 each
-18 to 16                           top core domain       ``clk``         1,176, 1,176, 1,177
-19                                 ring domain           ``ring_clk``    218
+18 to 16                           top core domain       ``clk``         1,191, 1,192, 1,192
+19                                 ring domain           ``ring_clk``    236
 =================================  ====================  ==============  ==============
 
 The test ports are held as follows in each mode.
@@ -223,7 +224,7 @@ The test ports are held as follows in each mode.
 ==============  ============  ============  ====================================================
 Port            ``func``      ``shift``     Effect
 ==============  ============  ============  ====================================================
-``scan_mode``   0             1             bypasses both reset synchronizers
+``scan_mode``   0             1             bypasses both domains' own reset synchronizers
 ``scan_en``     0             1             shifts the chains, opens every clock gate and
                                             holds the banks disabled
 ``rst_n``       as needed     1             reaches every core flip-flop directly in ``shift``
@@ -323,8 +324,8 @@ Level         Edge   Pins  Largest gate area (um2)        Largest diffusion area
 12. Hand-off views
 ==================
 
-``make handoff`` builds the views below from the databases of the release
-run at d4af39e: the lane after its ECO (flow variant ``eco``) and the top
+``make handoff`` builds the views below from the databases of ``make
+signoff`` at c5f95df: the lane after its ECO (flow variant ``eco``) and the top
 after its second ECO round (``eco2``). Netlists and SPEF are sign-off's own,
 timing views are written one level and corner a session, and SDC one mode a
 session. A session that reads a SPEF stops on any reader warning. ``make
@@ -354,6 +355,12 @@ OpenROAD's detailed placement reads the ``OVERLAP`` rectangles and places
 cells in the keep-out, but its ``check_placement`` then reports the block in
 its padding check (DPL-0011). A tool that ignores the ``OVERLAP`` layer takes
 the whole ``SIZE`` box as the block.
+
+Every view of ``swt_top`` differs from release 1.0.1's, since the top was
+laid out again with the ``FRAMES`` register and revision 1.2 of its RTL. A
+chip that took release 1.0.1 replaces all six views of ``swt_top``. The
+views of ``swt_lane`` are built from the same RTL, flow and scripts as
+release 1.0.1's, and the lane's sign-off figures are equal to the last digit.
 
 13. What was not checked
 ========================

@@ -50,6 +50,13 @@ top release 1.0.1   fa3ec0c   sign-off      +0.217     0.000      +0.052    0   
 lane release 1.0.1  d4af39e   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
 lane macro 1.0.1    d4af39e   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
 top release 1.0.1   d4af39e   sign-off      +0.217     0.000      +0.052    0         89     410,570 (60 %)
+top rev 1.2 1       c0e11a2   detail place  +0.046     0.000      +0.290    n/a       n/a    not kept
+top rev 1.2 2       27c730a   detail place  +0.312     0.000      +0.289    n/a       n/a    6,147,882 (59 %)
+top rev 1.2 2, base 27c730a   sign-off      -0.451     -2.220     +0.055    0         n/a    not kept
+top rev 1.2 2       27c730a   sign-off      -0.015     -0.015     n/a       0         n/a    not kept
+lane rev 1.2        c5f95df   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
+lane macro rev 1.2  c5f95df   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
+top rev 1.2         c5f95df   sign-off      +0.225     0.000      +0.056    0         89     429,427 (61 %)
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -83,6 +90,9 @@ Records of the runs that decided something:
   the lane macro run), and the release run from one clean checkout.
 * "Release 1.1: FRAMES register as an ECO": the patches, the tests, how the
   ECO is made, and five trial runs of it on release 1.0.1's top.
+* "Defects of the top and its new run": the five defects of the laid-out
+  top, the tests and checks that fail on the old design, the top laid out
+  again and its ``make signoff``.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.

@@ -138,6 +138,18 @@ and the top was laid out again from its synthesis. The lane is unchanged.
 - The timing ECO buffers a clock gate's enable that arrives late with a slow
   edge (`ECO_GATE_BUFFER`, set for the top only).
 
+Verdicts of `make signoff` at c5f95df (7 passed, 0 failed, 5,847 s) and of
+the hand-off after it:
+
+| Run | Verdict |
+|---|---|
+| `signoff run signoff/swt_lane.toml` | SIGNOFF OPEN swt_lane: 28 passed, drc open (rule TM2.c, 'tool:'); setup +0.0696 ns, hold +0.049891 ns, 91.1 mW |
+| `signoff run signoff/swt_lane_macro.toml` | SIGNOFF PASS swt_lane_macro: 29 passed |
+| `signoff run signoff/swt_top.toml` | SIGNOFF OPEN swt_top: 29 passed, drc open (89 density windows, rules AFil.g2 and M1Fil.h to M5Fil.h, 'tool:'); setup +0.224861 ns, hold +0.055637 ns, 386.7 mW, crossings 7 of 7 |
+| own checks | flat timing, IR sum 1.21 % and 1.21 %, scan flush of 20 chains (18,947 of 18,947 flops), four-state reset (4,505 checks, none unknown), density check 0 misses on both levels |
+| `make handoff`, `make check-views` | 20 passed, 0 failed, the top's abstract among them (2 `OVERLAP` rectangles tile the L, 300 shapes inside it) |
+| `tests/check_views/faults.sh` | 11 passed: each broken view fails, the abstract as `write_abstract_lef` writes it in the outline check |
+
 The run record "Defects of the top and its new run" gives the failing cases
 on the old design and the run's figures. The release 1.1 ECO (patches in
 eco/, `scripts/eco_patch.py`, `flow/swt_top/frames_eco.tcl` and
@@ -148,8 +160,10 @@ c1c481d (run record "Release 1.1: FRAMES register as an ECO").
 
 ## RTL freeze
 
-The RTL is frozen. The last change was the merge's 33rd FIFO slot (design
-review I-1, reason in its commit). The outlines are frozen with it and stand
+The lane's RTL is frozen since the merge's 33rd FIFO slot (design review
+I-1, reason in its commit). The top's RTL changed after that only for the
+`FRAMES` register and the defects of design review Section 5, each with its
+reason in its commit. The outlines are frozen and stand
 as goals in both sign-off configurations: the lane die is 1,466.88 x
 997.92 um (52.1 % utilization at the floorplan), the top L is 4,600.64 x
 2,263.74 um with the memory controller's keep-out at x 1,586.88 to 4,600.64
@@ -162,7 +176,7 @@ test, written in its commit. CI runs coverage on both levels.
 
 Closed: the specification with both reviews (design review table, every
 finding closed), the reference model and both self-checking benches, the
-full-size RTL of both levels (frozen), constraints by mode, the kit set-up
+full-size RTL of both levels (the lane frozen, the top at revision 1.2), constraints by mode, the kit set-up
 script that removes the withdrawn 512x32 macro, both levels from RTL to GDS
 with their clock trees (the lane's early bank branch of DR-9, the top's trunk
 with balanced taps and leaves), routing, the scripted ECO stage (one round on
@@ -172,11 +186,11 @@ the hand-off views with their read-back check.
 Open and weak points:
 
 - The top's flow still leaves its last setup misses to the ECO: before the
-  ECO, sign-off read -0.196 ns on 7 endpoints of the merge's read
-  multiplexer (target -0.10 ns), and a port register skew of 0.668 ns that
-  the ECO's clock alignment closes. Three flow runs with different fixes
-  missed the target; the best is kept (run record "Top closure at the
-  cause").
+  ECO, sign-off's parasitics read -0.4505 ns (TNS -2.220 ns) in the merge's
+  read multiplexer and clock gate enables at c5f95df, against -0.196 ns for
+  release 1.0.1's top (target -0.10 ns). Three flow runs with different
+  fixes had missed the target before release 1.0 (run record "Top closure
+  at the cause").
 - The ECO's clock alignment judges a move by one net's arrival and not the
   load it adds, so it took two rounds on the release database. It moves late
   leaves only; an early port register is not moved.
@@ -206,8 +220,9 @@ Open and weak points:
 - The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
   tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI takes about 31 minutes alone (1,837 s at 9003ca4; 1,952 s beside a running release at a4768e6,
-  the release 1.1 chain added); the coverage steps are the longest.
+- CI took 864 s at c5f95df, at nice 19 beside the sign-off run, and 1,837 s
+  alone at 9003ca4 with the release 1.1 chain, which it no longer runs; the
+  top's coverage step is the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
 change the result), 90 and 109 (bank write enable stuck or without reset:
@@ -244,10 +259,12 @@ build) and the project's own checks: flat timing across the hierarchy
 (`scripts/scan_shift.py`) and the four-state reset simulation
 (`scripts/fourstate.sh`), and the density of both filled levels inside
 their outlines (`scripts/density_check.py`, beside the top's sign-off). It
-took 8,921 s on 15 cores in the release 1.0.1 run at d4af39e (lane to its
-views 42 minutes, top build 50 minutes beside the lane's sign-offs, the
-top's sign-off 40 minutes, most of it the kit's density deck on one
-thread, the own checks 20 minutes). Each own check has a planted-fault test (`make
+took 5,847 s on 15 cores at c5f95df, with the lane built to its routed
+database earlier in the same build folder (lane ECO and views 6 minutes,
+the lane's two sign-offs 50 minutes beside the top's build from synthesis,
+the top's sign-off 30 minutes, most of it the kit's density deck, the own
+checks 11 minutes). From an empty build folder the lane's flow adds about
+30 minutes. Each own check has a planted-fault test (`make
 scan-shift-selftest`, `make fourstate-selftest`, `make
 level-figures-selftest`, which covers flat timing too, `make
 density-check-selftest`, `tests/check_floorplan/selftest.sh` and
