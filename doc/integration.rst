@@ -191,9 +191,12 @@ c5f95df are as follows. The lane's equal those of release 1.0.1.
 Level       Insertion, slow      Skew            Port register skew
 ==========  ===================  ==============  =====================
 lane        2.14 ns              0.33 ns         0.196 ns
-top         3.71 ns (mean at     not measured    0.364 ns
-            the port registers)  in this run
+top         3.63 to 4.43 ns      0.79 ns         0.364 ns
 ==========  ===================  ==============  =====================
+
+The top's insertion spans its own registers and each lane's clock pin plus
+the lane's insertion of 1.972 ns from its slow view, read with OpenSTA on the
+top's database and sign-off's slow SPEF.
 
 The top's tree is balanced to the lanes' insertion delay from their timing
 views. The block's Liberty views model each level at each corner of the kit

@@ -54,7 +54,7 @@ corner for hold, modes `func` and `shift`.
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
 | Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.4 % routed (cells and macros) | lane sign-off |
 | Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.7 % routed (cells and macros); the LEF abstract gives the L as `OVERLAP` rectangles | top sign-off, `make check-views` |
-| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top port registers at 3.711 ns on average (slow) | sign-off `clocks` |
+| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top 3.63 to 4.43 ns, 0.79 ns skew (slow, lanes through their views' insertion) | sign-off `clocks`, integration notes Section 8 |
 | Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.364 ns | sign-off `clocks` |
 | Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 386.7 mW | sign-off `power` |
 | Channels between partitions | 40 um at most | 40 um | floorplan and clocking plan, Section 2.1 |
@@ -217,6 +217,9 @@ Open and weak points:
 - The top's deck runs without the kit's extra rule decks (a release run
   leaves them out above 10,000 cells). Four of the six ran on the filled top
   at fa3ec0c with no marker; two did not end there.
+- The top bench keeps status events away from a clearing commit's edge
+  instead of checking the order that specification Section 8.3 gives for
+  them.
 - The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
   tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
