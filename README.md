@@ -223,9 +223,9 @@ Open and weak points:
 - The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
   tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI took 864 s at c5f95df, at nice 19 beside the sign-off run, and 1,837 s
-  alone at 9003ca4 with the release 1.1 chain, which it no longer runs; the
-  top's coverage step is the longest.
+- CI takes about 13 minutes alone (746 s on a fresh clone of e185840, empty
+  HOME; 864 s at c5f95df at nice 19 beside the sign-off run); the top's
+  coverage step is the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
 change the result), 90 and 109 (bank write enable stuck or without reset:
