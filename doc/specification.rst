@@ -602,10 +602,12 @@ whole shadow set into a ``clk``-domain staging register in one handshake:
 1. A write to ``COMMIT`` sets ``PENDING``. While ``PENDING`` is set, the shadow
    registers do not change, and a write to them or to ``COMMIT`` is refused
    with the frame's ``ERROR`` bit.
-2. The core domain synchronizes the request, copies the shadow set into its
-   staging register within four ``clk`` cycles and checks it. ``CLEAR`` acts
-   at this point. An illegal set is rejected: ``COMMIT_REJECTED`` is set, the
-   core copy is unchanged and ``PENDING`` clears.
+2. The core domain synchronizes the request and copies the shadow set into
+   its staging register within four ``clk`` cycles. It checks the copy three
+   edges later, and keeps it only if it does not see a ring reset at that
+   point (Section 8.2). ``CLEAR`` acts at the check. An illegal set is
+   rejected: ``COMMIT_REJECTED`` is set, the core copy is unchanged and
+   ``PENDING`` clears.
 3. A legal set is applied at the first frame start that comes at least 8
    cycles after the copy. A frame start is an ``iq0`` sample with
    ``iq0_valid`` and ``iq0_sof`` high, taken by the sequencer register, with
@@ -638,6 +640,15 @@ reset. A commit that is pending then is dropped at edge ``r + 2``, where
 ``COMMIT_DROPPED`` is set and ``PENDING`` clears, and a ``COMMIT`` write is
 refused while the reset is seen.
 
+A ring reset returns the shadow set to its defaults at once, and the core
+domain sees it two edges later, so a copy can be taken from a set that the
+reset has changed. The check therefore discards the copy when the core domain
+sees a ring reset at the check, which holds for every ring reset asserted
+before the ``clk`` edge after the copy. A discarded copy sets no status bit,
+and its ``CLEAR`` does not act. After a core reset the core domain takes a
+commit only for a request that it has seen low, so a request that was pending
+across the reset is never copied. The ring domain drops it.
+
 While the ring domain sees a core reset, it takes no status copy and withdraws
 its status request. After a core reset the core domain takes a new snapshot
 only for a request that it has seen low, and its holding register is not
@@ -647,11 +658,14 @@ value is a whole snapshot taken after it.
 =====================================================  =====================================================
 Case                                                   Outcome
 =====================================================  =====================================================
-ring reset before the shadow set is copied (less than  the commit is lost, with no status bit
-four ``clk`` cycles after the ``COMMIT`` write)
-ring reset after the copy, asserted between ``clk``    the commit is dropped at edge ``e + 3``,
-edges ``e - 1`` and ``e``, with no apply edge up to    ``COMMIT_DROPPED`` is set in the core domain, and the
-``e + 2``                                              core copy keeps its value
+ring reset asserted less than three ``clk`` cycles     the commit is lost, with no status bit, and its
+after the ``COMMIT`` write takes effect                ``CLEAR`` does not act
+ring reset asserted three to five ``clk`` cycles       one of the outcomes of the rows before and after
+after the ``COMMIT`` write takes effect                this one
+ring reset asserted more than five ``clk`` cycles      ``CLEAR`` has acted, the commit is dropped at edge
+after the ``COMMIT`` write takes effect, between       ``e + 3``, ``COMMIT_DROPPED`` is set in the core
+``clk`` edges ``e - 1`` and ``e``, with no apply edge  domain, and the core copy keeps its value
+up to ``e + 2``
 ring reset asserted between ``clk`` edges ``e - 1``    the commit stands, and the core copy keeps the new values
 and ``e``, with the apply edge at ``e + 2`` or before
 core reset seen by the ring domain while ``PENDING``   the commit is dropped, ``PENDING`` clears and the ring
@@ -687,7 +701,7 @@ copy at the same edge, so a read never returns a mix of two copies, and while a
 copy is in flight it returns the previous one.
 
 A commit with ``CLEAR`` set clears the sticky bits, the counters and the
-high-water mark at the copy in step 2. A status event or a count at the same
+high-water mark at the check in step 2. A status event or a count at the same
 edge wins over the clear, and the high-water mark restarts from the occupancy
 after that edge. A sequencer event is at edge ``c + 2`` for a sample taken at
 the pins at edge ``c``, ``DISP_SAT`` and a result ``LOCKSTEP`` at the arrival
@@ -758,4 +772,6 @@ Revision  Change                                                      Sections
 1.2       high-water mark after the edge, closing beat of a frame     6.3, 7.4,
           cut by ``ENABLE`` = 0, closing beats wait for room, resets  8.2, 8.3
           seen through synchronizing stages
+1.3       a copy checked against a ring reset and ``CLEAR`` at the    8.1, 8.2,
+          check, a request pending across a core reset not taken      8.3
 ========  ==========================================================  ========

@@ -78,8 +78,10 @@ module swt_config (
     logic        settle_done;
     logic [2:0]  settle_next;
     logic [1:0]  refill;
-    logic        armed;
+    logic        commit_armed;
+    logic        status_armed;
     logic        copy;
+    logic        confirmed;
     logic        legal;
     logic        apply;
     logic        reject;
@@ -162,8 +164,10 @@ module swt_config (
     // Staging register
     // ------------------------------------------------------------------------
 
-    // The request holds the shadow set stable while it is copied
-    assign copy = (state == IDLE) & commit_seen & ring_up;
+    // The request holds the shadow set stable while it is copied. After a
+    // core reset a request is taken only once it has been seen low, since the
+    // ring drops the one that was pending across the reset.
+    assign copy = (state == IDLE) & commit_seen & ring_up & commit_armed;
 
     // Open during reset, so that a two-state simulation also resets the gated flops
     swt_clock_gate u_copy_gate (
@@ -245,10 +249,14 @@ module swt_config (
         end
     end
 
-    assign apply  = apply_ready & frame_start;
-    assign reject = (state == CHECK) & !legal;
-    assign drop   = (state == WAIT) & !live;
-    assign clear  = (state == PRODUCT) & stage_clear;
+    // A ring reset clears the shadow set at once but reaches ring_up two
+    // edges later, so a copy is kept only if ring_up is still high in CHECK.
+    // Nothing acts on the staging register before that, CLEAR included.
+    assign confirmed = (state == CHECK) & ring_up;
+    assign apply     = apply_ready & frame_start;
+    assign reject    = confirmed & !legal;
+    assign drop      = (state == WAIT) & !live;
+    assign clear     = confirmed & stage_clear;
 
     always_comb begin
         state_next = state;
@@ -264,7 +272,12 @@ module swt_config (
                 state_next = CHECK;
             end
             CHECK: begin
-                state_next = legal ? WAIT : ACK;
+                if (!ring_up)
+                    state_next = IDLE;
+                else if (legal)
+                    state_next = WAIT;
+                else
+                    state_next = ACK;
             end
             WAIT: begin
                 if (drop)
@@ -402,24 +415,26 @@ module swt_config (
 
     // After a core reset a snapshot is taken only for a request that was seen
     // low first, because the ring can still be taking the last one. refill
-    // waits out the synchronizer's reset value.
+    // waits out the synchronizers' reset value.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            refill <= '0;
-            armed  <= 1'b0;
+            refill       <= '0;
+            commit_armed <= 1'b0;
+            status_armed <= 1'b0;
         end else begin
-            refill <= {refill[0], 1'b1};
-            armed  <= armed | (refill[1] & !status_seen);
+            refill       <= {refill[0], 1'b1};
+            commit_armed <= commit_armed | (refill[1] & !commit_seen);
+            status_armed <= status_armed | (refill[1] & !status_seen);
         end
     end
 
-    assign hold_load = status_seen & !status_ack & armed;
+    assign hold_load = status_seen & !status_ack & status_armed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             status_ack <= 1'b0;
         else
-            status_ack <= status_seen & (status_ack | armed);
+            status_ack <= status_seen & (status_ack | status_armed);
     end
 
     // The holding registers have no reset, so a core reset never changes

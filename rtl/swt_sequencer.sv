@@ -106,7 +106,7 @@ module swt_sequencer (
     // Checks
     assign short_frame    = start & frame_open & !frame_full;
     assign long_frame     = follow & frame_full;
-    assign line_gap       = !pin_valid & in_line;
+    assign line_gap       = enable & !pin_valid & in_line;
     assign marker_error   = accept & (pin_sol != line_first);
     assign lockstep_error = enable & ((pin_valid != lead_valid) | (pin_sof != lead_sof) | (pin_sol != lead_sol));
 
