@@ -489,20 +489,21 @@ module swt_top_tb;
     high_clear_wanted  = 1'b1;
     status_care        = '1;
     clear_from         = $realtime;
-    clear_until        = t + clk_time(COPY_BOUND + 1);
+    clear_until        = t + clk_time(COPY_BOUND + 3);
 
-    // The specification bounds the copy only to four cycles. The bench takes
-    // the design's timing for FRAMES and the high-water mark, which clear at
-    // the fourth clk edge after the write takes effect: two synchronizer
-    // stages, the copy and the clear. Edge e rises at (e - 0.5) periods.
+    // The specification bounds the copy only to four cycles and puts the
+    // check three edges later. The bench takes the design's timing for FRAMES
+    // and the high-water mark, which clear at the sixth clk edge after the
+    // write takes effect: two synchronizer stages, the copy at the third edge
+    // and the check three edges after it. Edge e rises at (e - 0.5) periods.
     clear_wanted = 1'b1;
-    clear_edge   = int'($floor(t / period_ns + 0.5)) + 4;
+    clear_edge   = int'($floor(t / period_ns + 0.5)) + 6;
     if (release_armed)
       release_edge = clear_edge + release_offset;
   endfunction
 
   // The write takes effect at t, the core copies the shadow set within
-  // COPY_BOUND clk cycles and checks it there.
+  // COPY_BOUND clk cycles and checks the copy three edges later.
   function automatic void start_commit(input realtime t);
     config_t staged;
     pending_state  = PENDING_SET;

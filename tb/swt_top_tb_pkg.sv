@@ -1902,7 +1902,7 @@ package swt_top_tb_pkg;
         write_config(CONFIG_DEFAULT, 3'b100);
         wait_frames(1);
         stall_at_pixel(0, 32);
-        send_commit(38, 46);
+        send_commit(40, 48);
         reg_read(REG_FIFO);
         wait_commit_done();
 
