@@ -37,8 +37,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=stalls,fifo_mark +seed=2", "+test=region28 +seed=3", "+test=commit +seed=4",
                  "+test=resets +seed=5", "+test=sessions +seed=6", "+test=errors,frames +seed=7", "+test=fullscale +seed=8",
-                 "+test=core_reset +seed=9", "+test=ring_reset +seed=10", "+test=silent +seed=11",
-                 "+test=packets,disable_cut +seed=12"]
+                 "+test=core_reset,core_reset_commit +seed=9", "+test=ring_reset,ring_reset_copy +seed=10", "+test=silent +seed=11",
+                 "+test=packets,disable_cut,enable_gap +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/swt_model_pkg.sv",

@@ -109,6 +109,7 @@ module swt_top_tb;
   int unsigned    seed;
   int unsigned    random_state;
   int             errors;
+  int             scenario_errors;
   int             first_error;
   int             last_error;
   int             cycle;
@@ -186,6 +187,18 @@ module swt_top_tb;
   realtime        ring_drop_time;
   realtime        clear_from;
   realtime        clear_until;
+
+  // status without the commit in flight, for a ring reset ahead of its check
+  bit             kept_live;
+  bit             commit_undecided;
+  bit             written_clear;
+  logic [15:0]    kept_sticky;
+  logic [15:0]    kept_care;
+  bit             kept_known;
+  int             kept_dropped;
+  int             kept_gaps;
+  int             kept_frames;
+  int             kept_high;
 
   // merge model
   beat_t          arrivals [int];
@@ -383,6 +396,9 @@ module swt_top_tb;
   function automatic logic [15:0] read_mask(input logic [4:0] addr);
     logic [15:0] mask;
     mask = 16'hFFFF;
+    // Counters wait for the STATUS read that decides the commit's outcome.
+    if (commit_undecided && addr > REG_STATUS && (addr <= REG_FIFO || addr == REG_FRAMES))
+      mask = 16'h0000;
     if (addr == REG_STATUS) begin
       mask = mask & ~(~status_care & 16'h01FF);
       if (!core_dropped_known || !ring_dropped_known)
@@ -397,6 +413,8 @@ module swt_top_tb;
   endfunction
 
   function automatic void raise(input int bit_index, input realtime t);
+    if (kept_live)
+      kept_sticky[bit_index] = 1'b1;
     if (sticky[bit_index])
       return;
     note_event(t);
@@ -406,6 +424,8 @@ module swt_top_tb;
 
   function automatic void count_dropped(input realtime t);
     note_event(t);
+    if (kept_live && kept_dropped < 65535)
+      kept_dropped++;
     if (dropped_count < 65535)
       dropped_count++;
     publish(REG_DROPPED, 16'(dropped_count), t, t + copy_window());
@@ -413,6 +433,8 @@ module swt_top_tb;
 
   function automatic void count_gap(input realtime t);
     note_event(t);
+    if (kept_live && kept_gaps < 65535)
+      kept_gaps++;
     if (gap_count < 65535)
       gap_count++;
     publish(REG_GAPS, 16'(gap_count), t, t + copy_window());
@@ -433,6 +455,8 @@ module swt_top_tb;
     end
 
     if (transfer) begin
+      if (kept_live)
+        kept_frames = (kept_frames + 1) % 65536;
       frames_count    = (frames_count + 1) % 65536;
       last_tlast_edge = e;
       if (last_clear_edge == e - 1)
@@ -515,6 +539,17 @@ module swt_top_tb;
     staged.recip  = shadow_recip;
     staged.gain   = shadow_gain;
 
+    kept_live        = 1'b1;
+    commit_undecided = 1'b0;
+    written_clear    = shadow_ctrl[2];
+    kept_sticky      = sticky;
+    kept_care        = status_care;
+    kept_known       = core_dropped_known;
+    kept_dropped     = dropped_count;
+    kept_gaps        = gap_count;
+    kept_frames      = frames_count;
+    kept_high        = fifo_high;
+
     if (shadow_ctrl[2])
       clear_status(t);
     if (!config_legal(staged))
@@ -532,6 +567,46 @@ module swt_top_tb;
     commit_cfg     = staged;
     commit_restart = shadow_ctrl[1];
     commit_clear   = shadow_ctrl[2];
+  endfunction
+
+  // The commit in flight is lost, and the status is as if it had not been
+  // written.
+  function automatic void take_kept();
+    sticky             = kept_sticky;
+    status_care        = kept_care;
+    core_dropped_known = kept_known;
+    dropped_count      = kept_dropped;
+    gap_count          = kept_gaps;
+    frames_count       = kept_frames;
+    fifo_high          = kept_high;
+    if (written_clear) begin
+      clear_wanted      = 1'b0;
+      high_clear_wanted = 1'b0;
+    end
+    kept_live        = 1'b0;
+    commit_undecided = 1'b0;
+  endfunction
+
+  // A STATUS read decides between the two outcomes that a ring reset three
+  // to five cycles after the COMMIT write allows.
+  function automatic void settle_commit(input logic [15:0] seen, input logic [15:0] mask, input realtime t);
+    logic [15:0] lost;
+    bit          acted_fits;
+    bit          lost_fits;
+    lost = kept_sticky;
+    if (ring_dropped)
+      lost[ST_DROPPED] = 1'b1;
+    acted_fits = ((seen ^ status_value()) & mask) == 16'h0000;
+    lost_fits  = ((seen ^ lost) & mask) == 16'h0000;
+    if (acted_fits && lost_fits)
+      return;
+    if (lost_fits) begin
+      take_kept();
+      publish_status(t, t);
+      return;
+    end
+    kept_live        = 1'b0;
+    commit_undecided = 1'b0;
   endfunction
 
   function automatic bit apply_commit(input realtime t);
@@ -675,6 +750,8 @@ module swt_top_tb;
       end
       if (options.skew_lane >= 0)
         w.lane[options.skew_lane].sof = (p == 1);
+      if (options.missing_lane >= 0 && p == 0)
+        w.lane[options.missing_lane] = idle_word().lane[options.missing_lane];
       pixel_word.push_back(words.size());
       words.push_back(w);
 
@@ -1288,6 +1365,8 @@ module swt_top_tb;
     end
     if (fifo_q.size() > fifo_high)
       fifo_high = fifo_q.size();
+    if (kept_live && fifo_q.size() > kept_high)
+      kept_high = fifo_q.size();
     publish(REG_FIFO, fifo_value(), t, t + copy_window());
   endfunction
 
@@ -1421,6 +1500,8 @@ module swt_top_tb;
     clear_until        = 0.0;
     frames_count       = 0;
     clear_wanted       = 1'b0;
+    kept_live          = 1'b0;
+    commit_undecided   = 1'b0;
 
     // The ring domain drops a commit while PENDING is set. Once the core has
     // acknowledged, whether the ring still sees PENDING is not known.
@@ -1453,24 +1534,33 @@ module swt_top_tb;
   endfunction
 
   function automatic void ring_reset_model(input realtime t);
+    real cycles;
     ring_down        = 1'b1;
     ring_accept_from = NEVER;
     if (apply_time > t - clk_time(1))
       bench_fault("ring reset asserted at the apply edge of a commit");
 
-    // A commit that the core has copied is dropped there. Before the copy it
-    // may be lost with no status bit.
-    if (commit_active) begin
-      commit_active  = 1'b0;
+    // Cycles count from the edge at which the COMMIT write takes effect. A
+    // ring reset before the third cycle loses the commit with its CLEAR or
+    // rejection and no status bit. After the fifth, the check has acted and
+    // a commit still waiting is dropped in the core. In between, either can
+    // happen, and the next STATUS read decides.
+    cycles = (t - commit_written) / period_ns;
+    if (commit_active)
       ring_drop_time = t;
-      if (t > commit_time + clk_time(COPY_BOUND) + 1.0) begin
+    if (kept_live && !commit_undecided && cycles < 3.0) begin
+      take_kept();
+    end else if (kept_live && !commit_undecided && cycles <= 5.0) begin
+      commit_undecided = 1'b1;
+      if (commit_active)
         sticky[ST_DROPPED] = 1'b1;
-      end else begin
-        core_dropped_known = 1'b0;
-        if (commit_clear)
-          bench_fault("ring reset where the copy of a commit with CLEAR may be");
-      end
+    end else begin
+      if (!commit_undecided)
+        kept_live = 1'b0;
+      if (commit_active)
+        sticky[ST_DROPPED] = 1'b1;
     end
+    commit_active = 1'b0;
     if (core_reset_seen(t) != 0 && core_drop_recent)
       core_dropped_known = 1'b0;
 
@@ -1728,6 +1818,8 @@ module swt_top_tb;
         climb_reads++;
     end
     if (x.history != null && x.reply[22] && !x.reply[21]) begin
+      if (commit_undecided && addr == REG_STATUS)
+        settle_commit(x.reply[15:0], x.data_mask, x.read_time);
       if (!x.history.accepts(x.reply[15:0], x.data_mask, x.read_time, clk_time(4)))
         fail($sformatf("register 0x%02h read 0x%04h, expected %s under mask 0x%04h", addr, x.reply[15:0],
                        x.history.describe(x.read_time, clk_time(4)), x.data_mask));
@@ -2104,6 +2196,113 @@ module swt_top_tb;
     @(core_tick);
   endtask
 
+  // The release falls between clk edges j - 1 and j, and the next word taken
+  // from the queue goes to the edge after the one just driven.
+  task automatic pulse_core_frame(input real width, input int offset, input frame_options_t options);
+    realtime fall;
+    int      first_edge;
+    int      driven;
+
+    if (stim_q.size() != 0 || stream_left != 0)
+      bench_fault("stimulus queued ahead of a timed core reset");
+    @(posedge ring_clk);
+    #0.6;
+    fall  = $realtime;
+    rst_n = 1'b0;
+    core_reset_model(fall);
+    #(width);
+    rst_n      = 1'b1;
+    first_edge = cycle + 1;
+    core_release_model($realtime, first_edge);
+
+    @(core_tick);
+    driven = cycle + 1;
+    repeat (first_edge + offset - driven - 1) stim_q.push_back(idle_word());
+    push_frame(options);
+    scenario_errors = errors;
+    $display("core_reset_commit: rst_n low %0.1f ns from %0.1f ns, frame start at edge j + %0d (j = %0d)", width,
+             fall, offset, first_edge);
+  endtask
+
+  // The COMMIT frame sent now takes effect 29.5 ring_clk cycles later, at a
+  // ring_clk edge. Its reply is lost in the reset.
+  task automatic reset_copy_point(input real delay, input int phase);
+    ring_transfer x;
+    ring_transfer status_read;
+    ring_transfer dropped_read;
+    realtime      effect;
+    real          lead;
+    real          cycles;
+    logic [15:0]  status;
+    logic [15:0]  dropped;
+    bit           lost;
+    bit           cleared;
+    bit           allowed;
+    string        outcome;
+    string        wanted;
+    int           guard;
+
+    guard = 0;
+    do begin
+      @(ring_tick);
+      guard++;
+      effect = $realtime + RING_PERIOD * 29.5;
+    end while ((tx_frame_q.size() != 0 || int'($floor(effect / RING_PERIOD)) % 3 != phase) && guard < 100);
+    lead = ($floor(effect / period_ns - 0.5) + 1.5) * period_ns - effect;
+
+    x = ring_transmit(ring_word(4'd0, 1'b1, 1'b0, REG_COMMIT, 16'h0001));
+    guard = 0;
+    while (!x.taken && !x.done && guard < 100) begin
+      @(ring_tick);
+      guard++;
+    end
+    if (!x.taken || commit_written != effect) begin
+      bench_fault($sformatf("the COMMIT write did not take effect at %0.1f ns", effect));
+      return;
+    end
+
+    #(effect + delay - $realtime);
+    ring_rst_n = 1'b0;
+    ring_reset_model($realtime);
+    #(60.0);
+    ring_rst_n = 1'b1;
+    ring_release_model($realtime, ring_cycle + 1);
+    repeat (2) @(ring_tick);
+
+    ring_access(ring_word(4'd0, 1'b0, 1'b0, REG_STATUS, 16'h0000), status_read);
+    ring_access(ring_word(4'd0, 1'b0, 1'b0, REG_DROPPED, 16'h0000), dropped_read);
+    if (status_read.lost || dropped_read.lost)
+      return;
+    status  = status_read.reply[15:0];
+    dropped = dropped_read.reply[15:0];
+
+    // outcome against the delay
+    cycles  = delay / period_ns;
+    lost    = status == 16'h0008 && dropped == 16'd3;
+    cleared = status == 16'h0002 && dropped == 16'd0;
+    if (cycles < 3.0) begin
+      allowed = lost;
+      wanted  = "0x0008 and 3";
+    end else if (cycles <= 5.0) begin
+      allowed = lost || cleared;
+      wanted  = "0x0008 and 3, or 0x0002 and 0";
+    end else begin
+      allowed = cleared;
+      wanted  = "0x0002 and 0";
+    end
+    if (lost)
+      outcome = "commit lost";
+    else if (cleared)
+      outcome = "CLEAR acted, commit dropped";
+    else
+      outcome = "neither outcome";
+    $display("ring_reset_copy: ring_rst_n %5.2f ns (%4.2f cycles) after the COMMIT write, e1 %4.2f ns after it: %s",
+             delay, cycles, lead, $sformatf("STATUS 0x%04h DROPPED %0d, %s", status, dropped, outcome));
+    if (!allowed)
+      fail($sformatf("ring reset %0.2f clk cycles after the COMMIT write: STATUS 0x%04h DROPPED %0d, expected %s",
+                     cycles, status, dropped, wanted));
+  endtask
+
   task automatic start_bench();
     repeat (4) @(ring_tick);
     req_ring_release = 1'b1;
@@ -2138,6 +2337,8 @@ module swt_top_tb;
         end
         STEP_END_TEST:
           end_test();
+        STEP_SCENARIO_END:
+          $display("%s: %0d mismatches in this scenario", tests[test_index], errors - scenario_errors);
 
         // stimulus
         STEP_STREAM: begin
@@ -2287,6 +2488,8 @@ module swt_top_tb;
         end
         STEP_CORE_GLITCH:
           glitch_core(s.low);
+        STEP_CORE_PULSE_FRAME:
+          pulse_core_frame(s.low, s.count, s.frame);
         STEP_RING_ASSERT: begin
           req_ring_assert = 1'b1;
           @(ring_tick);
@@ -2295,6 +2498,8 @@ module swt_top_tb;
           req_ring_release = 1'b1;
           repeat (s.count) @(ring_tick);
         end
+        STEP_RESET_COPY:
+          reset_copy_point(s.low, s.count);
         STEP_SCAN_MODE: begin
           scan_mode = s.count[0];
           @(core_tick);
@@ -2373,12 +2578,13 @@ module swt_top_tb;
   // ==========================================================================
 
   task automatic init_bench();
-    errors      = 0;
-    first_error = 0;
-    last_error  = 0;
-    cycle       = 0;
-    ring_cycle  = 0;
-    test_index  = 0;
+    errors          = 0;
+    scenario_errors = 0;
+    first_error     = 0;
+    last_error      = 0;
+    cycle           = 0;
+    ring_cycle      = 0;
+    test_index      = 0;
 
     clk           = 1'b0;
     ring_clk      = 1'b0;
@@ -2474,6 +2680,17 @@ module swt_top_tb;
     ring_drop_time = -1.0e9;
     clear_from     = 0.0;
     clear_until    = 0.0;
+
+    kept_live        = 1'b0;
+    commit_undecided = 1'b0;
+    written_clear    = 1'b0;
+    kept_sticky      = '0;
+    kept_care        = '1;
+    kept_known       = 1'b1;
+    kept_dropped     = 0;
+    kept_gaps        = 0;
+    kept_frames      = 0;
+    kept_high        = 0;
 
     arrivals.delete();
     fifo_q.delete();
@@ -2607,13 +2824,14 @@ module swt_top_tb;
     long_run   = 1'b0;
     silent_run = 1'b0;
     foreach (tests[i]) begin
-      if (tests[i] == "frames")
+      if (tests[i] == "frames" || tests[i] == "ring_reset_copy")
         long_run = 1'b1;
       if (tests[i] == "silent")
         silent_run = 1'b1;
     end
 
-    // The wrap of FRAMES alone takes 131,072 cycles.
+    // The wrap of FRAMES alone takes 131,072 cycles, and the reset sweep of
+    // ring_reset_copy about 1.4 ms.
     watchdog = long_run ? 3_000_000.0 : 1_000_000.0;
 
     // clocks and watchdog
@@ -2634,7 +2852,8 @@ module swt_top_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "workload", "stalls", "region28", "commit", "resets", "sessions", "errors", "fullscale", "core_reset",
-        "ring_reset", "silent", "packets", "frames", "fifo_mark", "disable_cut": ;
+        "ring_reset", "silent", "packets", "frames", "fifo_mark", "disable_cut", "core_reset_commit",
+        "ring_reset_copy", "enable_gap": ;
         default:
           fail({"unknown test ", tests[i]});
       endcase

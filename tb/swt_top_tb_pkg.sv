@@ -124,28 +124,30 @@ package swt_top_tb_pkg;
     int marker_lane;
     int short_lane;
     int short_every;
+    int missing_lane;
     int mode;
     int mark;
   } frame_options_t;
 
   function automatic frame_options_t plain_frame(input int depth, input int lines, input int mode = MODE_WAVE);
     frame_options_t options;
-    options.depth       = depth;
-    options.lines       = lines;
-    options.count       = depth * lines;
-    options.line_gap    = 0;
-    options.frame_gap   = 0;
-    options.gap_at      = -1;
-    options.gap_length  = 0;
-    options.marker_at   = -1;
-    options.skew_lane   = -1;
-    options.long_lane   = -1;
-    options.gap_lane    = -1;
-    options.marker_lane = -1;
-    options.short_lane  = -1;
-    options.short_every = 0;
-    options.mode        = mode;
-    options.mark        = 0;
+    options.depth        = depth;
+    options.lines        = lines;
+    options.count        = depth * lines;
+    options.line_gap     = 0;
+    options.frame_gap    = 0;
+    options.gap_at       = -1;
+    options.gap_length   = 0;
+    options.marker_at    = -1;
+    options.skew_lane    = -1;
+    options.long_lane    = -1;
+    options.gap_lane     = -1;
+    options.marker_lane  = -1;
+    options.short_lane   = -1;
+    options.short_every  = 0;
+    options.missing_lane = -1;
+    options.mode         = mode;
+    options.mark         = 0;
     return options;
   endfunction
 
@@ -157,6 +159,7 @@ package swt_top_tb_pkg;
     STEP_BRING_UP,
     STEP_FRESH_START,
     STEP_END_TEST,
+    STEP_SCENARIO_END,
     STEP_STREAM,
     STEP_PUSH_FRAME,
     STEP_PUSH_IDLE,
@@ -190,8 +193,10 @@ package swt_top_tb_pkg;
     STEP_CORE_ASSERT,
     STEP_CORE_RELEASE,
     STEP_CORE_GLITCH,
+    STEP_CORE_PULSE_FRAME,
     STEP_RING_ASSERT,
     STEP_RING_RELEASE,
+    STEP_RESET_COPY,
     STEP_SCAN_MODE,
     STEP_CHECK_HIGH_WATER,
     STEP_CHECK_BACKLOG,
@@ -329,6 +334,9 @@ package swt_top_tb_pkg;
         "frames":     plan_frames();
         "fifo_mark":  plan_fifo_mark();
         "disable_cut": plan_disable_cut();
+        "core_reset_commit": plan_core_reset_commit();
+        "ring_reset_copy":   plan_ring_reset_copy();
+        "enable_gap":        plan_enable_gap();
         default:      ;
       endcase
 
@@ -643,8 +651,31 @@ package swt_top_tb_pkg;
       wait_cycles(4);
     endfunction
 
+    // rst_n low for a width in ns from 0.6 ns after a ring_clk edge, and the
+    // frame's first sample at the pins at the given clk edge after the first
+    // edge that follows the release
+    function void core_pulse_frame(input real width, input int offset, input frame_options_t options);
+      step_t s;
+      s       = blank_step(STEP_CORE_PULSE_FRAME);
+      s.low   = width;
+      s.count = offset;
+      s.frame = options;
+      steps.push_back(s);
+    endfunction
+
     function void ring_reset_assert();
       add(STEP_RING_ASSERT);
+    endfunction
+
+    // COMMIT written at a ring_clk edge of the given phase of the three-edge
+    // cycle against clk, and ring_rst_n asserted a delay in ns after the write
+    // takes effect
+    function void reset_copy_point(input real delay, input int phase);
+      step_t s;
+      s       = blank_step(STEP_RESET_COPY);
+      s.low   = delay;
+      s.count = phase;
+      steps.push_back(s);
     endfunction
 
     // A frame can be queued at the release, with no ring_clk edge in between.
@@ -2013,6 +2044,107 @@ package swt_top_tb_pkg;
       check_drops(1, 504);
       check_packets(2, 1, 504);
       status_expect(16'h0001 << ST_OVERFLOW);
+    endfunction
+
+    // Each scenario starts from a ring reset, which clears the ring domain's
+    // COMMIT_DROPPED of the one before. The commit of D = 32 and L = 4 has
+    // been copied and waits when rst_n falls. The core reset drops it, and
+    // the frame after the reset must be tracked with the defaults, wherever
+    // it starts.
+    function void plan_core_reset_commit();
+      real widths [2];
+      bring_up();
+
+      widths = '{1.0, 30.0};
+      foreach (widths[w])
+        for (int offset = 6; offset <= 20; offset++) begin
+          ring_reset_pulse(4);
+          commit(make_config(32, 4));
+          wait_copy_window();
+          core_pulse_frame(widths[w], offset, plain_frame(64, 8));
+          wait_quiet();
+          check_packets(1, 0);
+          settle();
+          reg_expect(REG_STATUS, 16'h0001 << ST_DROPPED);
+          reg_expect(REG_COMMIT, 16'h0000);
+          reg_expect(REG_ACT_DEPTH, 16'd64);
+          reg_expect(REG_ACT_LINES, 16'd8);
+          add(STEP_SCENARIO_END);
+        end
+    endfunction
+
+    // A commit with CLEAR over LONG_FRAME and DROPPED = 3, cut by a ring reset
+    // in its first five clk cycles. Every point starts from a core reset, so
+    // that a CLEAR that acted at the point before leaves nothing behind.
+    function void plan_ring_reset_copy();
+      frame_options_t long_frame;
+      bring_up();
+
+      long_frame       = plain_frame(64, 8);
+      long_frame.count = 512 + 3;
+      for (int phase = 0; phase < 3; phase++)
+        for (int step = 0; step <= 36; step++) begin
+          core_reset_pulse(16);
+          queue_frame(long_frame);
+          wait_quiet();
+          if (phase == 0 && step == 0) begin
+            settle();
+            status_expect(16'h0001 << ST_LONG);
+            reg_expect(REG_DROPPED, 16'd3);
+          end
+          write_config(CONFIG_DEFAULT, 3'b100);
+          reset_copy_point(0.25 + step, phase);
+        end
+    endfunction
+
+    // Frame A of D = 8 and L = 4 breaks off after pixel 21, inside line 2.
+    // Frame B follows at once without lane 1 and applies ENABLE = 0, so the
+    // missing sample is neither a gap nor a lockstep fault.
+    function void plan_enable_gap();
+      config_t        off;
+      frame_options_t frame_a;
+      frame_options_t frame_b;
+      bring_up();
+
+      commit(make_config(8, 4));
+      wait_copy_window();
+      start_stream(2, plain_frame(8, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_packets(2, 0);
+      status_expect(16'h0000);
+      reg_expect(REG_ACT_DEPTH, 16'd8);
+
+      // copy as frame A starts, apply at frame B
+      off                  = make_config(8, 4);
+      off.enable           = 1'b0;
+      frame_a              = plain_frame(8, 4);
+      frame_a.count        = 22;
+      frame_b              = plain_frame(8, 4);
+      frame_b.missing_lane = 1;
+      write_config(off);
+      queue_idle(180);
+      queue_frame(frame_a);
+      queue_frame(frame_b);
+      send_commit(1.0, 7.0);
+      wait_quiet();
+      wait_commit_done();
+      check_closing(ARRIVAL + 1, 1);
+      check_packets(0, 1, 22);
+      status_expect(16'h0000);
+      reg_expect(REG_GAPS, 16'd0);
+      reg_expect(REG_ACT_GAIN, 16'h0008);
+
+      // enabled again
+      commit(make_config(8, 4));
+      wait_copy_window();
+      start_stream(2, plain_frame(8, 4));
+      wait_stream();
+      wait_quiet();
+      wait_commit_done();
+      check_packets(2, 0);
+      status_expect(16'h0000);
     endfunction
   endclass
 
