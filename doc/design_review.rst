@@ -487,3 +487,56 @@ statement of work. The top was laid out again with their fixes.
        rectangles (Integration notes, Section 12).
      - ``make check-views``, fault case ``bbox_abstract``
      - closed: passes, fault case fails
+
+6. Defects of top revision 1.2
+==============================
+
+The defects below were found in revision 1.2 of the top after its layout.
+The first two come from the stages through which each domain sees the other
+domain's reset, since the commit request and the shadow set still change at
+once. The top was laid out again with their fixes (revision 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 18 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - T-6
+     - serious
+     - A core reset of 1 ns while a commit of ``D`` = 32, ``L`` = 4 waits,
+       and a frame start 12 ``clk`` edges after ``rst_n`` rises: the frame
+       is tracked with the new set, while the ring reports the commit
+       dropped with ``COMMIT_DROPPED`` and ``PENDING`` at 0. The core
+       synchronized the request, still high until the ring saw the reset,
+       and applied it.
+     - After a core reset the core takes a commit only for a request that
+       it has seen low (Spec. 8.2).
+     - top run ``core_reset_commit``
+     - closed: passes, fails at cd1e6db
+   * - T-7
+     - serious
+     - A ring reset asserted within two ``clk`` cycles after a ``COMMIT``
+       write with ``CLEAR``: the core copies the shadow set that the reset
+       has returned to its defaults, then drops it with ``COMMIT_DROPPED``
+       although its ``CLEAR`` never acted. A reset inside the copy's setup
+       window can leave a mix of both sets, and an illegal mix sets
+       ``COMMIT_REJECTED`` for a legal commit.
+     - The check, three edges after the copy, keeps the copy only if the
+       core does not see a ring reset there. ``CLEAR``, the rejection and
+       the commit act only on a kept copy (Spec. 8.1, 8.2).
+     - top run ``ring_reset_copy``
+     - closed: passes, fails at cd1e6db
+   * - T-8
+     - minor
+     - A frame start that applies ``ENABLE`` = 0 in a cycle in which
+       ``iq1_valid`` is low, just after a frame whose last sample lay
+       inside a line, sets ``LINE_GAP``.
+     - The line-gap check is made only with ``ENABLE`` at 1, like every
+       other check (Spec. 6.3).
+     - top run ``enable_gap``
+     - closed: passes, fails at cd1e6db
