@@ -166,7 +166,7 @@ outline, where the SoC grid must join it, and at no other point of the
 straps. The static drop limit of 3 % per rail counts from these feeds, so
 the SoC grid must hold its own drop up to them. The limit is shared between
 the levels, whose drops add, as below; the measured drops come from the
-sign-off of ``make signoff`` at c5f95df with the top workload's activity
+sign-off of ``make signoff`` at c03f504 with the top workload's activity
 at the typical corner.
 
 ==========  ========  =====================================  ==========================
@@ -177,7 +177,7 @@ top         2.0 %     at the TopMetal2 strap ends            1.01 %, 0.98 %
 sum         3.0 %                                            1.21 %, 1.21 %
 ==========  ========  =====================================  ==========================
 
-The block draws 386.7 mW at the typical corner with the top workload (sign-off
+The block draws 386.9 mW at the typical corner with the top workload (sign-off
 ``power``, four lanes included).
 
 8. Clocks at the ports and timing views
@@ -185,18 +185,16 @@ The block draws 386.7 mW at the typical corner with the top workload (sign-off
 
 Port budgets (interface specification, Section 1) count from the mean clock
 arrival at the port registers. The clock figures of the sign-off at
-c5f95df are as follows. The lane's equal those of release 1.0.1.
+c03f504 are as follows. The lane's equal those of release 1.0.1. Insertion
+is the mean arrival at the port registers at the slow corner, and skew is
+sign-off's clock skew figure of the level.
 
 ==========  ===================  ==============  =====================
 Level       Insertion, slow      Skew            Port register skew
 ==========  ===================  ==============  =====================
 lane        2.14 ns              0.33 ns         0.196 ns
-top         3.63 to 4.43 ns      0.79 ns         0.364 ns
+top         3.68 ns              0.94 ns         0.413 ns
 ==========  ===================  ==============  =====================
-
-The top's insertion spans its own registers and each lane's clock pin plus
-the lane's insertion of 1.972 ns from its slow view, read with OpenSTA on the
-top's database and sign-off's slow SPEF.
 
 The top's tree is balanced to the lanes' insertion delay from their timing
 views. The block's Liberty views model each level at each corner of the kit
@@ -212,13 +210,13 @@ level's netlist and parasitics are read, the lane's under each lane instance.
 =======================
 
 Every flip-flop is on one of 20 scan chains, assigned as follows; the lengths
-are those of the scan flush of the netlists of ``make signoff`` at c5f95df.
+are those of the scan flush of the netlists of ``make signoff`` at c03f504.
 
 =================================  ====================  ==============  ==============
 ``scan_in`` and ``scan_out`` bits  Chains                Clock           Length
 =================================  ====================  ==============  ==============
 ``4K+3`` to ``4K``                 ``u_laneK``           ``clk``         946 each
-18 to 16                           top core domain       ``clk``         1,191, 1,192, 1,192
+18 to 16                           top core domain       ``clk``         1,192 each
 19                                 ring domain           ``ring_clk``    236
 =================================  ====================  ==============  ==============
 
@@ -328,7 +326,7 @@ Level         Edge   Pins  Largest gate area (um2)        Largest diffusion area
 ==================
 
 ``make handoff`` builds the views below from the databases of ``make
-signoff`` at c5f95df: the lane after its ECO (flow variant ``eco``) and the top
+signoff`` at c03f504: the lane after its ECO (flow variant ``eco``) and the top
 after its second ECO round (``eco2``). Netlists and SPEF are sign-off's own,
 timing views are written one level and corner a session, and SDC one mode a
 session. A session that reads a SPEF stops on any reader warning. ``make
@@ -359,9 +357,10 @@ cells in the keep-out, but its ``check_placement`` then reports the block in
 its padding check (DPL-0011). A tool that ignores the ``OVERLAP`` layer takes
 the whole ``SIZE`` box as the block.
 
-Every view of ``swt_top`` differs from release 1.0.1's, since the top was
-laid out again with the ``FRAMES`` register and revision 1.2 of its RTL. A
-chip that took release 1.0.1 replaces all six views of ``swt_top``. The
+Every view of ``swt_top`` differs from release 1.0.1's and from those of
+revision 1.2, since the top was laid out again with revision 1.3 of its RTL.
+A chip that took either replaces all six views of ``swt_top``. The ports and
+the abstract's outline are unchanged. The
 views of ``swt_lane`` are built from the same RTL, flow and scripts as
 release 1.0.1's, and the lane's sign-off figures are equal to the last digit.
 

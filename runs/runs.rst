@@ -57,6 +57,11 @@ top rev 1.2 2       27c730a   sign-off      -0.015     -0.015     n/a       0   
 lane rev 1.2        c5f95df   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
 lane macro rev 1.2  c5f95df   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
 top rev 1.2         c5f95df   sign-off      +0.225     0.000      +0.056    0         89     429,427 (61 %)
+top rev 1.3         c03f504   detail place  +0.413     0.000      +0.291    n/a       n/a    6,174,679 (60 %)
+top rev 1.3         c03f504   ECO reading   -0.079     -0.1       -0.037    0         n/a    not kept
+lane rev 1.3        c03f504   sign-off      +0.070     0.000      +0.050    0         1      650,925 (71 %)
+lane macro rev 1.3  c03f504   sign-off      +0.070     0.000      +0.050    0         0      650,925 (71 %)
+top rev 1.3         c03f504   sign-off      +0.227     0.000      +0.051    0         89     425,584 (61 %)
 ==================  ========  ============  =========  =========  ========  ========  =====  ======================
 
 Records of the runs that decided something:
@@ -93,9 +98,15 @@ Records of the runs that decided something:
 * "Defects of the top and its new run": the five defects of the laid-out
   top, the tests and checks that fail on the old design, the top laid out
   again and its ``make signoff``.
+* "Defects of top revision 1.2 and the new run": the three defects of the
+  laid-out top at revision 1.2, the tests that fail on it, the top laid out
+  again at revision 1.3 and its ``make signoff``.
 
 The top ECO 1 row is the second ECO round's own reading of the first
 round's database, on sign-off's parasitics and with the flow's constraints.
+The top rev 1.3 ECO reading row is the first ECO round's reading of the
+routed database in the same way, its hold figure as the ECO's hold repair
+reports it.
 The closure rows ran from the working tree on the named commit, as their
 record says; the lane closure rows are the lane with the setup margin of
 0.15 ns, built beside them, and the top closure 3 ECO row is that run's two

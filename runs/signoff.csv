@@ -24,16 +24,16 @@ swt_lane_macro,synth_cells,44435
 swt_lane_macro,timed_endpoints,23016
 swt_lane_macro,wire_length_um,1.64477e+06
 swt_top,bench_pixels_per_cycle,4
-swt_top,cell_area_um2,429427
+swt_top,cell_area_um2,425584
 swt_top,core_area_um2,1.03618e+07
 swt_top,die_area_um2,1.04147e+07
-swt_top,excepted_endpoints,8208
+swt_top,excepted_endpoints,8206
 swt_top,exceptions,8
-swt_top,hold_slack_ns,0.055637
+swt_top,hold_slack_ns,0.050536
 swt_top,max_delays_ns,47.5
 swt_top,period_ns,7.5
-swt_top,power_mw,386.749
-swt_top,setup_slack_ns,0.224861
-swt_top,synth_cells,9350
-swt_top,timed_endpoints,23479
-swt_top,wire_length_um,1.76998e+06
+swt_top,power_mw,386.924
+swt_top,setup_slack_ns,0.226569
+swt_top,synth_cells,9344
+swt_top,timed_endpoints,23482
+swt_top,wire_length_um,1.74834e+06

@@ -16,55 +16,57 @@ ring.
 
 The routed lane is in runs/img/swt_lane_route.png.
 
-The design is not signed off. The top's RTL is at revision 1.2: it holds
-the `FRAMES` register and the fixes of five defects of the laid-out top, and
-the top was laid out again (section "Top revision 1.2"). One `make signoff`
-at commit c5f95df met every timing, electrical, clock, power, IR, LVS,
-crossing and function check of both levels, and every rule of the kit's deck
-but its density rules. Those stand open in two cases that the block cannot
-meet alone, both listed in signoff/pending with a 'tool:' reason: the lane
-alone holds no TopMetal2, which it leaves to the top's grid, and the top's
-800 um windows across the memory controller's keep-out are marked although
-the deck's own figures read them above the minimum inside the outline. The
-project's density check stands in and passes. The lane's configuration
-without the density rules, which the top takes for its lane macro, gives
-SIGNOFF PASS. Release 1.0 (tag `v1.0`, run record "Release 1.0 sign-off")
-stays the last signed-off release, and release 1.0.1 (tag `v1.0.1`) the last
-release. The lane's RTL and both outlines are frozen.
+The design is not signed off. The top's RTL is at revision 1.3: it holds the
+`FRAMES` register and the fixes of eight defects of the laid-out top, five
+in revision 1.2 and three in revision 1.3, and the top was laid out again
+(section "Top revisions 1.2 and 1.3"). One `make signoff` at commit c03f504
+met every timing, electrical, clock, power, IR, LVS, crossing and function
+check of both levels, and every rule of the kit's deck but its density
+rules. Those stand open in two cases that the block cannot meet alone, both
+listed in signoff/pending with a 'tool:' reason: the lane alone holds no
+TopMetal2, which it leaves to the top's grid, and the top's 800 um windows
+across the memory controller's keep-out are marked although the deck's own
+figures read them above the minimum inside the outline. The project's
+density check stands in and passes. The lane's configuration without the
+density rules, which the top takes for its lane macro, gives SIGNOFF PASS.
+Release 1.0 (tag `v1.0`, run record "Release 1.0 sign-off") stays the last
+signed-off release, and release 1.0.1 (tag `v1.0.1`) the last release. The
+lane's RTL and both outlines are frozen.
 
 ## Targets and measured results
 
-Figures come from `make signoff` at commit c5f95df (run record "Defects of
-the top and its new run"), in a checkout whose build folder was empty at the
-start of the session and in which every stage was built from this tree's
-commits. The lane's figures equal those of releases 1.0 and 1.0.1 to the
-last digit, and the levels' figures are recorded in runs/signoff.csv. Timing is sign-off's:
-extracted parasitics, 5 % OCV, slow corner 1.08 V 125 C for setup and every
-corner for hold, modes `func` and `shift`.
+Figures come from `make signoff` at commit c03f504 (run record "Defects of
+top revision 1.2 and the new run"), in a checkout whose build folder was
+empty at the start of the session and in which every stage was built from
+this tree's commits. The lane's figures equal those of releases 1.0 and
+1.0.1 to the last digit, and the levels' figures are recorded in
+runs/signoff.csv. Timing is sign-off's: extracted parasitics, 5 % OCV, slow
+corner 1.08 V 125 C for setup and every corner for hold, modes `func` and
+`shift`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, lane | 7.5 ns, 225 ps setup uncertainty | setup slack +0.070 ns (slow, func), every mode and corner met | lane sign-off |
 | Hold, lane | 50 ps uncertainty, slow and fast | +0.050 ns worst (fast corner) | lane sign-off |
-| Core clock, top | as above | setup slack +0.225 ns (slow, func), every mode and corner met | top sign-off |
-| Hold, top | as above | +0.056 ns worst (fast corner) | top sign-off |
-| Flat timing across the hierarchy | as above | setup +0.070 ns flat and hierarchical (func, slow), +2.150 ns flat against +2.117 (func, fast); hold +0.050 ns flat and hierarchical (fast), +0.152 (slow); shift met with room | `make flat-timing` |
+| Core clock, top | as above | setup slack +0.227 ns (slow, func), every mode and corner met | top sign-off |
+| Hold, top | as above | +0.051 ns worst (fast corner) | top sign-off |
+| Flat timing across the hierarchy | as above | setup +0.070 ns flat and hierarchical (func, slow), +2.181 ns flat against +2.117 (func, fast); hold +0.050 ns flat and hierarchical (fast), +0.149 (slow); shift met with room | `make flat-timing` |
 | Bank clock lead (DR-9) | 0.8 to 1.0 ns ahead of the registers | 0.999 ns (slow, after the tree) | run record "Lane clock tree, routing and first full sign-off" |
 | Throughput | 4 pixels per cycle | 4.000 (`FIGURE pixels_per_cycle`, top bench workload run) | top bench |
 | State write-back | within 28 cycles of its read | 21 cycles, checked by an assertion in every lane run | lane bench |
 | Lane outline at start | 52 % utilization | 1,466.88 x 997.92 um, 52.1 % at the floorplan, 71.4 % routed (cells and macros) | lane sign-off |
-| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.7 % routed (cells and macros); the LEF abstract gives the L as `OVERLAP` rectangles | top sign-off, `make check-views` |
-| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top 3.63 to 4.43 ns, 0.79 ns skew (slow, lanes through their views' insertion) | sign-off `clocks`, integration notes Section 8 |
-| Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.364 ns | sign-off `clocks` |
-| Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 386.7 mW | sign-off `power` |
+| Top outline | L around the NE quarter | 4,600.64 x 2,263.74 um, keep-out x 1,586.88 to 4,600.64, y 1,225.82 to 2,263.74; 60.6 % routed (cells and macros); the LEF abstract gives the L as `OVERLAP` rectangles | top sign-off, `make check-views` |
+| Clock latency and skew | (none stated) | lane 2.14 ns latency, 0.33 ns skew; top 3.68 ns latency, 0.94 ns skew (slow, mean arrival at the port registers and sign-off's skew figure) | sign-off `clocks`, integration notes Section 8 |
+| Port register skew | 0.5 ns from the mean (with macros) | lane 0.196 ns; top 0.413 ns | sign-off `clocks` |
+| Power (top workload, typical) | (none stated) | lane 91.1 mW; top with its four lanes 386.9 mW | sign-off `power` |
 | Channels between partitions | 40 um at most | 40 um | floorplan and clocking plan, Section 2.1 |
 | Static IR drop | 3 % per rail (1.0 % lane, 2.0 % top) | lane 0.20 % VDD, 0.23 % VSS; top 1.01 % VDD, 0.98 % VSS, fed only at the TopMetal2 strap ends; sum 1.21 % and 1.21 % | sign-off, `make level-figures` |
 | DRC, LVS, antennas | clean | lane: LVS and antennas clean, DRC clean but for the kit's global TopMetal2 density (0 % in the lane, 26 to 27 % over each lane in the top), open, and clean without the density rules; top: LVS and antennas clean, DRC clean but for 89 density windows across the keep-out's edges, open | sign-off, `make density-check` |
 | Cells per lane | about 18,000 (estimate) | 35,157 logic cells (42,766 placed with scan, tree and repair) | lane sign-off |
-| Top cells of its own | about 11,000 (estimate) | 8,869 logic cells (9,350 with the synthesis buffers and ties) | top sign-off |
+| Top cells of its own | about 11,000 (estimate) | 8,867 logic cells (9,344 with the synthesis buffers and ties) | top sign-off |
 | Line and branch coverage | 90 % | lane 100 % and 100 %; top 99.7 % and 99.4 % | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivors 15 and 18 (28 of 30, 20 of 20 control) | sign-off `mutants` |
-| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,947 of 18,947 flops chained, every chain shifts in its length | `make scan-shift` |
+| Mutants | 26 of 30, 14 of 20 control | lane passes with survivors 29, 90, 106, 109; top passes with survivor 15 (29 of 30, 20 of 20 control) | sign-off `mutants` |
+| Scan chains | every chain shifts | lane 4 chains of 946 flops; top 20 chains, 18,948 of 18,948 flops chained, every chain shifts in its length | `make scan-shift` |
 | Control outputs after each reset | never unknown | 4,505 checks in 16 windows, none unknown | `make fourstate` |
 
 ## Release 1.0.1
@@ -115,11 +117,12 @@ products stage and the frequency correction need more logic than the plan
 counted and every flip-flop carries a reset and a scan mux (nothing was
 padded or cut); the open items below stand.
 
-## Top revision 1.2
+## Top revisions 1.2 and 1.3
 
-The top's RTL now holds the `FRAMES` status register of revision 1.1 and the
-fixes of five defects found in the laid-out top (design review, Section 5),
-and the top was laid out again from its synthesis. The lane is unchanged.
+The top's RTL holds the `FRAMES` status register of revision 1.1 and the
+fixes of eight defects found in the laid-out top (design review, Sections 5
+and 6), and the top was laid out again from its synthesis after each
+revision. The lane is unchanged. Revision 1.2:
 
 - The FIFO register's high-water mark follows the occupancy after each edge,
   so a copy never reads a mark below its occupancy (test `fifo_mark`).
@@ -138,22 +141,35 @@ and the top was laid out again from its synthesis. The lane is unchanged.
 - The timing ECO buffers a clock gate's enable that arrives late with a slow
   edge (`ECO_GATE_BUFFER`, set for the top only).
 
-Verdicts of `make signoff` at c5f95df (7 passed, 0 failed, 5,847 s) and of
-the hand-off after it:
+Revision 1.3:
+
+- After a core reset the core takes a commit request only once it has seen
+  it low, so a commit that the ring drops across a short core reset is never
+  applied (test `core_reset_commit`).
+- The core checks a commit's copy three edges after taking it and keeps it
+  only if it still sees the ring out of reset, so a copy of a shadow set
+  that a ring reset has changed is never checked, applied or reported.
+  `CLEAR` and the rejection act at that check (test `ring_reset_copy`).
+- The line-gap check is made only with `ENABLE` at 1, like every other check
+  (test `enable_gap`).
+
+Verdicts of `make signoff` at c03f504 (7 passed, 0 failed, 4,438 s) and of the
+hand-off after it:
 
 | Run | Verdict |
 |---|---|
 | `signoff run signoff/swt_lane.toml` | SIGNOFF OPEN swt_lane: 28 passed, drc open (rule TM2.c, 'tool:'); setup +0.0696 ns, hold +0.049891 ns, 91.1 mW |
 | `signoff run signoff/swt_lane_macro.toml` | SIGNOFF PASS swt_lane_macro: 29 passed |
-| `signoff run signoff/swt_top.toml` | SIGNOFF OPEN swt_top: 29 passed, drc open (89 density windows, rules AFil.g2 and M1Fil.h to M5Fil.h, 'tool:'); setup +0.224861 ns, hold +0.055637 ns, 386.7 mW, crossings 7 of 7 |
-| own checks | flat timing, IR sum 1.21 % and 1.21 %, scan flush of 20 chains (18,947 of 18,947 flops), four-state reset (4,505 checks, none unknown), density check 0 misses on both levels |
+| `signoff run signoff/swt_top.toml` | SIGNOFF OPEN swt_top: 29 passed, drc open (89 density windows, rules AFil.g2 and M1Fil.h to M5Fil.h, 'tool:'); setup +0.226569 ns, hold +0.050536 ns, 386.9 mW, crossings 7 of 7 |
+| own checks | flat timing, IR sum 1.21 % and 1.21 %, scan flush of 20 chains (18,948 of 18,948 flops), four-state reset (4,505 checks, none unknown), density check 0 misses on both levels |
 | `make handoff`, `make check-views` | 20 passed, 0 failed, the top's abstract among them (2 `OVERLAP` rectangles tile the L, 300 shapes inside it) |
 | `tests/check_views/faults.sh` | 11 passed: each broken view fails, the abstract as `write_abstract_lef` writes it in the outline check |
 
-The run record "Defects of the top and its new run" gives the failing cases
-on the old design and the run's figures. The release 1.1 ECO (patches in
-eco/, `scripts/eco_patch.py`, `flow/swt_top/frames_eco.tcl` and
-`signoff/swt_top_eco.toml`) patched `FRAMES` into release 1.0.1's routed
+The run record "Defects of top revision 1.2 and the new run" gives the
+failing cases on the old design and the run's figures, and the run record
+"Defects of the top and its new run" those of revision 1.2. The release 1.1
+ECO (patches in eco/, `scripts/eco_patch.py`, `flow/swt_top/frames_eco.tcl`
+and `signoff/swt_top_eco.toml`) patched `FRAMES` into release 1.0.1's routed
 top. The new layout does not need it, so it is no longer built or run in CI.
 Its Makefile targets (`make eco-fill` and the steps before it) run at commit
 c1c481d (run record "Release 1.1: FRAMES register as an ECO").
@@ -162,8 +178,8 @@ c1c481d (run record "Release 1.1: FRAMES register as an ECO").
 
 The lane's RTL is frozen since the merge's 33rd FIFO slot (design review
 I-1, reason in its commit). The top's RTL changed after that only for the
-`FRAMES` register and the defects of design review Section 5, each with its
-reason in its commit. The outlines are frozen and stand
+`FRAMES` register and the defects of design review Sections 5 and 6, each
+with its reason in its commit. The outlines are frozen and stand
 as goals in both sign-off configurations: the lane die is 1,466.88 x
 997.92 um (52.1 % utilization at the floorplan), the top L is 4,600.64 x
 2,263.74 um with the memory controller's keep-out at x 1,586.88 to 4,600.64
@@ -176,7 +192,7 @@ test, written in its commit. CI runs coverage on both levels.
 
 Closed: the specification with both reviews (design review table, every
 finding closed), the reference model and both self-checking benches, the
-full-size RTL of both levels (the lane frozen, the top at revision 1.2), constraints by mode, the kit set-up
+full-size RTL of both levels (the lane frozen, the top at revision 1.3), constraints by mode, the kit set-up
 script that removes the withdrawn 512x32 macro, both levels from RTL to GDS
 with their clock trees (the lane's early bank branch of DR-9, the top's trunk
 with balanced taps and leaves), routing, the scripted ECO stage (one round on
@@ -186,11 +202,12 @@ the hand-off views with their read-back check.
 Open and weak points:
 
 - The top's flow still leaves its last setup misses to the ECO: before the
-  ECO, sign-off's parasitics read -0.4505 ns (TNS -2.220 ns) in the merge's
-  read multiplexer and clock gate enables at c5f95df, against -0.196 ns for
-  release 1.0.1's top (target -0.10 ns). Three flow runs with different
-  fixes had missed the target before release 1.0 (run record "Top closure
-  at the cause").
+  ECO, sign-off's parasitics read -0.079 ns (two endpoints in the merge's
+  output register) at c03f504, inside the flow's target of -0.10 ns, but
+  -0.4505 ns at revision 1.2 and -0.196 ns for release 1.0.1's top. Why the
+  result moves that far with small RTL changes outside the merge was not
+  traced. Three flow runs with different fixes had missed the target before
+  release 1.0 (run record "Top closure at the cause").
 - The ECO's clock alignment judges a move by one net's arrival and not the
   load it adds, so it took two rounds on the release database. It moves late
   leaves only; an early port register is not moved.
@@ -220,12 +237,20 @@ Open and weak points:
 - The top bench keeps status events away from a clearing commit's edge
   instead of checking the order that specification Section 8.3 gives for
   them.
+- The tests of revision 1.3 have known limits. `ring_reset_copy` sweeps
+  the ring reset up to 36.25 ns after the `COMMIT` write, so it does not
+  reach the row of a reset more than five cycles after the write.
+  `enable_gap` places the copy within one to seven cycles of frame A's
+  start, not at one edge. `core_reset_commit` judges the frames after the
+  reset by packet length, `tlast` and the register reads, since their
+  results are all zero at a tracking start. Both timed resets are driven in
+  a zero-delay simulation, 0.15 ns or more from a clock edge.
 - The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
   tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI takes about 13 minutes alone (746 s on a fresh clone of e185840, empty
-  HOME; 864 s at c5f95df at nice 19 beside the sign-off run); the top's
-  coverage step is the longest.
+- CI takes about 12 minutes (697 s on a fresh clone of c03f504 with an
+  empty HOME, at nice 19 beside the sign-off run); the top's coverage step
+  is the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
 change the result), 90 and 109 (bank write enable stuck or without reset:
@@ -233,11 +258,9 @@ rewrites of the last written word, which a tracking start overwrites), 106
 (GAIN reload in frames whose results are not specified); top 15 (a FIFO
 entry's clock gate on the inverted clock writes the same word half a cycle
 early into the slot under the write pointer, which is never read in that
-cycle, so no port can show it), and 18 (the first stage of
-`u_config.u_ring_up_sync` stuck at 1: a ring reset also clears the commit
-request, which reaches the core through a synchronizer of the same depth, so
-the core drops or refuses the commit at the same edge without the ring
-reset's own stages, and no port can show the difference).
+cycle, so no port can show it). The top's former survivor 18 (the first
+stage of `u_config.u_ring_up_sync` stuck at 1) is caught by the test
+`ring_reset_copy` since revision 1.3.
 
 ## Running
 
@@ -262,12 +285,11 @@ build) and the project's own checks: flat timing across the hierarchy
 (`scripts/scan_shift.py`) and the four-state reset simulation
 (`scripts/fourstate.sh`), and the density of both filled levels inside
 their outlines (`scripts/density_check.py`, beside the top's sign-off). It
-took 5,847 s on 15 cores at c5f95df, with the lane built to its routed
-database earlier in the same build folder (lane ECO and views 6 minutes,
-the lane's two sign-offs 50 minutes beside the top's build from synthesis,
-the top's sign-off 30 minutes, most of it the kit's density deck, the own
-checks 11 minutes). From an empty build folder the lane's flow adds about
-30 minutes. Each own check has a planted-fault test (`make
+took 4,438 s on 15 cores at c03f504, with both levels built to their
+filled GDS earlier in the same build folder (the lane's two sign-offs 32
+minutes, the top's sign-off 30 minutes, most of it the kit's density deck,
+the own checks 12 minutes). From an empty build folder the flow of both
+levels adds about an hour (58 minutes at c03f504, `make top-fill`). Each own check has a planted-fault test (`make
 scan-shift-selftest`, `make fourstate-selftest`, `make
 level-figures-selftest`, which covers flat timing too, `make
 density-check-selftest`, `tests/check_floorplan/selftest.sh` and
