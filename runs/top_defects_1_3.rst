@@ -39,9 +39,8 @@ the ``clk`` edge after the copy reaches ``ring_up`` by the check, so a copy
 taken while the reset changed the shadow set, a mixed one included, is never
 acted on. ``CLEAR`` now acts at the sixth ``clk`` edge after the ``COMMIT``
 write takes effect instead of the fourth (specification, Sections 8.1 to
-8.3). Gating the copy with the asynchronously cleared release stage would
-also have passed the test, but it puts the ring reset back into a clock
-gate's enable and was not used.
+8.3). The copy was not gated with the asynchronously cleared release stage,
+since that puts the ring reset back into a clock gate's enable.
 
 LINE_GAP with ENABLE at 0. ``line_gap`` was the one sequencer check not
 gated by ``enable``. A frame start that applied ``ENABLE`` = 0 in a cycle in
