@@ -248,9 +248,9 @@ Open and weak points:
 - The top abstract's `OVERLAP` outline was read back by OpenROAD alone. A
   tool that ignores that layer takes the bounding box as the block's area.
 - The figures rest on the SRAM's Liberty views as the kit gives them.
-- CI takes about 12 minutes (697 s on a fresh clone of c03f504 with an
-  empty HOME, at nice 19 beside the sign-off run); the top's coverage step
-  is the longest.
+- CI takes about 11 minutes (650 s alone on a fresh clone of dee8960 with
+  an empty HOME; 697 s at c03f504 at nice 19 beside the sign-off run); the
+  top's coverage step is the longest.
 
 Mutant survivors are left with reasons: lane 29 (a comparison bit that cannot
 change the result), 90 and 109 (bank write enable stuck or without reset:
